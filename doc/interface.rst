@@ -1,0 +1,527 @@
+Interface
+=========
+
+Quinoa-VCAT has two levels. The top ``quinoa_vcat`` is what chip integration
+connects. The member partition ``vcat_member`` is hardened once and placed four
+times inside it as ``u_member0`` to ``u_member3``; its ports are internal to the
+top but are given here because the partition is signed off on its own.
+
+Bit numbering follows the usual SDH convention where the text speaks of bit 1
+to bit 8 of an overhead byte: bit 1 is the most significant bit, ``data[7]``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Main clock, 125 MHz (8 ns).
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``clk`` domain, active low. At least 16 ``clk`` cycles.
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - Reset of the ``pclk`` domain, active low. At least 16 ``pclk`` cycles.
+   * - ``ingN_data`` (N = 0..3)
+     - in
+     - 8
+     - ``clk``
+     - Byte of tributary N.
+   * - ``ingN_member``
+     - in
+     - 7
+     - ``clk``
+     - Member number of the byte, 0 to 83 (VC-11) or 0 to 62 (VC-12).
+   * - ``ingN_v5``
+     - in
+     - 1
+     - ``clk``
+     - The byte is the member's V5 byte.
+   * - ``ingN_k4``
+     - in
+     - 1
+     - ``clk``
+     - The byte is the member's K4 byte.
+   * - ``ingN_valid``
+     - in
+     - 1
+     - ``clk``
+     - The other ``ingN_`` inputs carry a byte in this cycle.
+   * - ``egr_data``
+     - out
+     - 32
+     - ``clk``
+     - Four payload bytes of one group; the earliest byte is ``egr_data[31:24]``.
+   * - ``egr_group``
+     - out
+     - 6
+     - ``clk``
+     - Group number of ``egr_data``.
+   * - ``egr_valid``
+     - out
+     - 1
+     - ``clk``
+     - ``egr_data`` and ``egr_group`` hold a word.
+   * - ``egr_ready``
+     - in
+     - 1
+     - ``clk``
+     - The GFP decapsulator takes the word in a cycle where ``egr_valid`` and
+       ``egr_ready`` are both high.
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - APB byte address. Bits 1 and 0 are ignored.
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control.
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - APB write data.
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - APB read data, valid with ``pready`` in a read transfer.
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - Ends the access phase. Every transfer has wait states.
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - Error response, valid with ``pready``.
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - Interrupt, active high, level: ``IRQ_STATUS`` and ``IRQ_ENABLE`` have a
+       common bit set.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Scan test mode: bypasses the reset synchronizers. Held low in
+       functional operation.
+   * - ``scan_in``
+     - in
+     - 24
+     - by chain
+     - Scan chain inputs. Chains 4N to 4N+3 run through ``u_memberN``, chains
+       16 to 22 hold the top's ``clk`` flip-flops and chain 23 its ``pclk``
+       flip-flops.
+   * - ``scan_out``
+     - out
+     - 24
+     - by chain
+     - Scan chain outputs, numbered as ``scan_in``. Low while ``scan_en`` is low
+       is not guaranteed.
+
+Ingress
+-------
+
+Each tributary delivers at most one byte in any six consecutive ``clk``
+cycles. A byte with ``ingN_valid`` low is ignored whatever the other inputs
+carry. A byte whose member number is at or above the partition's member count
+(84 for VC-11, 63 for VC-12) is dropped. Bytes are also dropped while the
+``clk`` domain is in reset or clearing its memories (``STATUS.READY`` low).
+
+The low-order pointer processor has removed V1 to V4. The byte sequence of one
+member is therefore its VC-11 or VC-12 multiframe: V5, payload, J2, payload,
+N2, payload, K4, payload, repeated. ``ingN_v5`` marks V5 and ``ingN_k4``
+marks K4 (see the specification for how they are checked).
+
+.. list-table::
+   :header-rows: 1
+
+   * - VC
+     - Bytes per multiframe
+     - V5
+     - J2
+     - N2
+     - K4
+     - Payload bytes
+   * - VC-11
+     - 104
+     - 0
+     - 26
+     - 52
+     - 78
+     - 100
+   * - VC-12
+     - 140
+     - 0
+     - 35
+     - 70
+     - 105
+     - 136
+
+Egress
+------
+
+``egr_data``, ``egr_group`` and ``egr_valid`` come from an eight-entry FIFO and
+hold their values until the word is taken. ``egr_ready`` may be held low for
+any time. Words of one group leave in the order of the group's payload, and
+the words of different groups may interleave. ``egr_valid`` is low while the
+``clk`` domain is in reset or clearing its memories.
+
+APB
+---
+
+The slave follows AMBA APB with ``pready`` and ``pslverr`` (APB3). Every
+register access is carried out in the ``clk`` domain through a four-phase
+request and acknowledge handshake, so every transfer has wait states: about 12
+``pclk`` cycles for a top register and up to about 18 ``clk`` cycles more for
+a member register. ``pstrb`` and ``pprot`` are not provided; writes are whole
+words.
+
+A transfer ends with ``pslverr`` high, and has no effect, in these cases:
+
+- the ``clk`` domain is in reset or clearing its memories (``STATUS.READY``
+  low), or enters reset before it acknowledged the transfer;
+- the address is not in the register map;
+- a write to ``GROUP_CFG`` of a group whose ``GROUP_CTRL.ENABLE`` or
+  ``GROUP_CTRL.ACTIVE`` is set;
+- a write to ``PART_CFG`` of a partition in which a member is enabled.
+
+A read that ends with ``pslverr`` returns zero on ``prdata``.
+
+Register map
+------------
+
+Addresses are byte addresses. Reserved bits read as zero and are ignored on
+write. Every register below is in the ``clk`` domain except ``IRQ_STATUS`` and
+``IRQ_ENABLE``, which are in the ``pclk`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x51560001
+     - Design identifier and revision.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 ``READY``: the ``clk`` domain is out of reset and its memories are
+       cleared. Bits 5:4 ``DESKEW_WIDTH``: 1 for 32, 2 for 64.
+   * - 0x008
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - Event bits, set by the ``clk`` domain and cleared by writing 1. Bits 3:0
+       ``MEMBER_ALARM``: a member of partition N stopped sending words. Bit 4
+       ``OVERRUN``: a group overran. Bit 5 ``REALIGN``: a group started an
+       alignment other than at its enable.
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - Bits 5:0 enable the ``IRQ_STATUS`` bits of the same number onto ``irq``.
+   * - 0x010
+     - ``MEMBER_SEL``
+     - RW
+     - 0
+     - Bits 6:0 ``MEMBER``, bits 9:8 ``PARTITION``: the member reached through
+       the member window.
+   * - 0x020
+     - ``MEMBER_CFG``
+     - RW
+     - 0
+     - Window onto the selected member's configuration, see below.
+   * - 0x024
+     - ``MEMBER_LOC``
+     - RW
+     - 0
+     - Window onto the selected member's ring location.
+   * - 0x028
+     - ``MEMBER_STATUS``
+     - RO
+     - 0
+     - Window onto the selected member's state.
+   * - 0x02C
+     - ``MEMBER_COUNT``
+     - RO
+     - 0
+     - Window onto the selected member's counters.
+   * - 0x030 + 4N
+     - ``PART_CFG`` (N = 0..3)
+     - RW
+     - 0
+     - Bit 0 ``VC11``: partition N carries 84 VC-11 members (1) or 63 VC-12
+       members (0).
+   * - 0x100 + 4G
+     - ``GROUP_CFG`` (G = 0..63)
+     - RW
+     - 0
+     - Bit 0 ``VC11``: the group's type. Bits 6:1 ``MEMBERS``: X - 1, where X
+       is the number of members, 1 to 64. Bits 16:8 ``SLOT_BASE``: the group's
+       first order table slot. Bits 29:17 ``RING_BASE``: the deskew address of
+       the ring of the member with sequence number 0.
+   * - 0x200 + 4G
+     - ``GROUP_CTRL`` (G = 0..63)
+     - RW / RO
+     - 0
+     - Bit 0 ``ENABLE`` (RW). Bit 8 ``ACTIVE`` (RO): the scheduler still serves
+       the group. Bit 9 ``ALIGNED`` (RO): the group's read time is set.
+   * - 0x300 + 4G
+     - ``GROUP_COUNT`` (G = 0..63)
+     - RO
+     - 0
+     - Bits 15:0 ``OVERRUNS`` and bits 31:16 ``REALIGNS``, counting modulo
+       2\ :sup:`16`.
+
+Member registers
+~~~~~~~~~~~~~~~~
+
+The member window reaches the member that ``MEMBER_SEL`` names. A member
+number at or above the partition's member count reads as zero and ignores
+writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Description
+   * - ``MEMBER_CFG``
+     - 0
+     - ``ENABLE``
+     - The member may send words. Cleared by reset.
+   * -
+     - 13:8
+     - ``GROUP``
+     - The group of the member.
+   * -
+     - 21:16
+     - ``EXPECTED_SQ``
+     - The sequence number that the member must carry.
+   * - ``MEMBER_LOC``
+     - 8:0
+     - ``SLOT``
+     - The member's order table slot, ``SLOT_BASE`` + ``EXPECTED_SQ`` of its
+       group.
+   * -
+     - 28:16
+     - ``RING_BASE``
+     - The deskew address of the member's ring, the group's ``RING_BASE`` +
+       R x ``EXPECTED_SQ``.
+   * - ``MEMBER_STATUS``
+     - 0
+     - ``IN_FRAME``
+     - A V5 byte has been seen and the byte count agrees with the flags.
+   * -
+     - 1
+     - ``MF_LOCK``
+     - The K4 bit 1 multiframe is locked.
+   * -
+     - 2
+     - ``MFI_ACCEPTED``
+     - The multiframe indicator is accepted.
+   * -
+     - 3
+     - ``SQ_ACCEPTED``
+     - A sequence number is accepted.
+   * -
+     - 4
+     - ``SENDING``
+     - The member sends words to the top.
+   * -
+     - 10:8
+     - ``SIGNAL_LABEL``
+     - The accepted signal label, V5 bits 5 to 7.
+   * -
+     - 20:16
+     - ``MFI``
+     - The member's current multiframe indicator.
+   * -
+     - 29:24
+     - ``SQ``
+     - The accepted sequence number.
+   * - ``MEMBER_COUNT``
+     - 15:0
+     - ``BIP_ERRORS``
+     - BIP-2 errors, counting bits, modulo 2\ :sup:`16`.
+   * -
+     - 31:16
+     - ``STOPS``
+     - Times the member stopped sending, modulo 2\ :sup:`16`.
+
+Writing ``MEMBER_CFG`` or ``MEMBER_LOC`` of a member that is sending stops it:
+it sends an invalidate for its old group and slot and restarts as described in
+the specification. Software must keep ``SLOT`` and ``RING_BASE`` consistent
+with the group as given above; other values give wrong data on egress for the
+groups whose slots or rings are touched, but never stop the unit.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A member register write and a byte of the same member in the partition
+     - The write and the byte take different slots of the partition's
+       six-cycle schedule. A byte whose context was read before the write
+       completes uses the old configuration; the next byte uses the new one.
+       Provisioning is held in pack-memory rows that the byte pipeline only
+       reads, so the write is never undone.
+   * - A member register read and the byte pipeline
+     - The read waits for a free slot and returns the state after the last
+       completed byte of that member.
+   * - APB access and the scheduler on the group context
+     - The scheduler's read at a chunk start has priority, then an alarm's
+       count update, then APB. An APB access waits at most two cycles.
+       Configuration and counters are written with separate bit masks, so
+       neither overwrites the other.
+   * - ``GROUP_CTRL.ENABLE`` cleared while a chunk of the group is being read
+     - The chunk is read to its end; ``ACTIVE`` falls at the chunk boundary.
+       Words of the group that reach the write lane after the write are
+       dropped.
+   * - The write lane and a scheduler check on the order table
+     - The write lane always wins the port. The check resumes at the slot
+       that it lost.
+   * - A bank read and a bank write to the same bank
+     - The write wins; the read waits one cycle and is issued again. A read
+       never overtakes the write of the word that it reads.
+   * - Two or more partitions with words for the write lane
+     - One bank write per cycle, round robin over the four write buffers.
+   * - An APB transfer and ``rst_n``
+     - A transfer that the ``clk`` domain acknowledged before the reset ends
+       OKAY with the data that it read. A transfer not yet acknowledged ends
+       with ``pslverr``, and a write in it has no effect.
+   * - An APB transfer and ``presetn``
+     - The transfer in flight is abandoned. The ``clk`` domain completes or
+       drops the access but suppresses its acknowledge, and the first transfer
+       after the reset is not completed by it.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition, at its pins. The
+partition's ``rst_n`` comes from the top's ``clk`` reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - Clock and synchronized reset of the partition.
+   * - ``ing_data``, ``ing_member``, ``ing_v5``, ``ing_k4``, ``ing_valid``
+     - in
+     - 8, 7, 1, 1, 1
+     - Ingress, as ``ingN_``.
+   * - ``wr_valid``
+     - out
+     - 1
+     - A member word or an invalidate, for one cycle.
+   * - ``wr_kind``
+     - out
+     - 1
+     - 0 for a word, 1 for an invalidate.
+   * - ``wr_group``
+     - out
+     - 6
+     - Group of the member.
+   * - ``wr_slot``
+     - out
+     - 9
+     - Order table slot of the member.
+   * - ``wr_base``
+     - out
+     - 13
+     - Ring base of the member (words only).
+   * - ``wr_time``
+     - out
+     - 16
+     - Time index T of the word (words only).
+   * - ``wr_data``
+     - out
+     - ``DESKEW_WIDTH``
+     - The word; the earliest byte in the most significant lane (words only).
+   * - ``cfg_req``
+     - in
+     - 1
+     - A register access, for one cycle. At most one is outstanding.
+   * - ``cfg_write``
+     - in
+     - 1
+     - The access is a write.
+   * - ``cfg_addr``
+     - in
+     - 9
+     - Bits 8:2 the member (127 for ``PART_CFG``), bits 1:0 the register:
+       0 ``MEMBER_CFG``, 1 ``MEMBER_LOC``, 2 ``MEMBER_STATUS``,
+       3 ``MEMBER_COUNT``.
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``cfg_ack``
+     - out
+     - 1
+     - The access is complete, for one cycle.
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - Read data with ``cfg_ack``. For a write, bit 0 is set when the write was
+       refused.
+   * - ``cfg_alarm``
+     - out
+     - 1
+     - A member of the partition stopped sending, for one cycle.
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - As at the top.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - The partition's four scan chains.
+
+A partition sends at most two ``wr_`` transfers in any six cycles: the word or
+invalidate of a byte, and the invalidate of a register write.
