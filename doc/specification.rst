@@ -106,6 +106,7 @@ Each member keeps a byte position, counted from V5, and ``IN_FRAME``.
   flag disagrees with the count (position 78 for VC-11, 105 for VC-12),
   clears ``IN_FRAME`` and the multiframe lock.
 - Bytes are ignored while ``IN_FRAME`` is clear, except a byte with ``v5``.
+- A byte flagged both ``v5`` and ``k4`` is a framing error.
 
 J2 and N2 are found by the count (positions 26 and 52, or 35 and 70) and are
 not payload.
@@ -145,8 +146,9 @@ significant bit first. Bits 12 to 32 are ignored.
 
 The MFI is checked when its last bit arrives, at K4 of frame 4.
 
-- Before acceptance, an MFI is accepted once three consecutive strings each
-  advance by one. ``MFI`` then holds the received value.
+- Before acceptance, the MFI is accepted at the third of three consecutive
+  strings m, m + 1 and m + 2 (modulo 32). ``MFI`` then holds the received
+  value. Until then ``MFI`` shows the last string received.
 - After acceptance, ``MFI`` advances by one at V5 of every frame 0, whether or
   not the string agrees. A string that disagrees is counted. Three
   consecutive strings that advance by one among themselves but disagree with
@@ -155,7 +157,8 @@ The MFI is checked when its last bit arrives, at K4 of frame 4.
   clears that count. A single corrupted string therefore does not stop the
   member.
 
-The SQ is checked at K4 of frame 10. A value is accepted after three
+The SQ is checked at K4 of frame 10, and a string counts only if the member
+was locked through the whole string. A value is accepted after three
 consecutive equal strings, which sets ``SQ_ACCEPTED``; a different value
 replaces it only after three equal strings of its own.
 
@@ -173,7 +176,8 @@ A member may send when ``ENABLE``, ``IN_FRAME``, ``MF_LOCK``,
   being the most significant byte. When the last lane is filled the word is
   sent with T = MFI x K + word number.
 - A member stops when it may no longer send, when it adopts a new MFI phase,
-  or when ``MEMBER_CFG`` or ``MEMBER_LOC`` is written. It then sends an
+  or when ``MEMBER_CFG`` or ``MEMBER_LOC`` of a sending member is written (a
+  write to a member that is not sending stops nothing). It then sends an
   invalidate with its group and slot as they were before the change,
   discards the partial word, adds one to ``STOPS`` and pulses ``cfg_alarm``.
   It starts again at the next frame 0 at which it may send.
@@ -187,7 +191,9 @@ Register access
 
 ``cfg_req`` starts one access. Reads of the context take a free slot of the
 schedule; reads and writes of provisioning use the pack memory's free slots.
-``cfg_ack`` follows within 14 cycles. ``PART_CFG`` lives in flip-flops; a write
+``cfg_ack`` follows within 14 cycles. Writes to ``MEMBER_STATUS`` and
+``MEMBER_COUNT`` are ignored with an OKAY response. An invalidate carries only
+its group and slot; the other ``wr_`` fields hold no defined value. ``PART_CFG`` lives in flip-flops; a write
 to it while any member of the partition is enabled is refused.
 
 Top
