@@ -1,0 +1,138 @@
+module vcat_alarm_count
+  import vcat_pkg::*;
+(
+  input  wire                  clk,
+  input  wire                  rst_n,
+
+  input  wire                  alarm_valid,
+  input  wire                  alarm_overrun,
+  input  wire [GROUP_BITS-1:0] alarm_group,
+
+  output wire                  context_request,
+  output wire                  context_write,
+  output wire [GROUP_BITS-1:0] context_row,
+  output wire [63:0]           context_write_data,
+  output wire [63:0]           context_write_mask,
+  input  wire                  context_grant,
+  input  wire [31:0]           context_counts
+);
+
+  // events wait per group, and up to three realigns are kept apart
+  reg              overrun_pending [GROUPS];
+  reg [1:0]        realign_pending [GROUPS];
+  wire [GROUPS-1:0] pending;
+
+  typedef enum logic [2:0] {
+    COUNT_IDLE,
+    COUNT_READ,
+    COUNT_LOAD,
+    COUNT_ADD,
+    COUNT_WRITE
+  } count_state_t;
+
+  count_state_t        count_state;
+  reg [GROUP_BITS-1:0] count_group;
+  reg                  count_overrun;
+  reg [1:0]            count_realign;
+  reg [15:0]           overruns;
+  reg [15:0]           realigns;
+
+  // the lowest pending group is found a cycle ahead, which is safe because
+  // only a take clears it
+  reg [GROUP_BITS-1:0] next_group;
+  wire take = (count_state == COUNT_IDLE) && pending[next_group];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    wire hit = alarm_valid && (alarm_group == g[GROUP_BITS-1:0]);
+    wire taken = take && (next_group == g[GROUP_BITS-1:0]);
+
+    assign pending[g] = overrun_pending[g] || (realign_pending[g] != 2'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        overrun_pending[g] <= 1'b0;
+        realign_pending[g] <= 2'd0;
+      end else begin
+        if (hit && alarm_overrun) begin
+          overrun_pending[g] <= 1'b1;
+        end else if (taken) begin
+          overrun_pending[g] <= 1'b0;
+        end
+
+        if (taken) begin
+          realign_pending[g] <= {1'b0, hit};
+        end else if (hit && realign_pending[g] != 2'd3) begin
+          realign_pending[g] <= realign_pending[g] + 2'd1;
+        end
+      end
+    end
+  end
+
+  reg [GROUP_BITS-1:0] lowest;
+
+  always_comb begin
+    lowest = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (pending[g]) begin
+        lowest = GROUP_BITS'(g);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    next_group <= lowest;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_state <= COUNT_IDLE;
+    end else begin
+      case (count_state)
+        COUNT_IDLE: begin
+          if (take) begin
+            count_state <= COUNT_READ;
+          end
+        end
+        COUNT_READ: begin
+          if (context_grant) begin
+            count_state <= COUNT_LOAD;
+          end
+        end
+        COUNT_LOAD: begin
+          count_state <= COUNT_ADD;
+        end
+        COUNT_ADD: begin
+          count_state <= COUNT_WRITE;
+        end
+        default: begin
+          if (context_grant) begin
+            count_state <= COUNT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take) begin
+      count_group <= next_group;
+      count_overrun <= overrun_pending[next_group];
+      count_realign <= realign_pending[next_group];
+    end
+    if (count_state == COUNT_LOAD) begin
+      overruns <= context_counts[15:0];
+      realigns <= context_counts[31:16];
+    end
+    if (count_state == COUNT_ADD) begin
+      overruns <= overruns + {15'd0, count_overrun};
+      realigns <= realigns + {14'd0, count_realign};
+    end
+  end
+
+  assign context_request = (count_state == COUNT_READ) || (count_state == COUNT_WRITE);
+  assign context_write = (count_state == COUNT_WRITE);
+  assign context_row = count_group;
+  assign context_write_data = {realigns, overruns, 32'd0};
+  assign context_write_mask = {{16{count_realign != 2'd0}}, {16{count_overrun}}, 32'd0};
+
+endmodule
