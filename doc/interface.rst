@@ -438,7 +438,9 @@ Partition ports
 ---------------
 
 Every partition port is registered inside the partition, at its pins. The
-partition's ``rst_n`` comes from the top's ``clk`` reset synchronizer.
+partition's ``rst_n`` is the top's ``rst_n`` pin; the partition passes it
+through a reset synchronizer of its own, which asserts and releases on the
+same ``clk`` edge as the top's.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +452,7 @@ partition's ``rst_n`` comes from the top's ``clk`` reset synchronizer.
    * - ``clk``, ``rst_n``
      - in
      - 1 each
-     - Clock and synchronized reset of the partition.
+     - Clock and reset of the partition.
    * - ``ing_data``, ``ing_member``, ``ing_v5``, ``ing_k4``, ``ing_valid``
      - in
      - 8, 7, 1, 1, 1

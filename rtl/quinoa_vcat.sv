@@ -725,9 +725,17 @@ module quinoa_vcat
 
   // a read in the request register in cycle 0 reaches the bank output
   // register in cycle 4 and the reassembly register in cycle 7
-  always @(posedge clk or negedge clk_rst_n) begin
-    if (!clk_rst_n) begin
-    end else begin
+  // checks start after the first reset, because a random start runs the
+  // domain for up to two cycles before the synchronized reset arrives
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!clk_rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && clk_rst_n) begin
       assert (bank_read_valid == $past(request_read_select, 4))
         else $error("bank read latency differs from four cycles");
       assert (u_reassembly.assembly_load == $past(|request_read_select, 6))

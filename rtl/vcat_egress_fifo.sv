@@ -110,9 +110,17 @@ module vcat_egress_fifo
   end
 
   // the scheduler's credit keeps the words at or below eight
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  // checks start after the first reset, because a random start runs the
+  // domain for up to two cycles before the synchronized reset arrives
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(store && count == 3'(DEPTH) && !take))
         else $error("egress fifo overflow");
     end

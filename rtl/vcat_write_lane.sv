@@ -64,6 +64,15 @@ module vcat_write_lane
   wire  [3:0] buffer_filled;
   entry_t     buffer_head [4];
 
+  // checks start after the first reset, because a random start runs the
+  // domain for up to two cycles before the synchronized reset arrives
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_buffer
     entry_t incoming;
 
@@ -114,9 +123,8 @@ module vcat_write_lane
 
     // a partition sends one transfer per byte, six cycles apart, and one more
     // for a register write, while each buffer is served within four cycles
-    always @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-      end else begin
+    always @(posedge clk) begin
+      if (checks_armed && rst_n) begin
         assert (!(member_valid[i] && buffer_count[i] == 2'd2 && !buffer_pop[i]))
           else $error("write buffer %0d overflow", i);
       end
