@@ -1,0 +1,26 @@
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# synthesis reads its inputs from the environment that the Makefile exports
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# one layout session runs one stage script and exits
+LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(NUM_THREADS)
+
+SIM = $(SIM_TOOL) sim
+
+# equivalence of a level's last netlist with its RTL
+EQUIV = tools/equiv.sh
+
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold \
+    sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* \
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_IOPad*
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; \
+    $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# the project's own four-state checks
+SIM_FLAGS = --threads 1 --build-threads 2 --timescale 1ns/1ps
+SIM_NETLIST_FLAGS = -nospecify
