@@ -1,0 +1,197 @@
+include tools/tools.mk
+
+LEVEL ?= vcat_member
+NUM_THREADS ?= 4
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+RUN := flow/run_stage.sh
+
+BUILD_ROOT ?= build
+BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
+FLOW_DIR := flow/$(LEVEL)
+SDC := constraints/$(LEVEL).func.sdc
+NETLIST := $(BUILD_DIR)/1_synth.v
+
+# cell views as sign-off reads them, from the flow platform; memories from the
+# kit, whose Liberty gives the output load limit in the library's unit
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+CELL_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+CELL_SLOW := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
+CELL_TYP := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
+CELL_FAST := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
+RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+LAYER_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+# memories and hardened partitions of each level
+SRAMS_vcat_member := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAMS_quinoa_vcat := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+    RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+PARTITIONS_quinoa_vcat := vcat_member
+SRAMS := $(SRAMS_$(LEVEL))
+PARTITIONS := $(PARTITIONS_$(LEVEL))
+
+sram_view = $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/$(1)/$(macro)$(2))
+PARTITION_DIR ?= $(BUILD_ROOT)
+partition_view = $(foreach block,$(PARTITIONS),$(PARTITION_DIR)/$(block)/$(1))
+
+MACRO_LEFS := $(call sram_view,lef,.lef) $(call partition_view,views/$(PARTITIONS).lef)
+MACRO_GDS := $(call sram_view,gds,.gds) $(call partition_view,6_final.gds)
+SLOW_LIBS := $(CELL_SLOW) $(call sram_view,lib,_slow_1p08V_125C.lib) $(call partition_view,views/$(PARTITIONS)_slow.lib)
+TYP_LIBS := $(CELL_TYP) $(call sram_view,lib,_typ_1p20V_25C.lib) $(call partition_view,views/$(PARTITIONS)_typ.lib)
+FAST_LIBS := $(CELL_FAST) $(call sram_view,lib,_fast_1p32V_m55C.lib) $(call partition_view,views/$(PARTITIONS)_fast.lib)
+
+# RTL of each level; the top reads the partition as a black box
+WRAPPERS := rtl/vcat_clock_gate.sv rtl/vcat_sync.sv rtl/vcat_reset_sync.sv
+RTL_vcat_member := rtl/vcat_pkg.sv $(wildcard rtl/vcat_member_pkg.sv) \
+    $(filter-out rtl/vcat_member_pkg.sv,$(sort $(wildcard rtl/vcat_member*.sv))) rtl/vcat_sram_256x64.sv $(WRAPPERS)
+RTL_quinoa_vcat := rtl/vcat_pkg.sv $(filter-out rtl/vcat_pkg.sv,$(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL ?= $(RTL_$(LEVEL))
+SYNTH_LIBS := $(CELL_SLOW) $(call sram_view,lib,_slow_1p08V_125C.lib)
+
+export LEVEL NUM_THREADS BUILD_DIR FLOW_DIR SDC NETLIST TECH_LEF CELL_LEF MACRO_LEFS \
+    SLOW_LIBS TYP_LIBS FAST_LIBS RC_TCL RCX_RULES SYNTH_LIBS SYNTH_DONT_USE
+
+STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/scan.tcl
+SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC)
+
+.PHONY: all synth floorplan place cts route finish views images eco gate eqcheck early test model \
+    signoff check_floorplan ci clean versions
+
+all: route
+
+synth:
+	@mkdir -p $(BUILD_DIR)/synth
+	@SYNTH_TOP=$(LEVEL) SYNTH_RTL="$(RTL)" SYNTH_BLACKBOXES="$(PARTITIONS)" SYNTH_SDC=$(SDC) \
+	SYNTH_OUT=$(BUILD_DIR)/synth SYNTH_NETLIST=$(NETLIST) \
+	$(RUN) $(NETLIST) $(BUILD_DIR)/logs/1_synth.log \
+	    "$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(TECH_LEF)" \
+	    $(SYNTH)
+	@grep -h '^cells\|^registers\|^area' $(BUILD_DIR)/synth/results.rpt
+
+floorplan: synth
+	@$(RUN) $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/logs/2_floorplan.log \
+	    "$(NETLIST) $(SETTINGS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl \
+	     flow/stages/floorplan.tcl $(STAGE_SCRIPTS) $(MACRO_LEFS)" \
+	    $(LAYOUT) flow/stages/floorplan.tcl
+
+place: floorplan
+	@$(RUN) $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/logs/3_place.log \
+	    "$(BUILD_DIR)/2_floorplan.odb $(SETTINGS) flow/stages/place.tcl $(STAGE_SCRIPTS)" \
+	    $(LAYOUT) flow/stages/place.tcl
+
+cts: place
+	@$(RUN) $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/logs/4_cts.log \
+	    "$(BUILD_DIR)/3_place.odb $(SETTINGS) flow/stages/cts.tcl $(STAGE_SCRIPTS)" \
+	    $(LAYOUT) flow/stages/cts.tcl
+
+route: cts
+	@$(RUN) $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/logs/5_route.log \
+	    "$(BUILD_DIR)/4_cts.odb $(SETTINGS) flow/stages/route.tcl $(STAGE_SCRIPTS)" \
+	    $(LAYOUT) flow/stages/route.tcl
+
+finish: route
+	@$(RUN) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/logs/6_final.log \
+	    "$(BUILD_DIR)/5_route.odb $(SETTINGS) flow/stages/finish.tcl $(STAGE_SCRIPTS)" \
+	    $(LAYOUT) flow/stages/finish.tcl
+	@$(RUN) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/logs/6_final_gds.log \
+	    "$(BUILD_DIR)/6_final.def flow/def2gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS)" \
+	    $(KLAYOUT) -zz -r flow/def2gds.py -rd def_file=$(BUILD_DIR)/6_final.def -rd out=$(BUILD_DIR)/6_final.gds \
+	        -rd tech=$(LAYER_TECH) -rd map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	        -rd gds="$(CELL_GDS) $(MACRO_GDS)"
+
+# timing views of a partition: one session for each corner, from an SDC
+# without driving cells, which the model would count into every arc
+VIEW_DIR := $(BUILD_DIR)/views
+views: finish
+	@mkdir -p $(VIEW_DIR)
+	@grep -v '^ *set_driving_cell' $(SDC) > $(VIEW_DIR)/$(LEVEL).views.sdc
+	@$(RUN) $(VIEW_DIR)/$(LEVEL).lef $(BUILD_DIR)/logs/7_views_lef.log \
+	    "$(BUILD_DIR)/6_final.odb flow/stages/views.tcl" \
+	    env VIEW=lef $(LAYOUT) flow/stages/views.tcl
+	@for corner in slow typ fast; do \
+	    $(RUN) $(VIEW_DIR)/$(LEVEL)_$$corner.lib $(BUILD_DIR)/logs/7_views_$$corner.log \
+	        "$(BUILD_DIR)/6_final.odb $(VIEW_DIR)/$(LEVEL).views.sdc flow/stages/views.tcl" \
+	        env VIEW=$$corner $(LAYOUT) flow/stages/views.tcl || exit 1; \
+	done
+
+# an edit of the frozen layout, as a script on its final database
+ECO_SCRIPT ?=
+eco: finish
+	@test -n "$(ECO_SCRIPT)" || { echo "name the edit with ECO_SCRIPT=file"; exit 1; }
+	@$(RUN) $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/logs/7_eco.log \
+	    "$(BUILD_DIR)/6_final.odb $(ECO_SCRIPT) $(SETTINGS) flow/stages/eco.tcl $(STAGE_SCRIPTS)" \
+	    env ECO_SCRIPT=$(ECO_SCRIPT) $(LAYOUT) flow/stages/eco.tcl
+
+# a routed level fails on slack, open endpoints, unrouted nets, router
+# violations, antennas or a broken grid unless signoff/pending lists it
+gate: route
+	flow/gate.sh $(LEVEL) $(BUILD_DIR)/reports/5_route.gates.rpt
+
+check_floorplan: place
+	$(LAYOUT) flow/check_floorplan.tcl
+
+images:
+	@mkdir -p $(BUILD_DIR)/images
+	@for stage in 2_floorplan 3_place 4_cts 5_route 6_final; do \
+	    if [ -f $(BUILD_DIR)/$$stage.def ]; then \
+	        STAGE=$$stage QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init \
+	            -threads $(NUM_THREADS) flow/image.tcl > $(BUILD_DIR)/logs/image_$$stage.log 2>&1 \
+	            || { echo "image of $$stage failed"; exit 1; }; \
+	    fi; \
+	done
+	@ls $(BUILD_DIR)/images
+
+# the last netlist that the layout wrote
+CLOCKS_vcat_member := clk
+CLOCKS_quinoa_vcat := clk pclk
+RESETS_vcat_member := rst_n
+RESETS_quinoa_vcat := rst_n presetn
+EQ_NETLIST ?= $(firstword $(foreach stage,6_final 5_route 4_cts 3_place,$(wildcard $(BUILD_DIR)/$(stage).v)))
+eqcheck:
+	@test -n "$(EQ_NETLIST)" || { echo "no netlist from the layout of $(LEVEL)"; exit 1; }
+	$(EQUIV) $(LEVEL) $(BUILD_DIR) "$(RTL)" "$(PARTITIONS)" "$(CLOCKS_$(LEVEL))" "$(RESETS_$(LEVEL))" $(EQ_NETLIST)
+
+early: place
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(NUM_THREADS) --early $(BUILD_DIR)/3_place.def \
+	    --out build/signoff_early_$(LEVEL)
+
+test:
+	tb/run.sh
+
+model:
+	$(MAKE) -C model
+
+signoff:
+	$(MAKE) LEVEL=vcat_member views images check_floorplan gate eqcheck
+	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS)
+	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate eqcheck
+	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS)
+
+# what every landing runs: the sources against their limits, then each level
+# through detailed routing with its floorplan, constraint and equivalence checks
+CI_LEVELS ?= vcat_member quinoa_vcat
+ci:
+	@for level in $(CI_LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(NUM_THREADS) --only lock,design,bench || exit 1; \
+	done
+	$(MAKE) LEVEL=vcat_member views
+	@for level in $(CI_LEVELS); do \
+	    $(MAKE) LEVEL=$$level gate check_floorplan early eqcheck || exit 1; \
+	done
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD_DIR) build/signoff_early_$(LEVEL)

@@ -1,0 +1,55 @@
+source /opt/signoff/sdc.tcl
+
+set period 40.0
+set budget [expr {0.3 * $period}]
+
+# clk
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# shift: scan_en high selects the scan data of every scan flop and
+# scan_mode high takes the reset straight from the pin
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# port electrical environment
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# ingress
+set ingress [get_ports {ing_data* ing_member* ing_v5 ing_k4 ing_valid}]
+set_input_delay {*}$outside -max $budget $ingress
+set_input_delay {*}$outside -min 0.0 $ingress
+
+# member words to the write lane
+set writes [get_ports {wr_valid wr_kind wr_group* wr_slot* wr_base* wr_time* wr_data*}]
+set_output_delay {*}$outside -max $budget $writes
+set_output_delay {*}$outside -min 0.0 $writes
+
+# register access
+set requests [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$outside -max $budget $requests
+set_input_delay {*}$outside -min 0.0 $requests
+set responses [get_ports {cfg_rdata* cfg_ack cfg_alarm}]
+set_output_delay {*}$outside -max $budget $responses
+set_output_delay {*}$outside -min 0.0 $responses
+
+# scan
+set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$outside -max $budget $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# reset
+# in shift scan_mode takes rst_n past u_reset_sync to the reset pins, and
+# the tester holds it inactive through every shift, so it is asynchronous
+# here too and only its wires are bounded, to the partition's 70%
+set_max_delay -ignore_clock_latency [expr {$period - $budget}] -from [get_ports rst_n]
+# held inactive while the clock runs, so no hold check applies
+set_false_path -hold -from [get_ports rst_n]

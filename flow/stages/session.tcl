@@ -1,0 +1,135 @@
+set build_dir $env(BUILD_DIR)
+set level $env(LEVEL)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+proc read_timing_libraries {} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+# the flow times func with the scan controls free, so that shift paths get
+# hold repair too; the sign-off modes hold them by case analysis
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    uplevel #0 [list source $::env(FLOW_DIR)/settings.tcl]
+    foreach port $::scan_control_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    uplevel #0 [list source $::env(RC_TCL)]
+}
+
+proc open_stage {name} {
+    read_timing_libraries
+    read_db $::build_dir/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+    write_verilog -remove_cells $::fill_cells $::build_dir/$name.v
+}
+
+proc report_stage {name} {
+    set prefix $::report_dir/$name
+    report_checks -path_delay max -group_path_count 20 -format end -corner slow > $prefix.setup_ends.rpt
+    report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 -corner slow > $prefix.setup_paths.rpt
+    report_checks -path_delay min -group_path_count 20 -format end -corner fast > $prefix.hold_ends.rpt
+    with_output_to_variable setup_wns { report_worst_slack -max -digits 3 }
+    with_output_to_variable setup_tns { report_tns -max -digits 3 }
+    with_output_to_variable hold_wns { report_worst_slack -min -digits 3 }
+    with_output_to_variable area { report_design_area }
+    set summary [open $prefix.summary.rpt w]
+    puts $summary "setup [string trim $setup_wns]"
+    puts $summary "setup [string trim $setup_tns]"
+    puts $summary "hold [string trim $hold_wns]"
+    puts $summary [string trim $area]
+    close $summary
+    puts "summary of $name:\n[string trim $setup_wns]\n[string trim $setup_tns]\n[string trim $hold_wns]\n[string trim $area]"
+}
+
+# worst paths at the slow corner with the number of cells on each
+proc report_logic_depth {name count} {
+    set out [open $::report_dir/$name.depth.rpt w]
+    puts $out [format "%-9s %-6s %-50s %s" slack depth startpoint endpoint]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $count -sort_by_slack -corner slow] {
+        set startpoint [$path_end startpoint]
+        set endpoint [$path_end endpoint]
+        set ends [lmap pin [list $startpoint $endpoint] { $pin instance }]
+        set cells {}
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL" && $inst ni $ends} {
+                lappend cells $inst
+            }
+        }
+        puts $out [format "%-9.3f %-6d %-50s %s" [sta::time_sta_ui [$path_end slack]] \
+            [llength [lsort -unique $cells]] [get_full_name $startpoint] [get_full_name $endpoint]]
+    }
+    close $out
+}
+
+# what CI holds a routed level to, one line per check: name, figure, verdict
+proc report_gates {name drc_report} {
+    set block [ord::get_db_block]
+    set lines {}
+
+    set setup [worst_slack -max -corner slow]
+    lappend lines [list setup_slack [format %.3f $setup] [expr {$setup >= 0 ? "pass" : "fail"}]]
+    set hold [worst_slack -min -corner fast]
+    lappend lines [list hold_slack [format %.3f $hold] [expr {$hold >= 0 ? "pass" : "fail"}]]
+
+    # an endpoint that only a set_max_delay bounds is timed, though
+    # check_setup lists it
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
+    set open 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+            continue
+        }
+        set pins [get_pins -quiet $pin_name]
+        if {![llength $pins] || ![llength [find_timing_paths -to $pins]]} {
+            incr open
+        }
+    }
+    lappend lines [list unconstrained $open [expr {$open == 0 ? "pass" : "fail"}]]
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    lappend lines [list unrouted_nets $unrouted [expr {$unrouted == 0 ? "pass" : "fail"}]]
+
+    set violations 0
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        set violations [regexp -all {violation type} [read $file]]
+        close $file
+    }
+    lappend lines [list router_violations $violations [expr {$violations == 0 ? "pass" : "fail"}]]
+
+    set antennas [check_antennas]
+    lappend lines [list antenna_nets $antennas [expr {$antennas == 0 ? "pass" : "fail"}]]
+
+    foreach supply {VDD VSS} {
+        set broken [catch {check_power_grid -net $supply}]
+        lappend lines [list grid_$supply $broken [expr {$broken == 0 ? "pass" : "fail"}]]
+    }
+
+    set out [open $::report_dir/$name.gates.rpt w]
+    foreach line $lines {
+        puts $out [join $line " "]
+    }
+    close $out
+}

@@ -1,0 +1,61 @@
+source [file dirname [info script]]/session.tcl
+
+set view $env(VIEW)
+uplevel #0 [list source $env(FLOW_DIR)/settings.tcl]
+set views $build_dir/views
+
+if {$view eq "lef"} {
+    read_db $build_dir/6_final.odb
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+    # the layers that the top may cross get obstructions only where supply
+    # straps run, in place of the whole die
+    set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set lef [open $views/$level.lef]
+    set text [read $lef]
+    close $lef
+    if {![info exists abstract_crossing_layers]} {
+        set abstract_crossing_layers {}
+    }
+    foreach layer $abstract_crossing_layers {
+        set rects {}
+        foreach net [[ord::get_db_block] getNets] {
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    set shapes [expr {[$wire isVia] ? [$wire getViaBoxes] : [list $wire]}]
+                    foreach box $shapes {
+                        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+                            continue
+                        }
+                        lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+                            [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
+                            [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+                    }
+                }
+            }
+        }
+        set rects [lsort -unique $rects]
+        if {![regsub "(LAYER $layer ;\n)\\s*RECT\[^\n\]*\n" $text "\\1[join $rects \n]\n" text]} {
+            error "views: no obstruction on $layer in the abstract"
+        }
+    }
+    set lef [open $views/$level.lef w]
+    puts -nonewline $lef $text
+    close $lef
+    exit
+}
+
+# one corner in the session, so the model gets that corner's delays alone
+set corner_libs [dict create slow $env(SLOW_LIBS) typ $env(TYP_LIBS) fast $env(FAST_LIBS)]
+foreach lib [dict get $corner_libs $view] {
+    read_liberty $lib
+}
+read_db $build_dir/6_final.odb
+set clock_tree_built 1
+read_sdc $views/$level.views.sdc
+set_propagated_clock [all_clocks]
+source $env(RC_TCL)
+
+define_process_corner -ext_model_index 0 $env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
+write_timing_model -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib

@@ -1,0 +1,59 @@
+# constraints in the flow
+set scan_control_ports {scan_en scan_mode}
+
+# floorplan
+set core_utilization 0.63
+set die_margin {7.56 7.56 4.80 4.80}
+set macro_halo 10.0
+set ingress_strip 40.32
+set context_memory u_context_memory*
+set pack_memory u_pack_memory*
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {clk {0 1 2 3}}
+set scan_never_last {*first_stage*}
+set scan_out_buffer sg13g2_buf_2
+
+# placement
+set dont_use_cells {sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
+set place_density 0.70
+set place_seed 1
+
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set hold_margin 0.1
+
+# routing
+set signal_layers Metal2-Metal4
+set clock_layers Metal3-Metal4
+set layer_adjustment 0.3
+set antenna_diode sg13g2_antennanp
+set port_diodes 1
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 50.0
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+
+# abstract
+set abstract_crossing_layers Metal5
