@@ -66,7 +66,7 @@ STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/scan.tcl
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC)
 
 .PHONY: all synth floorplan place cts route finish views images eco gate eqcheck early test model \
-    signoff check_floorplan ci clean versions
+    signoff check_floorplan ci xcheck scan-shift clean versions
 
 all: route
 
@@ -179,16 +179,35 @@ signoff:
 	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS)
 
 # what every landing runs: the sources against their limits, then each level
-# through detailed routing with its floorplan, constraint and equivalence checks
+# at full size as far as its flow has reached (the top has not routed yet),
+# with its floorplan, constraint and equivalence checks, and the own checks
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+CI_STAGE_vcat_member := gate
+CI_STAGE_quinoa_vcat := place
 CI_LEVELS ?= vcat_member quinoa_vcat
 ci:
 	@for level in $(CI_LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(NUM_THREADS) --only lock,design,bench || exit 1; \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(NUM_THREADS) --only $(SIGNOFF_CI_CHECKS) \
+	        --out build/signoff_ci_$$level || exit 1; \
 	done
 	$(MAKE) LEVEL=vcat_member views
 	@for level in $(CI_LEVELS); do \
-	    $(MAKE) LEVEL=$$level gate check_floorplan early eqcheck || exit 1; \
+	    $(MAKE) LEVEL=$$level $(CI_STAGE_$$level) || exit 1; \
 	done
+	$(MAKE) LEVEL=vcat_member $(CI_STAGE_vcat_member) check_floorplan early eqcheck
+	$(MAKE) LEVEL=quinoa_vcat $(CI_STAGE_quinoa_vcat) check_floorplan early eqcheck
+	$(MAKE) xcheck scan-shift
+
+xcheck:
+	$(MAKE) LEVEL=vcat_member synth
+	$(MAKE) LEVEL=quinoa_vcat synth
+	SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_NETLIST_FLAGS="$(SIM_NETLIST_FLAGS)" \
+	    BUILD_ROOT=$(BUILD_ROOT) PDK_ROOT=$(PDK_ROOT) scripts/xcheck/run.sh
+
+scan-shift:
+	SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_NETLIST_FLAGS="$(SIM_NETLIST_FLAGS)" \
+	    BUILD_ROOT=$(BUILD_ROOT) PARTITION_DIR=$(PARTITION_DIR) PDK_ROOT=$(PDK_ROOT) \
+	    python3 scripts/scan_shift/run.py
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -459,7 +459,16 @@ module vcat_member
     .register_stop          (register_stop)
   );
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ing_valid |-> !(ingress_pending && !phase[0]));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot(phase));
+  // checks start after the first reset, because a random start runs the
+  // partition for up to two cycles before the synchronized reset arrives
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1) ing_valid |-> !(ingress_pending && !phase[0]));
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1) $onehot(phase));
 
 endmodule

@@ -223,6 +223,15 @@ module vcat_member_access
 
   assign busy = request || provision_pending || (provision_step != 2'd0) || context_pending || (context_step != 3'd0);
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) cfg_req |-> !busy);
+  // checks start after the first reset, because a random start runs the
+  // partition for up to two cycles before the synchronized reset arrives
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1) cfg_req |-> !busy);
 
 endmodule

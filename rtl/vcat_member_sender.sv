@@ -202,14 +202,23 @@ module vcat_member_sender
     end
   end
 
+  // checks start after the first reset, because a random start runs the
+  // partition for up to two cycles before the synchronized reset arrives
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
   // bytes and register writes use different phases of the schedule
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(byte_transfer && register_invalidate));
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1) !(byte_transfer && register_invalidate));
 
   // a register stop is counted by the member's next byte, which comes before
   // the member can start and be stopped again
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) register_invalidate |-> !access_stop_pending);
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1) register_invalidate |-> !access_stop_pending);
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) update |-> (member < MEMBER_BITS'(MEMBERS)));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) update |-> (was_sending == sending_lookup[member]) && (was_pending == pending_lookup[member]));
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1) update |-> (member < MEMBER_BITS'(MEMBERS)));
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1) update |-> (was_sending == sending_lookup[member]) && (was_pending == pending_lookup[member]));
 
 endmodule
