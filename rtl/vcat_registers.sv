@@ -181,6 +181,9 @@ module vcat_registers
               end
             end else if (is_member && access_write && access_address[1]) begin
               access_done <= 1'b1;
+            end else if (is_member && select_member == PARTITION_MEMBER) begin
+              // the window never reaches the partition's own register
+              access_done <= 1'b1;
             end else if (is_member || is_partition) begin
               target <= is_member ? select_partition : access_address[1:0];
               cfg_req <= 4'b0001 << (is_member ? select_partition : access_address[1:0]);
