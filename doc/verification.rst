@@ -1,0 +1,385 @@
+Verification
+============
+
+The unit is verified at its top level by the self-checking testbench
+``quinoa_vcat_tb``, written from the specification and the interface chapter
+without reference to the RTL's internals. It drives the four ingress buses with
+generated member byte streams, provisions and reads the unit over APB, and
+checks every egress word against a reference model. The bench instantiates the
+design once as ``dut``, overrides no parameter, reads no internal signal and
+writes no file.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/quinoa_vcat_tb.sv``
+     - Top module: clocks, resets, the design, ingress pacing, egress sink,
+       register and provisioning tasks, the verdict
+   * - ``tb/vcat_tb_tests.svh``
+     - The runs, included into the top module
+   * - ``tb/vcat_tb_apb.sv``
+     - APB master
+   * - ``tb/vcat_tb_pkg.sv``
+     - Sizes, register map, payload function and error log
+   * - ``tb/vcat_member_stream.svh``
+     - Stream generator of one member
+   * - ``tb/vcat_member_model.svh``
+     - Reference model of one member's receive side
+   * - ``tb/vcat_ref_model.svh``
+     - Reference model of the unit: members, groups, registers, interrupts
+   * - ``tb/vcat_scoreboard.svh``
+     - Egress check of one group
+   * - ``tb/run.sh``
+     - Builds and runs every run in Verilator and in the simulator at both
+       deskew widths
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk`` takes its period from ``+period_ns`` (8 ns). ``pclk`` runs at 20 ns
+with a 3.3 ns offset, so its edges move against those of ``clk``. Both resets
+are low from time zero, ``presetn`` for 18 ``pclk`` cycles and ``rst_n`` for 20
+``clk`` cycles plus the rest of the ``presetn`` time. Nothing is judged before
+the reset has been low for three ``clk`` edges, so a run from a random or
+all-ones start passes on the same terms.
+
+Stimulus
+~~~~~~~~
+
+Each member stream is the byte sequence of its VC multiframes: V5, payload,
+J2, payload, N2, payload, K4, payload. Byte index 0 of a stream is V5 of frame 0
+of a chosen K4 multiframe, so the starting MFI is chosen per group. V5 carries
+the BIP-2 of the previous multiframe and the member's signal label. K4 bit 1
+carries the alignment signal 0111 1111 110 in frames 0 to 10 and zeros after
+it. K4 bit 2 carries the MFI and SQ strings, and random bits in frames 11 to
+31, which the unit must ignore. J2, N2 and the other K4 bits are random.
+
+A payload byte is a hash of the group's seed, the member's SQ and the byte's
+absolute payload index, counted over all K4 multiframes since the stream's
+origin. A stale, misplaced or repeated byte therefore differs from the expected
+one with a probability of 255 in 256, and a 32-bit word with a probability
+close to one.
+
+A differential delay of d words is made by starting the member's stream
+``round(d x W/8 x B / P)`` bytes late, where W is ``DESKEW_WIDTH``, B the
+bytes and P the payload bytes of a VC multiframe. A negative delay makes a
+member lead. Bytes before a stream's start, and before a chosen quiet point,
+are random and carry no flags, so the member stays out of frame until its
+first V5 after that point.
+
+Each tributary serves a round of members, one byte every six cycles, which is
+the full STM-4 byte load. Every tributary of a run has a round of the same
+length, one member in most runs and two in ``workload``, so the members of a
+group receive bytes at the same rate and their delays stay fixed. Time is
+compressed as far as the interface allows. A member sends its first word 160 VC
+multiframes after its first V5, about 100,000 cycles for VC-11 and 134,000 for
+VC-12 with one member on each bus.
+
+Errors are injected by K4 multiframe number: an inverted alignment bit (frame
+3), an MFI string advanced by 11, an SQ string with bits inverted, one or two
+inverted BIP-2 bits in the next V5, and a changed signal label.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+Every byte that the bench drives while ``STATUS.READY`` is known to be set
+also goes to the model of its member, which follows the specification's rules
+for framing, BIP-2, signal label, K4 multiframe lock, MFI and SQ acceptance
+and sending. The model gives the expected ``MEMBER_STATUS`` and
+``MEMBER_COUNT``, and an invalidate wherever the member stops sending. The
+unit model adds provisioning, group enable and activity, the realignment count
+of each group, ``IRQ_STATUS`` and ``IRQ_ENABLE``, and the expected ``pslverr``
+of every access.
+
+Every register read is compared with the model under a mask. The mask leaves
+out the MFI field of ``MEMBER_STATUS``, which may be one either side of the
+model's value because it steps once per K4 multiframe. It leaves out
+``GROUP_CTRL.ALIGNED`` of an enabled group, and ``ACTIVE`` of a disabled group
+until a read has seen it fall. ``IRQ_STATUS`` and ``GROUP_COUNT`` are compared
+exactly only at quiet points.
+
+Ingress is held from the release of ``rst_n`` until the bench has read
+``READY``, so that the model sees exactly the bytes that the unit accepts.
+Bytes driven while ``rst_n`` is low must be dropped.
+
+Egress check
+~~~~~~~~~~~~
+
+The expected payload stream of a group is its members' payload interleaved
+byte by byte in SQ order, word time by word time: chunk t holds lane 0 of
+members 0 to X-1 at word t, then lane 1, and so on. Each egress word is the
+next four bytes of that stream, the earliest in ``egr_data[31:24]``. The
+scoreboard applies these rules:
+
+- The first word after a group's enable may start any chunk t from the newest
+  word of the group's members less 2R + 16 up to one past the oldest newest
+  word. Later words narrow the candidates until one is left.
+- After that, every word must continue the stream: no byte may be lost,
+  repeated or reordered, and no stale byte may appear.
+- The stream may jump forward only at a chunk boundary, and only while a
+  realignment is expected: after an invalidate that the model predicts, after
+  a stall past the read margin, or after a reset. The next chunk must lie
+  beyond the last one delivered.
+- After a disable, the group's stream must end on a chunk boundary once
+  ``ACTIVE`` has fallen and the egress FIFO has drained, and no word of the
+  group may follow.
+- A word with unknown bits, of a group that is not enabled, or of a group
+  whose members never send, is an error.
+
+The sink also checks that ``egr_data`` and ``egr_group`` hold while
+``egr_valid`` waits for ``egr_ready``, that ``egr_valid`` is never unknown
+after reset, and that it is low from the third ``clk`` edge of ``rst_n`` on.
+A group that is flowing must keep its egress within R words of its slowest
+member.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+The outcomes given in the specification (Clocks, resets and modes) and in the
+interface chapter (Requests that meet) are checked exactly:
+
+- While the ``clk`` domain is in reset or clearing, every transfer ends with
+  ``pslverr`` and ``prdata`` zero, and a write has no effect.
+- A transfer in flight at ``rst_n`` ends either OKAY with all of the data of
+  the register read, or with ``pslverr`` and zero. A write in it takes effect
+  exactly when it ends OKAY, shown on ``IRQ_ENABLE``, which ``rst_n`` keeps.
+- A transfer in flight at ``presetn`` is abandoned. A write in it may land or
+  not. The first transfer after the reset returns its own register's value,
+  never the data of the abandoned access, and ``IRQ_ENABLE`` and
+  ``IRQ_STATUS`` read zero.
+- The access after a reset starts in the first ``pclk`` cycle after the reset
+  ends, and must end: after ``rst_n`` with ``pslverr``, after ``presetn``
+  alone with the register's value.
+- Every transfer must see ``pready`` within 600 ``pclk`` cycles.
+
+Each reset is held at its minimum length: ``rst_n`` 16 ``clk`` cycles and
+``presetn`` at least 16 ``pclk`` cycles.
+
+Runs
+----
+
+The design description lists five runs. Each prints ``FIGURE cycles`` and ends
+with ``BENCH PASS``, or prints ``BENCH FAIL`` and calls ``$error``. A watchdog
+in each run ends it when its cycle budget is spent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 38 12
+
+   * - Run
+     - Drives
+     - Checks
+     - Review rows
+   * - ``workload``
+     - Full STM-4 load: two VC-12 members on each tributary, all eight in
+       one group with delays of 0 to 26 words, starting MFI 20. Register traffic
+       at the full byte rate during the steady window: status and counters of
+       the active members, group state, and provisioning of members without
+       traffic, each read back. Then four enabled groups of 63 members that
+       never become ready, and eight egress stalls of 0.9 times the read margin
+       of the 26-word member.
+     - Every egress word. ``FIGURE ingress_bytes_per_kcycle`` over 12,000
+       steady cycles (bound 666) and ``FIGURE egress_bytes_per_kcycle``.
+       Egress payload at least 95% of the ingress payload in the window. No
+       jump, overrun or realignment, refused ``PART_CFG`` writes while members
+       are enabled.
+     - 6, 7, 9
+   * - ``mfi_wrap``
+     - Two VC-11 groups of two members across four tributaries, at 10 and 19
+       words of delay, from MFI 25, so that both align before the MFI wrap and
+       read across it. Egress stalls of 0.9 times the read margin every 1,000
+       to 1,500 cycles, until 4,000 cycles after the most delayed member has
+       wrapped. Then ``egr_ready`` is held low from inside a chunk of the
+       19-word group for R + 8 word times.
+     - Every egress word through the wrap. No overrun or realignment before
+       the long stall. After it: no corrupted word, a jump at a chunk boundary
+       in both groups, ``OVERRUNS`` at least one, ``REALIGNS`` equal to
+       ``OVERRUNS``, ``IRQ_STATUS.OVERRUN`` and ``REALIGN``, ``irq`` high,
+       then clear.
+     - 1, 3, 6
+   * - ``bringup``
+     - Group 0 enabled before its members lock, its second member locking
+       about 20 VC multiframes later. Group 1 enabled only after both of its
+       members send, the leader 17 words ahead. Six disables and enables of
+       group 1 at random phases. Refused and ignored accesses. Then group 0
+       is disabled in mid-traffic, group 1 is moved onto group 0's order table
+       slots and rings by ``MEMBER_LOC`` writes to its sending members, and
+       group 0's members go on sending.
+     - Every egress word, no stale byte at any alignment. ``GROUP_CFG`` of an
+       enabled group refused and unchanged, ``PART_CFG`` refused, unmapped
+       addresses refused with zero data, ``ID`` unchanged by a write, the
+       member window out of range reads zero and ignores writes with OKAY.
+       Group 0 ends on a chunk boundary. The location writes hold against the
+       byte pipeline over six read-backs. Group 1 is undisturbed by the
+       disabled group's words in its slots.
+     - 2, 7, 15, 17
+   * - ``lom_reset``
+     - Random start state. A VC-11 group of three and a group of one. Two
+       alignment mismatches in a row on one member, and single errors on the
+       others: one alignment mismatch, one corrupted MFI string, one corrupted
+       SQ string, three BIP-2 bit errors and a new signal label. Then
+       ``presetn`` alone in mid-traffic, ``rst_n`` alone in mid-traffic with
+       full recovery, and both together.
+     - The member out of lock stops, its group realigns and resumes after
+       relock with no stale byte. The single errors stop nobody
+       (``STOPS`` zero, no jump), ``BIP_ERRORS`` counts three, the label
+       changes. ``REALIGNS`` one, alarm of tributary 1 and ``REALIGN`` set.
+       ``presetn``: no jump, the interrupt registers clear, the first access
+       is served. ``rst_n``: egress goes quiet, the first access is refused,
+       ``IRQ_ENABLE`` is kept, provisioning reads zero, the groups recover.
+     - 2, 5, 16, 18
+   * - ``resets``
+     - No traffic. ``rst_n`` asserted every 11 ns across a read of
+       ``GROUP_CFG``, a write of ``IRQ_ENABLE`` and a read of ``MEMBER_CFG``.
+       ``presetn`` across a ``MEMBER_CFG`` read and a ``GROUP_CFG`` write.
+       Both resets across a ``GROUP_CFG`` read. Each reset is followed by an
+       access in the first ``pclk`` cycle after it ends.
+     - The outcomes of Resets and crossings above, with both outcomes seen in
+       every ``rst_n`` sweep.
+     - 4, 5, 18
+
+The second review's cases are covered as follows. A member word that arrives
+during the alignment scan (review row 15) can occur at every alignment with
+traffic flowing, most often in ``bringup``, where group 1 is realigned seven
+times at random phases against its members' words. A slot left unwritten by
+such a race holds an older word, or the unwritten contents of a bank, and shows
+as a stale byte. One corrupted MFI string in an aligned member (row 16) is
+injected in ``lom_reset`` on two members. Words of a member of a disabled
+group in slots that another group now uses (row 17) are the last phase of
+``bringup``. An APB read acknowledged just before ``rst_n`` (rows 5 and 18)
+is the ``rst_n`` read sweep of ``resets``, which demands the whole register
+value or ``pslverr`` with zero.
+
+The largest group carries eight VC-12 members, two on each tributary, in
+``workload``. A group of 63 members would need 63 / 4 members on each bus and
+about 2.2 million cycles to lock, which the run time does not allow. The four
+enabled groups of 63 members without traffic give the order table its largest
+scan load instead.
+
+Run times
+~~~~~~~~~
+
+Cycles of ``clk`` and Verilator processor time of each run at a deskew width of
+32, on this machine, with the kit's SRAM and clock gate models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Seconds
+   * - ``workload``
+     - 309,000
+     - 9.5
+   * - ``mfi_wrap``
+     - 153,000
+     - 4.8
+   * - ``bringup``
+     - 152,000
+     - 4.9
+   * - ``lom_reset``
+     - 366,000
+     - 11.9
+   * - ``resets``
+     - 53,000
+     - 1.6
+
+The five runs take about 33 s together. The sign-off bench build, with cell
+models from Liberty, ran about a third faster. Most of the time is spent on
+member lock, 160 VC multiframes of each member's bytes.
+
+Running the bench
+-----------------
+
+``tb/run.sh`` builds the bench with Verilator and runs every entry of the
+design description's plusargs list, then does the same in the team's
+four-state simulator, first at a deskew width of 32 and then at 64
+(``+define+VCAT_DESKEW_64``). It adds the kit's SRAM models, the core
+behavioural model with ``FUNCTIONAL``, and the standard cell models for the
+clock gate. Builds and logs go to ``build/tb/``. It prints one PASS or FAIL
+line per run and a final line such as ``20 passed, 0 failed``, and exits
+non-zero on any failure. Arguments narrow it to one tool, one width or one
+run, for example ``tb/run.sh verilator 64 mfi_wrap``.
+
+A run passes when its last line is ``BENCH PASS`` and the simulator exits with
+zero, so a failed assertion in the RTL fails the run. The run marked with
+``+verilator+rand+reset+2`` starts from random state in Verilator. The
+simulator takes its random-start option from ``SIM_RANDOM_START`` in the make
+include, with ``SEED`` replaced by the run's seed. Without it the run starts
+from unknown values and its line says so.
+
+Decisions of the bench
+----------------------
+
+The specification leaves these points open. The bench takes the reading that
+a user of such a block would expect:
+
+- MFI acceptance needs three strings in a row, each one more than the one
+  before it. SQ and MFI strings count only while the member was locked
+  before the K4 byte that ends them, so the string that completes at the
+  locking frame does not count. Either reading sends the first word in the
+  fifth K4 multiframe after the first V5.
+- During the multiframe search, the frame number counts at every V5 from the
+  first match. A framing loss ends the search.
+- The signal label counts every V5 byte, in frame or not.
+- A write to a read-only register ends OKAY and has no effect. Only the cases
+  listed in the interface chapter end with ``pslverr``.
+- ``GROUP_COUNT`` counts over the life of the group context. Enabling a group
+  clears neither count, and ``REALIGNS`` equals the invalidates that reached
+  the group while it was enabled plus its overruns.
+- An APB access phase that the slave first sees after its own reset has
+  ended, because the setup phase fell in the reset, must still complete.
+
+Misses and weaknesses
+---------------------
+
+Failures seen with the RTL of this checkout, in Verilator and in the
+four-state simulator alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Run
+     - Where
+     - Failure
+   * - ``workload``
+     - width 32 only, about 2,300,000 ns, group 0
+     - Once the four groups of 63 members without traffic are enabled, group 0
+       overruns (``GROUP_COUNT`` 0x00010001, ``IRQ_STATUS`` 0x30) and its
+       egress jumps from chunk 62364 with no realignment expected. The
+       specification asks for full load under any provisioning. The figure
+       of the steady window before this phase is 666.7 bytes per 1000 cycles,
+       but the failing run does not record it for sign-off.
+   * - ``bringup``
+     - both widths, about 1,034,000 ns
+     - With ``MEMBER_SEL`` naming member 127, a write of ``MEMBER_CFG`` ends
+       with ``pslverr`` and a read returns 0x00000001. The interface chapter
+       asks for a read of zero and an ignored write with OKAY for any member
+       beyond the partition's count. Member 127 reaches the partition's
+       ``PART_CFG`` address instead.
+
+Weaknesses of the bench:
+
+- The alignment scan race of review row 15 is left to chance. The bench
+  cannot see the scan, so it cannot place a word inside it on purpose.
+- The first word after an alignment is accepted at any chunk in a window of
+  about 2R words, so t is not checked to be exactly one past the newest word.
+  A t that is too early shows only through a stale byte.
+- Overruns are checked as at least one, not as an exact count.
+- ``IRQ_STATUS`` and ``GROUP_COUNT`` are compared only at quiet points, and
+  ``GROUP_CTRL.ALIGNED`` only where it must be zero.
+- The throughput figure is the ingress rate that the bench offers, since the
+  interface cannot hold ingress back. The check that the unit keeps up is the
+  egress payload count and the absence of any jump in the window.
+- The largest real group has eight members, not 63.
+- Scan, the partition's ``cfg_`` and ``wr_`` ports, and the first-send timing
+  of each member are not checked.
+- In the four-state simulator, ``lom_reset`` starts from unknown values
+  rather than random ones until the make include gives ``SIM_RANDOM_START``.
+- Coverage and mutant scores have not been measured with these runs.
