@@ -24,3 +24,6 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; \
 # the project's own four-state checks
 SIM_FLAGS = --threads 1 --build-threads 2 --timescale 1ns/1ps
 SIM_NETLIST_FLAGS = -nospecify
+
+# a start from random state for the bench's random-start run, SEED filled in per run
+SIM_RANDOM_START = --two-state=random:SEED --two-state-module quinoa_vcat
