@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the partition boundary and the corners, the clock and power plans, and the
+design's own hazards. Each row below is a fault that a case showed, with the
+fix taken into the specification and the test or run that covers it. A second
+reading of the plan gave rows 15 to 18.
+
+Run names refer to the testbench runs in the verification chapter and to the
+flow runs in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - VC-11 rings of 24 words with a slot of T mod 24: T wraps at 12,800
+       words (25,600 at 32 bits), which 24 does not divide, so words after
+       the wrap land on slots not yet read and bytes are lost or repeated
+       every 512 ms.
+     - Serious
+     - The ring slot is counted from the group's read position: a word goes
+       to slot (p + (T - t) mod M) mod R, with t and p in flip-flops beside
+       the write lane, and every time comparison is made modulo M.
+     - Bench run ``mfi_wrap`` (VC-11 groups at 10 and 19 words of delay
+       across the MFI wrap); the pipeline model.
+   * - 2
+     - A valid order table entry does not prove that the ring word was
+       written: a group enabled with members already locked aligns below the
+       leading member's oldest written word and reads stale bank data. The
+       same follows a short loss of multiframe, slot reuse and reset.
+     - Serious
+     - Alignment invalidates the group's slots and sets t one past the
+       leading member's newest word. A member sends an invalidate whenever
+       its stream stops, and its enable is cleared by reset.
+     - Bench runs ``bringup`` (bring-up, slot reuse) and ``lom_reset`` (loss
+       of multiframe); gate-level runs from random memory contents.
+   * - 3
+     - Overrun checked only at chunk start: with egress held off in mid-chunk
+       the leading member overwrites the slot being read.
+     - Serious
+     - The write lane drops a word that lands R - 1 or more words past t,
+       counts an overrun and realigns the group.
+     - Bench run ``mfi_wrap`` (``egr_ready`` held low from inside a chunk).
+   * - 4
+     - ``presetn`` shorter than the ``clk`` side's longest access: a late
+       acknowledge completes the first transfer after the reset.
+     - Serious
+     - ``presetn`` lasts at least 16 ``pclk`` cycles, the ``pclk`` side waits
+       for the acknowledge to fall after its reset, and the ``clk`` side
+       acknowledges only a request that is still raised.
+     - Bench runs ``resets`` (``presetn`` across transfers, then an access
+       in the first cycle after the reset) and ``lom_reset``.
+   * - 5
+     - ``rst_n`` during the acknowledge crossing: the ``pclk`` side sees
+       acknowledge and lost readiness together and ends OKAY with zero data.
+     - Serious
+     - Acknowledge and read data are held by registers that ``rst_n`` does
+       not reset, until the request is withdrawn. An acknowledged transfer
+       ends OKAY with its data, one not acknowledged ends with ``pslverr``.
+     - Bench run ``resets`` (``rst_n`` in each cycle of a read and a write).
+   * - 6
+     - The read margin ignored the slot being read, the word being packed and
+       the rounding of the delay.
+     - Minor
+     - Restated as 3 words (VC-11) and 4 words (VC-12) behind the most
+       delayed member, in words of ``DESKEW_WIDTH`` bits.
+     - Bench runs ``workload`` (delays up to 26 words with stalls of 0.9
+       times the margin) and ``mfi_wrap``.
+   * - 7
+     - Register writes lost inside read-modify-write windows: a provisioning
+       write between the byte pipeline's read and write-back is undone, and
+       so is a group disable between the scheduler's read and write.
+     - Serious
+     - Provisioning sits in pack-memory rows that the byte pipeline only
+       reads. Group enable and read state are flip-flops. Provisioning of an
+       enabled group is refused. Group counters and configuration are written
+       with separate bit masks.
+     - Bench runs ``workload`` (register traffic at the full byte rate) and
+       ``bringup`` (disable in mid-traffic, location writes against the byte
+       pipeline).
+   * - 8
+     - A deskew width of 32 makes T overflow 15 bits, and 48 gives no whole
+       number of words per K4 multiframe.
+     - Serious
+     - The width is 64 or 32 only, T is 16 bits and an invalid order table
+       entry is all ones.
+     - The bench at both widths (the second width in the project's own bench
+       script).
+   * - 9
+     - Order table port under-budgeted: checks of large groups that hold the
+       port leave words waiting against two-entry buffers that cannot push
+       back.
+     - Serious
+     - The write lane always wins the order table port, and a check resumes
+       at the slot it lost.
+     - Bench run ``workload`` (four enabled 63-member groups beside the
+       traffic) and the RTL assertion that no write buffer overflows.
+   * - 10
+     - The first outline estimate was 6% over the die plan's 7.0 mm2 L.
+     - Serious
+     - The L is at most 7.0 mm2. The fit at 64 bits was tried first and the
+       width set from it (floorplan chapter).
+     - The first top floorplan run, with its macro placement, areas and
+       picture.
+   * - 11
+     - No north-south path from the upper partitions to the spine: nothing
+       crosses a bank or partition vertically, and the spine would be 85%
+       full.
+     - Serious
+     - A reserved channel beside the notch, ``cfg_`` routed west to the APB
+       logic, and a track budget of at most 70% for the spine and every
+       channel.
+     - The track budget in the floorplan chapter and global routing of the
+       top without overflow.
+   * - 12
+     - Partition SRAMs stacked back to front leave the lower one's pins
+       facing the upper one's back.
+     - Serious
+     - The SRAMs lie across the partition's north and south edges facing the
+       logic, or stand R90 along its west and east edges.
+     - The partition floorplan and global routing at 63% utilization.
+   * - 13
+     - The hub and the 64x64 group context do not fit the south edge left
+       by a row of 64-bit bank pairs.
+     - Serious
+     - The hub is at least 820 um wide at the foot of the spine with the
+       group context lying flat.
+     - The top floorplan run.
+   * - 14
+     - Hold into the SRAMs at the fast corner needs about 0.3 ns on some
+       1,300 bank inputs, and the banks' supply needs Metal5 landings.
+     - Minor
+     - Both are counted in the pin channels' height, the top's cells and the
+       Metal5 track budget over the banks.
+     - Hold at the fast corner after clock tree synthesis, and the top's
+       global routing.
+   * - 15
+     - A word that arrives during the alignment scan sets only its order
+       table entry, the scan has already passed that member, and t is set one
+       past an older newest time: a slot that was never written after the
+       alignment is read.
+     - Serious
+     - The newest time counts every word of the group that the write lane
+       takes during the scan, up to the cycle that sets ``ALIGNED``.
+     - Bench run ``bringup`` (seven realignments at random phases against
+       the members' words); both protocol models.
+   * - 16
+     - One corrupted MFI string stops an aligned member and realigns its
+       whole group, twice, because the plan checked only that the MFI
+       advances by one.
+     - Serious
+     - Once accepted, the MFI advances locally. A new phase is adopted only
+       after three consecutive strings agree on it.
+     - Bench run ``lom_reset`` (one corrupted MFI string on two members).
+   * - 17
+     - A member of a disabled group keeps sending with a slot that another
+       group now uses, so its time index satisfies the other group's check
+       before the real member has written.
+     - Serious
+     - The write lane drops words and invalidates of groups whose enable is
+       clear, before they touch the order table.
+     - Bench run ``bringup`` (last phase); both protocol models.
+   * - 18
+     - An asynchronous ``rst_n`` assertion reaches the response registers
+       while the acknowledge holding registers capture them, so an OKAY
+       transfer can carry partly cleared data. Static timing does not time
+       that path.
+     - Serious
+     - Both resets are asserted and released on their own clock edge through
+       the reset synchronizers, so the path is an ordinary timed path.
+       ``scan_mode`` bypasses the synchronizers.
+     - Timing sign-off (recovery and removal, setup into the holding
+       registers); bench run ``resets``.
