@@ -389,7 +389,10 @@ Writing ``MEMBER_CFG`` or ``MEMBER_LOC`` of a member that is sending stops it:
 it sends an invalidate for its old group and slot and restarts as described in
 the specification. Software must keep ``SLOT`` and ``RING_BASE`` consistent
 with the group as given above; other values give wrong data on egress for the
-groups whose slots or rings are touched, but never stop the unit.
+groups whose slots or rings are touched, but never stop the unit. Order table
+slots and rings may be given to another group only after the group that held
+them reads ``ACTIVE`` as zero, because its last chunk may still be reading
+them.
 
 Requests that meet
 ------------------

@@ -238,8 +238,12 @@ Alignment
 ~~~~~~~~~
 
 A group aligns when it is enabled, when an invalidate of one of its members
-arrives, and when it overruns. ``ALIGNED`` is cleared, and the scheduler first
-writes all ones into the group's X order table slots. It then scans the slots
+arrives, and when it overruns. ``ALIGNED`` is cleared at once, so the
+write lane stops writing the group's rings. If a chunk of the group is being
+read, the rest of the alignment waits until that chunk has ended, because
+setting p to zero earlier would let the write lane overwrite words that the
+chunk has still to read. The scheduler then writes all ones into the group's
+X order table slots. It then scans the slots
 until every member's entry is valid, and keeps the newest time index among
 them. Every word of the group that the write lane takes during the scan,
 up to and including the cycle that sets ``ALIGNED``, also counts towards the
@@ -254,16 +258,28 @@ Read scheduler
 
 The scheduler serves enabled, aligned groups round robin, one chunk at a time.
 A chunk is one read time t of one group. Before a chunk the scheduler reads
-the group's context and checks that every member's order table entry is
-valid and at or beyond t; a check that fails moves on to the next group. A
-chunk is read as 4X single-byte reads at 32 bits (8X at 64): lane 0 of the
+the group's context and checks that every member's order table entry e is
+valid and lies in the write window, (e - t) mod M < R - 1; a check that fails
+moves on to the next group. The window bound matters for a member that lagged
+the leader by about M/2 at the alignment: its old entry is not behind t by
+the half-range rule, but nothing of it was written since the alignment. Such
+a member keeps the check failing until the leading member overruns and the
+group realigns. A chunk is read as 4X single-byte reads at 32 bits (8X at 64): lane 0 of the
 members in SQ order, then lane 1, and so on. Member k is read at deskew
 address ``RING_BASE`` + R k + p. At the end of the chunk t and p advance by
 one. A chunk, once started, runs to its end. The scheduler issues a read only
 against credit in the eight-entry egress FIFO, counting the words in flight.
 
 Clearing ``ENABLE`` takes effect at the next chunk boundary, when ``ACTIVE``
-and ``ALIGNED`` fall.
+and ``ALIGNED`` fall. Setting ``ENABLE`` again while ``ACTIVE`` is still set
+starts an alignment that waits for that boundary in the same way.
+
+The protocol models (see the models chapter) settle the remaining order of
+events: an alignment trigger during a chunk check abandons the check, words
+count towards the newest time index from the start of the slot clearing, the
+scan waits at a slot until its entry is valid, t and p advance when the last
+read of a chunk is loaded into the request register, and when an alignment
+trigger and the setting of ``ALIGNED`` fall in one cycle the trigger wins.
 
 Read latency
 ~~~~~~~~~~~~
