@@ -116,13 +116,48 @@ module vcat_scheduler
   endfunction
 
   engine_state_t         engine_state;
+  engine_state_t         engine_next;
   reg [GROUP_BITS-1:0]   engine_group;
   reg [GROUP_BITS-1:0]   last_group;
 
-  // round robin over enabled groups
-  wire [GROUPS-1:0] after_last = enabled & ~(({{(GROUPS-1){1'b0}}, 1'b1} << last_group << 1) - 1'b1);
-  wire [GROUP_BITS-1:0] next_group = (after_last != '0) ? lowest(after_last) : lowest(enabled);
-  wire any_enabled = (enabled != '0);
+  // A group is visited only while pending. The write lane's decide stage sets
+  // the flag two cycles ahead of the order table write of every word or
+  // invalidate, and a visit that does not end in a failed check sets it again,
+  // so a group that waits for a member costs nothing.
+  reg  [GROUPS-1:0] pending;
+  wire [GROUPS-1:0] held;
+  reg  [GROUPS-1:0] held_last;
+  wire [GROUPS-1:0] ready = enabled & pending;
+  wire [GROUPS-1:0] ready_free = ready & ~held_last;
+
+  // Round robin, groups without a chunk in flight first. The masks of that
+  // preference are a cycle old, which costs at most an idle cycle.
+  reg               free_last;
+  wire [GROUPS-1:0] candidates = free_last ? ready_free : ready;
+  wire [GROUPS-1:0] after_last = candidates & ~(({{(GROUPS-1){1'b0}}, 1'b1} << last_group << 1) - 1'b1);
+  wire [GROUP_BITS-1:0] next_group = (after_last != '0) ? lowest(after_last) : lowest(candidates);
+
+  // The choice is registered for timing and is one cycle old in ENGINE_PICK.
+  // The engine spends at least four cycles on a visit, so the group that it
+  // last cleared is never chosen again from a stale flag.
+  reg                  pick_valid;
+  reg [GROUP_BITS-1:0] pick_group;
+
+  wire pick = (engine_state == ENGINE_PICK) && pick_valid && enabled[pick_group];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= (candidates != '0);
+    end
+  end
+
+  always @(posedge clk) begin
+    pick_group <= next_group;
+    held_last <= held;
+    free_last <= (ready_free != '0);
+  end
 
   // group state of engine_group, one cycle old
   reg                   state_aligned;
@@ -159,9 +194,15 @@ module vcat_scheduler
   reg [6:0]              passed;
   reg                    abort;
 
-  wire [6:0] members = {1'b0, context_members} + 7'd1;
+  // An invalidation writes at most eight slots per visit and resumes at the
+  // next one, because 63 slots in one visit hold off the checks of other
+  // groups for longer than their read margin.
+  reg [3:0]              burst;
+
+  reg  [6:0] members;
+  wire burst_done = (engine_state == ENGINE_INVALIDATE) && burst[3];
   wire accessing = (engine_state == ENGINE_CHECK) || (engine_state == ENGINE_SCAN) || (engine_state == ENGINE_INVALIDATE);
-  wire engine_table_request = accessing && (issued != members);
+  wire engine_table_request = accessing && (issued != members) && !burst_done;
   wire engine_table_write = (engine_state == ENGINE_INVALIDATE);
   wire engine_granted = engine_table_request && !lane_table_valid && !clearing;
 
@@ -184,13 +225,17 @@ module vcat_scheduler
   reg                   chunk_vc11;
   reg [TIME_BITS-1:0]   align_time;
 
-  // the entry is more than M/2 behind the chunk's read time
-  localparam logic signed [TIME_BITS:0] VC11_HALF = (TIME_BITS+1)'(VC11_MODULUS / 2);
-  localparam logic signed [TIME_BITS:0] VC12_HALF = (TIME_BITS+1)'(VC12_MODULUS / 2);
+  // the entry must lie in the write window, (entry - t) mod M < R - 1: an
+  // entry left from about M/2 behind the leader at the alignment is not
+  // behind t by the half-range rule, yet nothing of it was written since
+  localparam logic [TIME_BITS:0] VC11_SPAN = (TIME_BITS+1)'(VC11_MODULUS);
+  localparam logic [TIME_BITS:0] VC12_SPAN = (TIME_BITS+1)'(VC12_MODULUS);
+  localparam logic [TIME_BITS:0] VC11_WINDOW = (TIME_BITS+1)'(VC11_RING - 1);
+  localparam logic [TIME_BITS:0] VC12_WINDOW = (TIME_BITS+1)'(VC12_RING - 1);
 
-  wire signed [TIME_BITS:0] entry_raw = $signed({1'b0, entry} - {1'b0, chunk_time});
-  wire entry_behind = chunk_vc11 ? (entry_raw[TIME_BITS] ? (entry_raw > -VC11_HALF) : (entry_raw > VC11_HALF))
-                                 : (entry_raw[TIME_BITS] ? (entry_raw > -VC12_HALF) : (entry_raw > VC12_HALF));
+  wire [TIME_BITS:0] entry_raw = {1'b0, entry} - {1'b0, chunk_time};
+  wire [TIME_BITS:0] entry_ahead = entry_raw[TIME_BITS] ? entry_raw + (chunk_vc11 ? VC11_SPAN : VC12_SPAN) : entry_raw;
+  wire entry_in_window = entry_ahead < (chunk_vc11 ? VC11_WINDOW : VC12_WINDOW);
 
   wire entry_present = (entry != {TIME_BITS{1'b1}});
   wire checking = (engine_state == ENGINE_CHECK);
@@ -209,17 +254,17 @@ module vcat_scheduler
 
   always @(posedge clk) begin
     entry <= table_read_data;
-    result_pass <= entry_present && (!checking || !entry_behind);
+    result_pass <= entry_present && (!checking || entry_in_window);
   end
 
-  wire last_result = (passed + 7'd1 == members);
+  wire last_result = (passed == {1'b0, context_members});
 
-  // descriptor and issuer
-  reg                      descriptor_valid;
-  reg [GROUP_BITS-1:0]     descriptor_group;
-  reg [5:0]                descriptor_members;
-  reg [ADDRESS_BITS-1:0]   descriptor_start_address;
-  reg                      descriptor_vc11;
+  // queue of checked chunks, head first, and issuer
+  reg [1:0]                queue_count;
+  reg [GROUP_BITS-1:0]     queue_group [2];
+  reg [5:0]                queue_members [2];
+  reg [ADDRESS_BITS-1:0]   queue_start_address [2];
+  reg                      queue_vc11 [2];
 
   reg                      busy;
   reg [GROUP_BITS-1:0]     issue_group;
@@ -238,15 +283,17 @@ module vcat_scheduler
   wire issue = busy && credit && !conflict;
   wire last_member = (member_index == issue_members);
   wire chunk_end = issue && last_member && (lane == LAST_LANE);
-  wire take = descriptor_valid && (!busy || chunk_end);
+  wire take = (queue_count != 2'd0) && (!busy || chunk_end);
 
-  // a group keeps at most one chunk in the issuer, so its read time runs
-  // exactly one ahead of the chunk being read and the write lane keeps off
-  // that chunk's slot
-  wire descriptor_holds = descriptor_valid && (descriptor_group == engine_group);
+  // a group keeps at most one chunk in the queue or the issuer, so its read
+  // time runs exactly one ahead of the chunk being read and the write lane
+  // keeps off that chunk's slot
+  wire queue_holds = ((queue_count != 2'd0) && (queue_group[0] == engine_group))
+                  || ((queue_count == 2'd2) && (queue_group[1] == engine_group));
   wire issuer_holds = busy && (issue_group == engine_group) && !chunk_end;
-  wire push = (engine_state == ENGINE_COMMIT) && (!descriptor_valid || take) && !descriptor_holds && !issuer_holds;
-  wire engine_in_chunk = (busy && issue_group == engine_group) || descriptor_holds;
+  wire push = (engine_state == ENGINE_COMMIT) && ((queue_count != 2'd2) || take) && !queue_holds && !issuer_holds;
+  wire engine_in_chunk = (busy && issue_group == engine_group) || queue_holds;
+  wire push_second = (queue_count == 2'd2) || ((queue_count == 2'd1) && !take);
 
   // engine
   wire pop_hit = lane_pop_valid && (lane_pop_group == engine_group);
@@ -262,7 +309,6 @@ module vcat_scheduler
   reg                  engine_update_phase;
   reg [1:0]            engine_update_phase_value;
   reg [5:0]            engine_update_scan;
-  engine_state_t       engine_next;
 
   always_comb begin
     engine_next = engine_state;
@@ -274,7 +320,7 @@ module vcat_scheduler
 
     case (engine_state)
       ENGINE_PICK: begin
-        if (any_enabled) begin
+        if (pick) begin
           engine_next = ENGINE_CONTEXT;
         end
       end
@@ -321,6 +367,11 @@ module vcat_scheduler
           engine_update_phase = !abort;
           engine_update_phase_value = PHASE_SCAN;
           engine_update_scan = 6'd0;
+          engine_next = ENGINE_PICK;
+        end else if (burst_done) begin
+          engine_update_phase = !abort;
+          engine_update_phase_value = PHASE_INVALIDATE;
+          engine_update_scan = issued[5:0];
           engine_next = ENGINE_PICK;
         end
       end
@@ -377,9 +428,9 @@ module vcat_scheduler
       abort <= 1'b0;
     end else begin
       engine_state <= engine_next;
-      if (engine_state == ENGINE_PICK && any_enabled) begin
-        engine_group <= next_group;
-        last_group <= next_group;
+      if (pick) begin
+        engine_group <= pick_group;
+        last_group <= pick_group;
       end
       // the decision rests on the state sampled in ENGINE_LOAD, so a start
       // that lands from then on cancels the visit's phase updates
@@ -404,7 +455,9 @@ module vcat_scheduler
       chunk_next_position <= position_plus_one;
       chunk_start_address <= context_ring_base + {{(ADDRESS_BITS-5){1'b0}}, state_position};
       chunk_vc11 <= state_vc11;
-      if (state_phase == PHASE_SCAN) begin
+      members <= {1'b0, context_members} + 7'd1;
+      burst <= 4'd0;
+      if (state_phase == PHASE_SCAN || state_phase == PHASE_INVALIDATE) begin
         engine_address <= context_slot_base + {3'b000, state_scan};
         issued <= {1'b0, state_scan};
         passed <= {1'b0, state_scan};
@@ -417,6 +470,7 @@ module vcat_scheduler
       if (engine_granted) begin
         engine_address <= engine_address + 1'b1;
         issued <= issued + 7'd1;
+        burst <= burst + 4'd1;
       end
       if (result_valid && result_pass) begin
         passed <= passed + 7'd1;
@@ -425,6 +479,27 @@ module vcat_scheduler
 
     if (engine_state == ENGINE_SET_TIME) begin
       align_time <= time_plus_one;
+    end
+  end
+
+  // pending groups
+  wire visit_end = (engine_state != ENGINE_PICK) && (engine_next == ENGINE_PICK);
+  wire visit_waits = (engine_state == ENGINE_CHECK || engine_state == ENGINE_SCAN) && result_valid && !result_pass && !abort;
+  wire register_enable_hit = register_update_grant && register_update_enable;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if ((lane_decide_valid && lane_decide_group == GROUP_BITS'(g))
+            || (register_enable_hit && register_update_group == GROUP_BITS'(g))
+            || (visit_end && !visit_waits && engine_group == GROUP_BITS'(g))) begin
+          pending[g] <= 1'b1;
+        end else if (pick && pick_group == GROUP_BITS'(g)) begin
+          pending[g] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -450,16 +525,12 @@ module vcat_scheduler
   // issuer
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      descriptor_valid <= 1'b0;
+      queue_count <= 2'd0;
       busy <= 1'b0;
       byte_phase <= 2'd0;
       reserved <= 4'd0;
     end else begin
-      if (push) begin
-        descriptor_valid <= 1'b1;
-      end else if (take) begin
-        descriptor_valid <= 1'b0;
-      end
+      queue_count <= queue_count + {1'b0, push} - {1'b0, take};
 
       if (take) begin
         busy <= 1'b1;
@@ -476,19 +547,26 @@ module vcat_scheduler
   end
 
   always @(posedge clk) begin
+    if (take) begin
+      queue_group[0] <= queue_group[1];
+      queue_members[0] <= queue_members[1];
+      queue_start_address[0] <= queue_start_address[1];
+      queue_vc11[0] <= queue_vc11[1];
+    end
+
     if (push) begin
-      descriptor_group <= engine_group;
-      descriptor_members <= context_members;
-      descriptor_start_address <= chunk_start_address;
-      descriptor_vc11 <= chunk_vc11;
+      queue_group[push_second] <= engine_group;
+      queue_members[push_second] <= context_members;
+      queue_start_address[push_second] <= chunk_start_address;
+      queue_vc11[push_second] <= chunk_vc11;
     end
 
     if (take) begin
-      issue_group <= descriptor_group;
-      issue_members <= descriptor_members;
-      issue_vc11 <= descriptor_vc11;
-      issue_start_address <= descriptor_start_address;
-      member_address <= descriptor_start_address;
+      issue_group <= queue_group[0];
+      issue_members <= queue_members[0];
+      issue_vc11 <= queue_vc11[0];
+      issue_start_address <= queue_start_address[0];
+      member_address <= queue_start_address[0];
       member_index <= 6'd0;
       lane <= '0;
     end else if (issue) begin
@@ -513,9 +591,11 @@ module vcat_scheduler
     end
   end
 
-  assign in_chunk = engine_holds
-                  | (busy ? (GROUPS'(1) << issue_group) : '0)
-                  | (descriptor_valid ? (GROUPS'(1) << descriptor_group) : '0);
+  assign held = (busy ? (GROUPS'(1) << issue_group) : '0)
+              | ((queue_count != 2'd0) ? (GROUPS'(1) << queue_group[0]) : '0)
+              | ((queue_count == 2'd2) ? (GROUPS'(1) << queue_group[1]) : '0);
+
+  assign in_chunk = engine_holds | held;
 
   // request register
   wire write_clk;
