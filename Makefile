@@ -66,7 +66,7 @@ STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/scan.tcl
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC)
 
 .PHONY: all synth floorplan place cts route finish views images eco gate eqcheck early test model \
-    signoff check_floorplan ci xcheck scan-shift clean versions
+    signoff check_floorplan ci xcheck scan-shift doc-images clean versions
 
 all: route
 
@@ -151,6 +151,13 @@ images:
 	    fi; \
 	done
 	@ls $(BUILD_DIR)/images
+
+# small pictures of the final layout for the documents
+CONVERT ?= convert
+doc-images: images
+	@mkdir -p doc/images
+	$(CONVERT) $(BUILD_DIR)/images/$(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(BUILD_DIR)/$(stage).def),$(stage)))).png \
+	    -resize 600x -colors 64 PNG8:doc/images/$(LEVEL).png
 
 # the last netlist that the layout wrote
 CLOCKS_vcat_member := clk

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the layout flow at full size. Slacks are at the slow
+corner (setup) and the fast corner (hold) as the flow reports them, with 5%
+derates and the specification's uncertainty; the final row of a level uses
+the extracted parasitics of its own run. Overflow is the global router's,
+DRC the detailed router's violation count. Area is the standard cell and
+macro area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2, utilization)
+   * - member-1
+     - 3b38355
+     - ``vcat_member``
+     - final, GDS, views
+     - +1.472
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 279,385 (66%)
+
+Records
+-------
+
+- ``member-1.rst``: the partition's first full pass.
