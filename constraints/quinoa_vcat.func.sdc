@@ -1,0 +1,81 @@
+# clocks
+create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# scan held off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+# scan_mode low keeps both reset synchronizers in the reset path
+set_case_analysis 0 [get_ports scan_mode]
+
+# board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# ingress from the low-order pointer processor
+set ingress [get_ports {ing0_* ing1_* ing2_* ing3_*}]
+set_input_delay {*}$clk_outside -max 3.6 $ingress
+set_input_delay {*}$clk_outside -min 0.0 $ingress
+
+# egress to the GFP decapsulator
+set egress [get_ports {egr_data[*] egr_group[*] egr_valid}]
+set_output_delay {*}$clk_outside -max 4.0 $egress
+set_output_delay {*}$clk_outside -min 0.0 $egress
+set_input_delay {*}$clk_outside -max 4.0 [get_ports egr_ready]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports egr_ready]
+
+# apb
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_input_delay {*}$pclk_outside -max 9.0 $apb_inputs
+set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs
+set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
+set_output_delay {*}$pclk_outside -max 9.0 $apb_outputs
+set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
+
+# scan chains, 30% of the chain's clock; chain 23 holds the pclk flops
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_in [get_ports $clk_scan_in]
+set clk_scan_out [get_ports $clk_scan_out]
+set_input_delay {*}$clk_outside -max 2.4 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 2.4 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
+set_input_delay {*}$pclk_outside -max 6.0 [get_ports {scan_in[23]}]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[23]}]
+set_output_delay {*}$pclk_outside -max 6.0 [get_ports {scan_out[23]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[23]}]
+
+# resets
+set_input_delay {*}$clk_outside -max 2.4 [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$pclk_outside -max 6.0 [get_ports presetn]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports presetn]
+# rst_n and presetn are asserted asynchronously and each meets a reset
+# synchronizer first, so the pin only needs its wire bounded to one clk period
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# the synchronizer's first stage may capture either value, so no hold check
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# clk and pclk crossings
+# every path between the two domains ends on a vcat_sync or on data that the
+# four-phase handshake holds steady until the other side has synchronized the
+# request or the acknowledge, so one clk period bounds the skew between bits
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# the clocks are asynchronous, so a hold check between them means nothing
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

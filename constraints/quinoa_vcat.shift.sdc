@@ -1,0 +1,66 @@
+# clocks, both at the tester's shift rate
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# shift: scan enable high through the whole mode
+set_case_analysis 1 [get_ports scan_en]
+# scan_mode high bypasses the reset synchronizers
+set_case_analysis 1 [get_ports scan_mode]
+# the tester holds both resets released while it shifts, because with the
+# synchronizers bypassed a reset edge would clear every chain at once
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
+# board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# data ports, 30% of the period
+set clk_inputs [get_ports {ing0_* ing1_* ing2_* ing3_* egr_ready}]
+set_input_delay {*}$clk_outside -max 12.0 $clk_inputs
+set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
+set clk_outputs [get_ports {egr_data[*] egr_group[*] egr_valid}]
+set_output_delay {*}$clk_outside -max 12.0 $clk_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
+set pclk_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_input_delay {*}$pclk_outside -max 12.0 $pclk_inputs
+set_input_delay {*}$pclk_outside -min 0.0 $pclk_inputs
+set pclk_outputs [get_ports {prdata[*] pready pslverr irq}]
+set_output_delay {*}$pclk_outside -max 12.0 $pclk_outputs
+set_output_delay {*}$pclk_outside -min 0.0 $pclk_outputs
+
+# scan chains; chain 23 holds the pclk flops
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_in [get_ports $clk_scan_in]
+set clk_scan_out [get_ports $clk_scan_out]
+set_input_delay {*}$clk_outside -max 12.0 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 12.0 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
+set_input_delay {*}$pclk_outside -max 12.0 [get_ports {scan_in[23]}]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[23]}]
+set_output_delay {*}$pclk_outside -max 12.0 [get_ports {scan_out[23]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[23]}]
+
+# clk and pclk crossings
+# no chain mixes the clocks, and the functional crossings end on a vcat_sync
+# or on handshake-held data as in functional mode, so they keep the same bound
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# the clocks come from separate tester channels with no fixed phase
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,19 @@
+# generic targets
+set macro_halo 0.5
+set check_macros {u_member0 R0 u_member1 R0 u_member2 R0 u_member3 R0 u_order_table* MX u_group_context* MX}
+for {set bank 0} {$bank < 16} {incr bank} {
+  dict set check_macros [format {g_bank\\\[%d\\\]*} $bank] [expr {$bank % 2 ? "R0" : "MX"}]
+}
+set check_pin_sides {
+  ing* top
+  egr_* bottom
+  clk left rst_n left pclk left presetn left
+  paddr* left psel left penable left pwrite left pwdata* left
+  prdata* left pready left pslverr left irq left
+  scan_* left
+}
+set check_top_layer Metal5
+
+# the top's own targets: the L, its notch, the partition channels, the bank
+# pairs and the read path stations
+source [file join [file dirname [info script]] outline_checks.tcl]

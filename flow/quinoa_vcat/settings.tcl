@@ -1,0 +1,84 @@
+# constraints in the flow
+# scan_mode stays low in the flow: it only steers the reset synchronizer
+# bypass, and shift mode holds both resets released
+set scan_control_ports {scan_en}
+
+# floorplan: the die plan's L, as its bounding box with the framer's notch
+# at the north-east corner
+set die_width 3400.32
+set die_height 2358.72
+set notch_width 1131.84
+set notch_height 945.00
+set notch_clearance 5.0
+set core_margin_x 9.60
+set core_margin_y 7.56
+
+# floorplan: partitions
+set partition_master vcat_member
+set partition_channel 29.5
+set partition_orientation {u_member0 R0 u_member1 R0 u_member2 R0 u_member3 R0}
+set partition_top_gap 11.34
+set west_channel_width 80.16
+
+# floorplan: deskew banks in facing pairs
+set bank_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set bank_channel_height 94.50
+set macro_row_clearance 0.60
+set bank_pair_gap 5.0
+set bank_column_gap 20.16
+set spine_width 180.0
+set register_rows 8
+
+# floorplan: hub memories
+set order_table_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set group_context_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set hub_memory_offset 100.0
+set hub_memory_gap 20.0
+
+# floorplan: pins
+set pin_pitch_north 0.96
+set pin_pitch_south 1.92
+set pin_pitch_west 2.52
+set egress_pin_offset 40.0
+set hub_pin_offset 100.0
+
+# scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {clk {16 17 18 19 20 21 22} pclk {23}}
+set scan_never_last {*first_stage*}
+set scan_out_buffer sg13g2_buf_2
+
+# placement
+set dont_use_cells {sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
+set place_density 0.65
+set place_seed 1
+
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set hold_margin 0.1
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set layer_adjustment 0.3
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# power grid
+set rail_width 0.44
+set top_strap_width 2.20
+set top_strap_pitch 50.40
+set top_strap_offset 13.60
+set sram_landing_width 3.0
