@@ -186,23 +186,20 @@ signoff:
 	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS)
 
 # what every landing runs: the sources against their limits, then each level
-# at full size as far as its flow has reached (the top has not routed yet),
-# with its floorplan, constraint and equivalence checks, and the own checks
+# at full size as far as its flow has reached (the top has not routed yet, so
+# it stops after the clock tree with a slack gate there), with its floorplan,
+# constraint and equivalence checks, and the own checks
 SIGNOFF_CI_CHECKS ?= lock,design,bench
-CI_STAGE_vcat_member := gate
-CI_STAGE_quinoa_vcat := place
 CI_LEVELS ?= vcat_member quinoa_vcat
 ci:
 	@for level in $(CI_LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(NUM_THREADS) --only $(SIGNOFF_CI_CHECKS) \
 	        --out build/signoff_ci_$$level || exit 1; \
 	done
-	$(MAKE) LEVEL=vcat_member views
-	@for level in $(CI_LEVELS); do \
-	    $(MAKE) LEVEL=$$level $(CI_STAGE_$$level) || exit 1; \
-	done
-	$(MAKE) LEVEL=vcat_member $(CI_STAGE_vcat_member) check_floorplan early eqcheck
-	$(MAKE) LEVEL=quinoa_vcat $(CI_STAGE_quinoa_vcat) check_floorplan early eqcheck
+	$(MAKE) LEVEL=vcat_member views gate check_floorplan early eqcheck
+	$(MAKE) LEVEL=quinoa_vcat cts
+	flow/stage_gate.sh quinoa_vcat 4_cts
+	$(MAKE) LEVEL=quinoa_vcat check_floorplan early eqcheck
 	$(MAKE) xcheck scan-shift
 
 xcheck:
