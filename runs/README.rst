@@ -31,8 +31,19 @@ macro area over the core.
      - 0
      - 0
      - 279,385 (66%)
+   * - top-1
+     - aff8f3d
+     - ``quinoa_vcat``
+     - clock tree; detailed route stopped (pin access)
+     - -0.555
+     - -1.008
+     - +0.100
+     - 1
+     - not routed
+     - 3,834,430 (48%)
 
 Records
 -------
 
 - ``member-1.rst``: the partition's first full pass.
+- ``top-1.rst``: the top's first pass, stopped at detailed routing.
