@@ -72,7 +72,9 @@
       "+test=mfi_wrap +seed=2",
       "+test=bringup +seed=3",
       "+test=lom_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=resets +seed=5"
+      "+test=resets +seed=5",
+      "+test=half_range +seed=6",
+      "+test=stalled_chunk +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

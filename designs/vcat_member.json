@@ -57,10 +57,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=wrap +seed=2",
+      "+test=mfi_wrap +seed=2",
       "+test=bringup +seed=3",
       "+test=lom_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=reset_apb +seed=5"
+      "+test=resets +seed=5",
+      "+test=half_range +seed=6",
+      "+test=stalled_chunk +seed=7"
     ],
     "instance": "dut.u_member0"
   },

@@ -167,7 +167,8 @@ flow runs in ``runs/``.
      - Serious
      - The write lane drops words and invalidates of groups whose enable is
        clear, before they touch the order table.
-     - Bench run ``bringup`` (last phase); both protocol models.
+     - Bench runs ``bringup`` and ``stalled_chunk`` (last phases); both
+       protocol models.
    * - 18
      - An asynchronous ``rst_n`` assertion reaches the response registers
        while the acknowledge holding registers capture them, so an OKAY

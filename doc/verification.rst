@@ -163,7 +163,7 @@ Each reset is held at its minimum length: ``rst_n`` 16 ``clk`` cycles and
 Runs
 ----
 
-The design description lists five runs. Each prints ``FIGURE cycles`` and ends
+The design description lists seven runs. Each prints ``FIGURE cycles`` and ends
 with ``BENCH PASS``, or prints ``BENCH FAIL`` and calls ``$error``. A watchdog
 in each run ends it when its cycle budget is spent.
 
@@ -242,6 +242,36 @@ in each run ends it when its cycle budget is spent.
      - The outcomes of Resets and crossings above, with both outcomes seen in
        every ``rst_n`` sweep.
      - 4, 5, 18
+   * - ``half_range``
+     - Two VC-11 groups of two members, whose second member carries an MFI 16
+       below the first, which is M/2 at either width. In group 0 its bytes
+       arrive one word early, so it lags by M/2 - 1 words (12,799 at 32
+       bits). In group 1 they arrive in phase and the lag is exactly M/2.
+       Both groups are enabled before their members send.
+     - No egress word of either group. ``OVERRUNS`` at least one and
+       ``REALIGNS`` equal to it in both groups, ``IRQ_STATUS`` 0x30 and
+       ``irq`` high, both bits set again after a clear. ``ACTIVE`` falls
+       after the disable.
+     - 2, 3
+   * - ``stalled_chunk``
+     - A VC-12 group of three members on tributaries 0 to 2 and one member
+       of group 1 on tributary 3. The scheduler is stopped inside a chunk
+       (below), and meanwhile group 0 is disabled and enabled again, once
+       for each word inside a chunk. Then a member is stopped by a
+       ``MEMBER_CFG`` write in the same window. Then group 0 is disabled in
+       a stalled chunk, and after ``ACTIVE`` has fallen its first slot and
+       ring go to group 1, while the members of group 0 go on sending. The
+       member of group 0 that holds that slot is then stopped by a
+       ``MEMBER_CFG`` write.
+     - Every byte of the stalled chunk. ``ALIGNED`` zero with ``ENABLE`` and
+       ``ACTIVE`` set from the trigger until egress resumes, then a jump
+       straight after the stalled chunk to a later one, and ``ALIGNED`` set
+       again. No overrun, ``REALIGNS`` counts the stop alone. After the
+       disable ``ACTIVE`` stays set and ``GROUP_CFG`` is refused, and the
+       stream ends exactly at the end of the stalled chunk. Group 1 delivers
+       only its own member's payload, and does not realign on the
+       invalidate of a group 0 member that names its slot.
+     - 3, 7, 17
 
 The second review's cases are covered as follows. A member word that arrives
 during the alignment scan (review row 15) can occur at every alignment with
@@ -250,10 +280,43 @@ times at random phases against its members' words. A slot left unwritten by
 such a race holds an older word, or the unwritten contents of a bank, and shows
 as a stale byte. One corrupted MFI string in an aligned member (row 16) is
 injected in ``lom_reset`` on two members. Words of a member of a disabled
-group in slots that another group now uses (row 17) are the last phase of
-``bringup``. An APB read acknowledged just before ``rst_n`` (rows 5 and 18)
+group in slots that another group now uses (row 17) are the last phases of
+``bringup`` and ``stalled_chunk``. An APB read acknowledged just before ``rst_n`` (rows 5 and 18)
 is the ``rst_n`` read sweep of ``resets``, which demands the whole register
 value or ``pslverr`` with zero.
+
+The protocol models' findings are covered as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+   * - Chunk check over half the range
+     - ``half_range``
+   * - Alignment during a chunk
+     - ``stalled_chunk``, the enable and member stop phases
+   * - Reuse of the slots of an active group
+     - ``stalled_chunk``, the last phase, which follows the rule
+   * - Words of a disabled group
+     - ``bringup`` and ``stalled_chunk``, the last phases
+   * - Words during the scan and in the cycle that sets ``ALIGNED``
+     - ``bringup`` and every other alignment with traffic, by chance
+   * - Write window of R - 1
+     - ``mfi_wrap``, an overrun after a stall past the read margin, without
+       the word at which it starts
+
+In ``stalled_chunk`` the scheduler is stopped at a chosen word w of a chunk
+c with no later chunk ready. The members' byte streams pause once each has
+completed word c, which leaves gaps on their tributaries, and ``egr_ready``
+falls when the word eight egress words before word w of chunk c is at the
+head of egress, so that the eight-entry egress FIFO fills up to word w. The
+check of chunk c + 1 then fails, and an alignment has nothing to wait for but
+chunk c. After the trigger the members resume and run R + 8 words while
+``egr_ready`` stays low, which overwrites every slot of the stalled chunk if
+the alignment completes early. Stalls at word 0 of a chunk are not made,
+because the scheduler is then between chunks and an alignment may complete
+at once.
 
 The largest group carries eight VC-12 members, two on each tributary, in
 ``workload``. A group of 63 members would need 63 / 4 members on each bus and
@@ -264,8 +327,9 @@ scan load instead.
 Run times
 ~~~~~~~~~
 
-Cycles of ``clk`` and Verilator processor time of each run at a deskew width of
-32, on this machine, with the kit's SRAM and clock gate models:
+Cycles of ``clk`` at a deskew width of 32, and processor time of each run in
+the sign-off bench build (Verilator, cell models from Liberty) on this
+machine:
 
 .. list-table::
    :header-rows: 1
@@ -275,23 +339,31 @@ Cycles of ``clk`` and Verilator processor time of each run at a deskew width of
      - Seconds
    * - ``workload``
      - 309,000
-     - 9.5
+     - 7.1
    * - ``mfi_wrap``
      - 153,000
-     - 4.8
+     - 3.5
    * - ``bringup``
      - 152,000
-     - 4.9
+     - 4.0
    * - ``lom_reset``
      - 366,000
-     - 11.9
+     - 8.5
    * - ``resets``
      - 53,000
-     - 1.6
+     - 1.1
+   * - ``half_range``
+     - 106,000
+     - 2.8
+   * - ``stalled_chunk``
+     - 194,000
+     - 7.2
 
-The five runs take about 33 s together. The sign-off bench build, with cell
-models from Liberty, ran about a third faster. Most of the time is spent on
-member lock, 160 VC multiframes of each member's bytes.
+The seven runs take 34 to 37 s together against the sign-off limit of 40 s.
+The bench build of ``tb/run.sh``, with the kit's SRAM and clock gate models,
+is about a third slower. Most of the time is spent on member lock, 160 VC
+multiframes of each member's bytes. In ``stalled_chunk`` two member restarts
+wait for the next K4 multiframe, up to 27,000 cycles each.
 
 Running the bench
 -----------------
@@ -302,7 +374,7 @@ four-state simulator, first at a deskew width of 32 and then at 64
 (``+define+VCAT_DESKEW_64``). It adds the kit's SRAM models, the core
 behavioural model with ``FUNCTIONAL``, and the standard cell models for the
 clock gate. Builds and logs go to ``build/tb/``. It prints one PASS or FAIL
-line per run and a final line such as ``20 passed, 0 failed``, and exits
+line per run and a final line such as ``28 passed, 0 failed``, and exits
 non-zero on any failure. Arguments narrow it to one tool, one width or one
 run, for example ``tb/run.sh verilator 64 mfi_wrap``.
 
@@ -334,12 +406,19 @@ a user of such a block would expect:
   the group while it was enabled plus its overruns.
 - An APB access phase that the slave first sees after its own reset has
   ended, because the setup phase fell in the reset, must still complete.
+- Setting ``ENABLE`` while ``ACTIVE`` is still set starts an alignment at the
+  group's enable, so it adds nothing to ``REALIGNS`` and does not set
+  ``IRQ_STATUS.REALIGN``. The egress stream of the old alignment goes on to
+  the end of its chunk and then jumps.
+- With two members exactly M/2 apart, either may count as the newest, since
+  neither difference exceeds M/2. Both choices must end in an overrun and no
+  egress word.
 
 Misses and weaknesses
 ---------------------
 
-Failures seen with the RTL of this checkout, in Verilator and in the
-four-state simulator alike:
+With the RTL of this checkout every run passes in Verilator at both widths,
+and every run but one passes in the four-state simulator:
 
 .. list-table::
    :header-rows: 1
@@ -348,21 +427,13 @@ four-state simulator alike:
    * - Run
      - Where
      - Failure
-   * - ``workload``
-     - width 32 only, about 2,300,000 ns, group 0
-     - Once the four groups of 63 members without traffic are enabled, group 0
-       overruns (``GROUP_COUNT`` 0x00010001, ``IRQ_STATUS`` 0x30) and its
-       egress jumps from chunk 62364 with no realignment expected. The
-       specification asks for full load under any provisioning. The figure
-       of the steady window before this phase is 666.7 bytes per 1000 cycles,
-       but the failing run does not record it for sign-off.
-   * - ``bringup``
-     - both widths, about 1,034,000 ns
-     - With ``MEMBER_SEL`` naming member 127, a write of ``MEMBER_CFG`` ends
-       with ``pslverr`` and a read returns 0x00000001. The interface chapter
-       asks for a read of zero and an ignored write with OKAY for any member
-       beyond the partition's count. Member 127 reaches the partition's
-       ``PART_CFG`` address instead.
+   * - ``lom_reset``
+     - simulator with its random start, both widths, 4 ns
+     - At the first ``clk`` edge the RTL assertions at ``vcat_member.sv``
+       line 472 and ``vcat_member_sender.sv`` lines 221 and 222 fail in
+       ``u_member2``. They are meant to be armed only after the first reset,
+       but the random start can set the flag that arms them. The bench
+       itself ends with ``BENCH PASS``.
 
 Weaknesses of the bench:
 
@@ -382,4 +453,17 @@ Weaknesses of the bench:
   of each member are not checked.
 - In the four-state simulator, ``lom_reset`` starts from unknown values
   rather than random ones until the make include gives ``SIM_RANDOM_START``.
+- ``half_range`` sees a chunk check that passes only through egress words. A
+  scheduler that passed a check but then read nothing would go unseen.
+- ``stalled_chunk`` places the scheduler inside a chunk from the egress FIFO
+  depth of eight that the interface chapter gives. It makes two stall points
+  at a width of 32, where a chunk of three members is three words, and five
+  at 64. A stall between chunks is not made.
+- The member in ``stalled_chunk`` is stopped by a ``MEMBER_CFG`` write, not
+  by a loss of multiframe, which would take five K4 multiframes to recover.
+- ``ALIGNED`` of a disabled group whose last chunk is stalled is not checked.
+  The specification has it fall with ``ACTIVE`` at the chunk boundary, and
+  nothing outside the unit depends on it.
+- Slots and rings given to another group while the old one is still
+  ``ACTIVE`` have no defined outcome, so no run tries it.
 - Coverage and mutant scores have not been measured with these runs.

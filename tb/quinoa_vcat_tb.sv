@@ -149,7 +149,7 @@ module quinoa_vcat_tb;
           countdown[p] = pace - 1;
           stream = round[p][turn[p]];
           turn[p] = (turn[p] + 1) % round[p].size();
-          if (stream != null) begin
+          if (stream != null && !stream.paused()) begin
             stream.next(data, v5, k4);
             ing_data[p] = data;
             ing_member[p] = 7'(stream.member);
@@ -178,9 +178,10 @@ module quinoa_vcat_tb;
   longint egress_words = 0;
 
   // a stall armed for a group starts when its word at the head of egress
-  // lies inside a chunk
+  // lies inside a chunk, or starts at byte stall_position of its stream
   bit stall_armed = 0;
   int stall_group = 0;
+  longint stall_position = -1;
 
   always @(negedge clk) begin
     reset_edges = rst_n ? 0 : reset_edges + 1;
@@ -199,7 +200,8 @@ module quinoa_vcat_tb;
       if (holding && (egr_valid !== 1'b1 || egr_data !== held_data || egr_group !== held_group))
         error($sformatf("egress word %08h of group %0d changed before it was taken", held_data, held_group));
       if (stall_armed && egr_valid === 1'b1 && egr_group === 6'(stall_group) && model.boards[stall_group].synced &&
-          model.boards[stall_group].position % model.boards[stall_group].chunk_bytes() != 0) begin
+          (stall_position < 0 ? model.boards[stall_group].position % model.boards[stall_group].chunk_bytes() != 0 :
+                                model.boards[stall_group].position == stall_position)) begin
         ready_forced_low = 1;
         stall_armed = 0;
       end
@@ -468,6 +470,49 @@ module quinoa_vcat_tb;
     end
   endtask
 
+  // Stop the scheduler at a given word of a chunk of the group, with no later
+  // chunk that could pass its check. The members pause after the word of that
+  // chunk, and egr_ready falls as many egress words before it as the egress
+  // FIFO holds.
+  task automatic stall_scheduler(int group, int word, output longint chunk);
+    vcat_scoreboard board = model.boards[group];
+    int chunk_words = board.chunk_bytes() / 4;
+    int head = ((word - EGRESS_FIFO_WORDS) % chunk_words + chunk_words) % chunk_words;
+    int ahead = (head + EGRESS_FIFO_WORDS) / chunk_words;
+    bit paused;
+
+    chunk = board.newest_word() + ahead + 2;
+    foreach (board.members[i])
+      board.members[i].pause_after = chunk;
+    stall_group = group;
+    stall_position = (chunk - ahead) * board.chunk_bytes() + 4 * head;
+    stall_armed = 1;
+    wait (ready_forced_low);
+    stall_position = -1;
+    do begin
+      clocks(16);
+      paused = 1;
+      foreach (board.members[i])
+        paused &= board.members[i].paused();
+    end while (!paused);
+    clocks(64);
+  endtask
+
+  task automatic resume_members(int group);
+    foreach (model.boards[group].members[i])
+      model.boards[group].members[i].pause_after = -1;
+  endtask
+
+  // GROUP_CTRL bits that the model leaves open; -1 skips a bit
+  task automatic expect_control(int group, int enable, int active, int aligned);
+    bit [31:0] value;
+    read(GROUP_CTRL + 12'(4 * group), value);
+    if (enable >= 0 && value[0] != enable[0] || active >= 0 && value[8] != active[0] ||
+        aligned >= 0 && value[9] != aligned[0])
+      error($sformatf("group %0d GROUP_CTRL is %08h, expected ENABLE %0d, ACTIVE %0d, ALIGNED %0d", group, value,
+                      enable, active, aligned));
+  endtask
+
   task automatic check_counts(int group, int overruns);
     bit [31:0] value;
     read(GROUP_COUNT + 12'(4 * group), value, 0);
@@ -508,6 +553,8 @@ module quinoa_vcat_tb;
       "bringup": test_bringup();
       "lom_reset": test_lom_reset();
       "resets": test_resets();
+      "half_range": test_half_range();
+      "stalled_chunk": test_stalled_chunk();
       default: error($sformatf("no test named %s", name));
     endcase
     finish_run();

@@ -15,6 +15,9 @@ class vcat_member_stream;
   // bytes before quiet_until carry no flags, so the member is out of frame
   longint quiet_until;
 
+  // the tributary skips the member's turns once it has completed this word
+  longint pause_after;
+
   bit [7:0] parity;
   longint last_word;
   longint bytes_sent;
@@ -37,6 +40,7 @@ class vcat_member_stream;
     this.first_k4 = first_k4;
     this.index = -delay;
     quiet_until = 0;
+    pause_after = -1;
     parity = 0;
     last_word = -1;
     bytes_sent = 0;
@@ -57,6 +61,10 @@ class vcat_member_stream;
 
   function longint k4_number();
     return first_k4 + (index < 0 ? -1 : index / (32 * frame_bytes(vc11)));
+  endfunction
+
+  function bit paused();
+    return pause_after >= 0 && last_word >= pause_after;
   endfunction
 
   function void next(output logic [7:0] data, output logic v5, output logic k4);

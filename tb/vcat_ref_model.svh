@@ -55,6 +55,7 @@ class vcat_ref_model;
       overrun_allowed[g] = 0;
       boards[g].open = 0;
       boards[g].synced = 0;
+      boards[g].silent = 0;
       boards[g].candidates.delete();
     end
   endfunction
@@ -154,7 +155,11 @@ class vcat_ref_model;
     end else if (a >= GROUP_CFG && a < GROUP_CTRL)
       group_config[g] = data & 32'h3FFF_FF7F;
     else if (a >= GROUP_CTRL && a < GROUP_COUNT) begin
-      if (data[0] && !group_enable[g]) begin
+      if (data[0] && !group_enable[g] && boards[g].open) begin
+        group_enable[g] = 1;
+        group_active[g] = 1;
+        boards[g].resume();
+      end else if (data[0] && !group_enable[g]) begin
         group_enable[g] = 1;
         group_active[g] = 1;
         boards[g].start(group_config[g][0], group_seed[g], group_members[g]);

@@ -9,6 +9,7 @@ class vcat_scoreboard;
   bit open;
   bit synced;
   bit resync_allowed;
+  bit silent;
 
   // next byte of the group's payload stream, chunk t starting at t * chunk_bytes()
   longint position;
@@ -16,15 +17,18 @@ class vcat_scoreboard;
 
   longint words;
   int resyncs;
+  longint jumped_from;
 
   function new(int group);
     this.group = group;
     open = 0;
     synced = 0;
     resync_allowed = 0;
+    silent = 0;
     position = 0;
     words = 0;
     resyncs = 0;
+    jumped_from = -1;
     size = 1;
     seed = 0;
     vc11 = 0;
@@ -85,6 +89,12 @@ class vcat_scoreboard;
     candidates.delete();
   endfunction
 
+  // enabled again before its last chunk has left: the stream goes on and may
+  // jump at the next chunk boundary
+  function void resume();
+    resync_allowed = 1;
+  endfunction
+
   // after the group has drained: its stream must end on a chunk boundary
   function void finish();
     if (synced && position % chunk_bytes() != 0)
@@ -127,6 +137,10 @@ class vcat_scoreboard;
       fail(data, "word of a group that is not enabled");
       return;
     end
+    if (silent) begin
+      fail(data, "word of a group whose chunk check must fail");
+      return;
+    end
     if (members.size() == 0) begin
       fail(data, "word of a group whose members never send");
       return;
@@ -149,6 +163,7 @@ class vcat_scoreboard;
       if (!resync_allowed)
         fail(data, $sformatf("jump from chunk %0d with no realignment expected", chunk()));
       previous = chunk();
+      jumped_from = previous;
       synced = 0;
       find_candidates(previous);
     end else if (candidates.size() == 0) begin

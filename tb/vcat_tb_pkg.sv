@@ -12,6 +12,7 @@ package vcat_tb_pkg;
   localparam int MAX_MEMBERS = 84;
   localparam bit [10:0] ALIGNMENT_SIGNAL = 11'b01111111110;
   localparam bit [31:0] ID_VALUE = 32'h5156_0001;
+  localparam int EGRESS_FIFO_WORDS = 8;
 
   // register map
   localparam bit [11:0] ID = 12'h000;

@@ -618,3 +618,195 @@
     end
     check_interrupts();
   endtask
+
+  // Two VC-11 groups whose members lie half the time range apart: MFI 16
+  // apart is M/2 at either width. In group 0 the lagging member's bytes come
+  // one word early, so it lags by M/2 - 1; in group 1 by exactly M/2. No chunk
+  // check may pass, and the leading member overruns again and again.
+  task automatic test_half_range();
+    int unsigned seeds[2];
+    vcat_member_stream streams[2][$];
+    longint start;
+    bit all_sending;
+    bit [31:0] value;
+
+    foreach (seeds[i])
+      seeds[i] = $urandom;
+    cycle_limit = k4_cycles(1, 1) * 8;
+    power_on();
+    set_partitions(1, 1, 1, 1);
+    streams[0].push_back(add_stream(0, 12, 1, seeds[0], 0, 32 + 20, 0));
+    streams[0].push_back(add_stream(1, 13, 1, seeds[0], 1, 32 + 4, -delay_bytes(1, 1)));
+    streams[1].push_back(add_stream(2, 14, 1, seeds[1], 0, 32 + 20, 0));
+    streams[1].push_back(add_stream(3, 15, 1, seeds[1], 1, 32 + 4, 0));
+    provision_group(0, 0, 0, streams[0]);
+    provision_group(1, 2, 48, streams[1]);
+    for (int g = 0; g < 2; g++) begin
+      model.boards[g].silent = 1;
+      model.overrun_allowed[g] = 1;
+    end
+    model.irq_maybe = 6'h30;
+    enable_group(0, 1);
+    enable_group(1, 1);
+    write(IRQ_ENABLE, 32'h30);
+    ingress_on = 1;
+
+    start = cycle;
+    do begin
+      clocks(1024);
+      all_sending = 1;
+      foreach (streams[g, k])
+        all_sending &= model.members[streams[g][k].partition][streams[g][k].member].sending;
+    end while (!all_sending && cycle - start < k4_cycles(1, 1) * 7);
+    if (!all_sending)
+      error("the members do not send");
+
+    // several overrun periods of the leading member
+    clocks(word_cycles(1, 1) * ring_words(1) * 4);
+    foreach (streams[g, k])
+      check_member(streams[g][k]);
+    for (int g = 0; g < 2; g++) begin
+      expect_control(g, 1, 1, -1);
+      read(GROUP_COUNT + 12'(4 * g), value, 0);
+      if (value[15:0] == 0 || value[31:16] != value[15:0])
+        error($sformatf("group %0d counts %0d overruns and %0d realigns half the range apart", g, value[15:0],
+                        value[31:16]));
+    end
+    read(IRQ_STATUS, value, 0);
+    if (value[5:0] != 6'h30)
+      error($sformatf("IRQ_STATUS is %02h, expected OVERRUN and REALIGN alone", value[5:0]));
+    if (irq !== 1'b1)
+      error("irq is low with OVERRUN and REALIGN set and enabled");
+    model.irq_status = value[5:0];
+    clear_interrupts();
+
+    // the next overrun sets both bits again
+    clocks(word_cycles(1, 1) * ring_words(1) * 2);
+    read(IRQ_STATUS, value, 0);
+    if (value[5:0] != 6'h30)
+      error($sformatf("IRQ_STATUS is %02h after a clear, expected OVERRUN and REALIGN again", value[5:0]));
+    model.irq_status = value[5:0];
+
+    for (int g = 0; g < 2; g++) begin
+      enable_group(g, 0);
+      drain_group(g);
+    end
+    if (egress_words != 0)
+      error($sformatf("%0d egress words from groups whose chunk check must fail", egress_words));
+  endtask
+
+  // A VC-12 group of three members. The scheduler is stopped inside a chunk
+  // by egress backpressure, at each word of a chunk in turn, and the group is
+  // disabled and enabled again meanwhile; then a member is stopped in the same
+  // window; then the group is disabled in a stalled chunk and its slots and
+  // rings go to group 1 once ACTIVE has fallen.
+  task automatic test_stalled_chunk();
+    int unsigned seeds[2];
+    vcat_member_stream streams[$];
+    vcat_member_stream spare;
+    longint hold = word_cycles(0, 1) * (ring_words(0) + 8);
+    longint chunk;
+    int chunk_words;
+    int resyncs;
+    bit refused;
+
+    foreach (seeds[i])
+      seeds[i] = $urandom;
+    cycle_limit = k4_cycles(0, 1) * 12;
+    power_on();
+    set_partitions(0, 0, 0, 0);
+    for (int k = 0; k < 3; k++)
+      streams.push_back(add_stream(k, 20 + k, 0, seeds[0], k, 32 + 10, delay_bytes(0, $urandom_range(2))));
+    spare = add_stream(3, 50, 0, seeds[1], 0, 32 + 10, 0);
+    provision_group(0, 0, 0, streams);
+    provision_group(1, 16, 512, '{spare});
+    enable_group(0, 1);
+    write(IRQ_ENABLE, 32'h3F);
+    ingress_on = 1;
+    wait_synced(0, k4_cycles(0, 1) * 7);
+    foreach (streams[i])
+      check_member(streams[i]);
+    expect_flow('{0}, 2000);
+    chunk_words = model.boards[0].chunk_bytes() / 4;
+
+    // The alignment of the enable must wait for the stalled chunk. The members
+    // resume and run a ring and more past it, which overwrites the chunk's
+    // slots if the alignment completes early.
+    for (int word = 1; word < chunk_words; word++) begin
+      stall_scheduler(0, word, chunk);
+      resyncs = model.boards[0].resyncs;
+      enable_group(0, 0);
+      enable_group(0, 1);
+      expect_control(0, 1, 1, 0);
+      resume_members(0);
+      clocks(hold);
+      expect_control(0, 1, 1, 0);
+      ready_forced_low = 0;
+      wait_resync(0, resyncs, k4_cycles(0, 1) / 4);
+      if (model.boards[0].jumped_from != chunk + 1)
+        error($sformatf("group 0 stalled in chunk %0d resumed after chunk %0d", chunk,
+                        model.boards[0].jumped_from - 1));
+      expect_flow('{0}, 1000);
+      expect_control(0, 1, 1, 1);
+    end
+    check_counts(0, 0);
+    check_interrupts();
+
+    // a member stopped by a write of its configuration starts an alignment
+    // that waits in the same way
+    select(streams[1].partition, streams[1].member);
+    stall_scheduler(0, 1, chunk);
+    resyncs = model.boards[0].resyncs;
+    write(MEMBER_CFG, model.members[streams[1].partition][streams[1].member].config_value());
+    expect_control(0, 1, 1, 0);
+    resume_members(0);
+    clocks(hold);
+    expect_control(0, 1, 1, 0);
+    ready_forced_low = 0;
+    wait_resync(0, resyncs, k4_cycles(0, 1) * 2);
+    if (model.boards[0].jumped_from != chunk + 1)
+      error($sformatf("group 0 stalled in chunk %0d resumed after chunk %0d", chunk, model.boards[0].jumped_from - 1));
+    expect_flow('{0}, 1000);
+    check_member(streams[1]);
+    check_counts(0, 0);
+    check_interrupts();
+    clear_interrupts();
+
+    // disabled in a stalled chunk: ACTIVE holds, GROUP_CFG is refused, and
+    // the chunk leaves whole and last once egress takes it
+    stall_scheduler(0, chunk_words - 1, chunk);
+    enable_group(0, 0);
+    expect_control(0, 0, 1, -1);
+    write_register(GROUP_CFG, group_value(0, 2, 100, 1000), refused);
+    if (!refused)
+      error("a GROUP_CFG write to a disabled group with a stalled chunk ended OKAY");
+    check(GROUP_CFG);
+    resume_members(0);
+    clocks(hold);
+    expect_control(0, 0, 1, -1);
+    ready_forced_low = 0;
+    drain_group(0);
+    if (model.boards[0].position != (chunk + 1) * model.boards[0].chunk_bytes())
+      error($sformatf("group 0 disabled in chunk %0d stopped at byte %0d of its stream, not at the end of that chunk",
+                      chunk, model.boards[0].position));
+
+    // only now do the slot and ring of member 0 of group 0 go to group 1,
+    // while the members of group 0 go on sending
+    select(spare.partition, spare.member);
+    write(MEMBER_LOC, {3'd0, 13'd0, 7'd0, 9'd0});
+    write(GROUP_CFG + 12'h4, group_value(0, 1, 0, 0));
+    enable_group(1, 1);
+    wait_synced(1, k4_cycles(0, 1) * 2);
+    expect_flow('{1}, 2000);
+    foreach (streams[i])
+      expect_sending(streams[i], 1);
+
+    // the invalidate of member 0 of group 0 names the slot that group 1 now
+    // uses, and must be dropped with its disabled group
+    select(streams[0].partition, streams[0].member);
+    write(MEMBER_CFG, model.members[streams[0].partition][streams[0].member].config_value());
+    expect_flow('{1}, 2000);
+    check_counts(0, 0);
+    check_counts(1, 0);
+    check_interrupts();
+  endtask
