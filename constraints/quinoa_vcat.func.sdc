@@ -59,13 +59,22 @@ set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[23]}]
 set_output_delay {*}$pclk_outside -max 6.0 [get_ports {scan_out[23]}]
 set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[23]}]
 
+# scan controls
+# The flow lifts the case analysis on scan_en so that shift paths get hold
+# repair, and every scan enable pin is then timed from this budget.
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$clk_outside -max 2.4 $scan_controls
+set_input_delay {*}$clk_outside -min 0.0 $scan_controls
+
 # resets
 set_input_delay {*}$clk_outside -max 2.4 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside -max 6.0 [get_ports presetn]
 set_input_delay {*}$pclk_outside -min 0.0 [get_ports presetn]
 # rst_n and presetn are asserted asynchronously and each meets a reset
-# synchronizer first, so the pin only needs its wire bounded to one clk period
+# synchronizer first, so the pin only needs its wire bounded to one clk period.
+# The bound counts from the clock edge with the port budget inside it, which
+# leaves presetn under a nanosecond, so its synchronizers stand at its pin.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the synchronizer's first stage may capture either value, so no hold check
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -164,10 +164,10 @@ Deskew banks and hub
 --------------------
 
 Bank 2k of pair k is mirrored (MX) below and bank 2k+1 stands in R0 above, so
-that both face the shared pin channel of 94.50 um, 0.60 um clear of its first
-and last rails. Pairs 0 and 1 are at the south edge under ``u_member2``;
-pairs 2 to 7 fill two rows of three columns east of the spine, the upper row
-8.40 um below the notch.
+that both face the shared pin channel of 94.50 um (25 rows), each 0.60 um
+clear of the channel's row edge. Pairs 0 and 1 are at the south edge under
+``u_member2``; pairs 2 to 7 fill two rows of three columns east of the spine,
+the upper row 8.40 um below the notch.
 
 .. list-table::
    :header-rows: 1
@@ -196,17 +196,28 @@ group context (784.48 x 64.36 um) lies flat on the south edge at
 x = 2088.48 um and the order table beside it at x = 2892.96 um, both mirrored
 so that their pins face the hub's logic.
 
-A pair's channel holds two banks' input and output registers (168 flops),
-two clock gates, 220 ties for the memories' test and mask pins and about 88
-hold buffers, some 14,000 um\ :sup:`2` of its 39,370 um\ :sup:`2`, and the
-stations' registers (106 flops, 6,700 um\ :sup:`2`) where the placer puts
-them in it. Each bank's input and output registers are held by a placement
-region to the eight rows (30.24 um) next to its own pins. The legalizer keeps
-every cell that is not in a region's group out of it, so the regions leave
-the middle nine rows free for the ties, the hold buffers and the stations.
-A region over the whole channel pushed the ties 200 um away, behind the
-banks, and left the global route 48,000 tracks short. The regions are made
-in ``pdn.tcl``, after the scan swap, which replaces every flop.
+The channel's 25 rows lose the first and the last along the banks, because
+a rail 0.60 um from a memory's pin edge carries a via stack under every
+TopMetal1 strap, and those stacks shut in the Metal2 pins beneath the strap.
+With such rails the router found no access point for 104 bank pins. Every
+row with a rail nearer than 2 um to a memory's pin edge is therefore cut
+back along the memory, which leaves the pins 4.38 um of free Metal2 and
+Metal3 to escape through. The hub memories need no cut, since their nearest
+rails already lie 3.68 um (group context) and 5.22 um (order table) from
+their pins.
+
+A pair's channel then holds two banks' input and output registers (168
+flops), two clock gates, 220 ties for the memories' test and mask pins and
+about 88 hold buffers, some 14,000 um\ :sup:`2` of the 36,220 um\ :sup:`2`
+of its 23 rows, and the stations' registers (106 flops, 6,700 um\ :sup:`2`)
+where the placer puts them in it. Each bank's input and output registers are
+held by a placement region to the eight rows (30.24 um) next to the cut row
+at its own pins. The legalizer keeps every cell that is not in a region's
+group out of it, so the regions leave the middle seven rows free for the
+ties, the hold buffers and the stations. A region over the whole channel
+pushed the ties 200 um away, behind the banks, and left the global route
+48,000 tracks short. The regions are made in ``pdn.tcl``, after the scan
+swap, which replaces every flop.
 
 Channels and track budgets
 --------------------------
@@ -333,7 +344,8 @@ of the registers of each station, in the placed top.
 No station lies more than 2.1 mm from the one before it, within the 2.5 mm
 that the seven-cycle latency allows; the farthest bank, 15, returns over
 2.05 mm. At the placement, with ideal clocks, the worst setup slack of the
-top is +0.13 ns. Hold into the memories at the fast corner needs about
+top is -0.20 ns, on ``cfg_write`` into ``u_member0``. The clock tree and
+its repair close it, and the routed top has +0.57 ns. Hold into the memories at the fast corner needs about
 0.3 ns on each of the 44 used inputs of a bank, 704 in all, which the hold
 repair adds as delay cells in the middle rows of the pair channels.
 
@@ -379,6 +391,16 @@ Pins
 North-edge pins of a bus are 0.96 um apart, south-edge pins 1.92 um and
 west-edge pins 2.52 um. The east edge and the notch's edges carry no pins. The
 supply pins are the TopMetal2 straps.
+
+The reset inputs are bounded to one ``clk`` period from the clock edge, with
+the port budget and the mean clock arrival counted inside the bound. For
+``presetn`` that budget is 6 ns, which leaves under 0.7 ns for its wire
+after the setup time of the first stage. Its two synchronizers
+(``u_pclk_reset`` and ``u_bridge_reset``) and their scan bypass muxes are
+therefore held by a placement region of four rows and 30 um beside the pin,
+against the west edge. Their outputs are ordinary timed paths with a whole
+period to reach the APB logic. The synchronizers of ``rst_n`` have about
+3 ns for their wire and stay with their loads in the spine.
 
 Power grid
 ----------
@@ -454,6 +476,8 @@ targets:
    * - Memories
      - each pair MX under R0 with at least 94.50 um between them; the hub's
        memories MX
+   * - Memory pin edges
+     - no row, and so no rail, within 2 um of a memory's pin edge
    * - Bank registers
      - every flop of ``g_bank[i].u_bank`` in its pair's channel
    * - Routing layers
@@ -465,7 +489,10 @@ What was run
 The figures in this chapter come from synthesis of the top at both widths,
 the flow's floorplan and placement stages, the floorplan check and a global
 route of the placed top, all with the partition's abstract and timing views
-of 844.80 x 521.64 um. Clock tree synthesis, hold repair, detailed routing and
-sign-off have not run on this floorplan, so the track use, the distances, the
-slack and the drop are estimates. The drop rests on default switching
+of 844.80 x 521.64 um. The top has since gone through clock tree synthesis,
+hold repair, detailed routing and the finish stage on the same views. The
+router left no violations. The worst setup and hold slacks are +0.57 ns and
++0.10 ns on global-route parasitics, and +0.59 ns and +0.09 ns with
+extracted ones. Sign-off has not run on this floorplan, so the track use, the
+distances and the drop are estimates. The drop rests on default switching
 activity, not on the workload.

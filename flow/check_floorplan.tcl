@@ -178,7 +178,13 @@ if {[info exists scan_chains]} {
                     incr length
                     set net [[$last findITerm Q] getNet]
                 } else {
-                    if {[llength $flops] == 0 && [llength $ports] == 1} {
+                    # the last flop may also drive a functional output (pready)
+                    foreach port $ports {
+                        if {[lindex $port 1] eq "$scan_out_port\[$index\]"} {
+                            set end [lindex $port 1]
+                        }
+                    }
+                    if {$end eq "" && [llength $flops] == 0 && [llength $ports] == 1} {
                         set end [lindex $ports 0 1]
                     }
                     break

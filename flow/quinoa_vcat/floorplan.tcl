@@ -190,7 +190,48 @@ foreach inst [$block getInsts] {
 # rows
 # Row pieces narrower than one set of TopMetal1 straps could miss both
 # supplies, so they are dropped, which also empties the partition channels.
-cut_rows -halo_width_x 1.0 -halo_width_y [expr {$macro_row_clearance - 0.1}] -row_min_width [expr {$top_strap_pitch + $top_strap_width}]
+set row_min_width [expr {$top_strap_pitch + $top_strap_width}]
+cut_rows -halo_width_x 1.0 -halo_width_y [expr {$macro_row_clearance - 0.1}] -row_min_width $row_min_width
+
+# rows clear of the memories' pin edges
+# Every rail carries a via stack up to TopMetal1 under each strap, and on the
+# rail 0.6 um from a memory's pin edge those stacks shut in the Metal2 pins
+# below the strap. Rows with a rail nearer than pin_rail_clearance to the pin
+# edge are cut back along the memory, so the first rail stands a row away.
+set site_width [$site getWidth]
+set sram_masters [concat $bank_masters $order_table_master $group_context_master]
+set clearance [expr {round($pin_rail_clearance * $dbu)}]
+set row_pieces 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 {set pin_edge [$box yMin]}
+    MX {set pin_edge [$box yMax]}
+    default {error "memory [$inst getName] is [$inst getOrient], expected R0 or MX"}
+  }
+  set cut_x0 [expr {[$box xMin] - round(1.0 * $dbu)}]
+  set cut_x1 [expr {[$box xMax] + round(1.0 * $dbu)}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= $cut_x0 || [$row_box xMin] >= $cut_x1} continue
+    if {abs([$row_box yMin] - $pin_edge) >= $clearance && abs([$row_box yMax] - $pin_edge) >= $clearance} continue
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    set end_x [$row_box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($cut_x0 - $origin_x) / $site_width}]
+    if {$west_sites * $site_width >= $row_min_width * $dbu} {
+      odb::dbRow_create $block "${name}_[incr row_pieces]" $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$origin_x + (($cut_x1 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($end_x - $east_x) / $site_width}]
+    if {$east_sites * $site_width >= $row_min_width * $dbu} {
+      odb::dbRow_create $block "${name}_[incr row_pieces]" $site $east_x $origin_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
 
 # channels between partitions carry wires only
 # Buffers in the channel between the partition rows drew the west column's

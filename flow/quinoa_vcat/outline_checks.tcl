@@ -183,6 +183,24 @@ for {set pair 0} {$pair < [dict size $banks] / 2} {incr pair} {
 }
 result "bank pairs and hub memories" $problems
 
+# memory pin edges: no row, and so no rail, nearer than pin_rail_clearance
+set problems {}
+set memories 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [concat $bank_masters $group_context_master $order_table_master]} continue
+  incr memories
+  set box [box_microns [$inst getBBox]]
+  set edge [lindex $box [expr {[$inst getOrient] eq "R0" ? 1 : 3}]]
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] x0 y0 x1 y1
+    if {$x1 <= [lindex $box 0] || $x0 >= [lindex $box 2]} continue
+    if {min(abs($y0 - $edge), abs($y1 - $edge)) < $pin_rail_clearance - 0.005} {
+      lappend problems "[$inst getName]: row [$row getName] at [format %.2f [expr {min(abs($y0 - $edge), abs($y1 - $edge))}]] um"
+    }
+  }
+}
+result "rails clear of $memories memory pin edges" $problems
+
 # read path stations: each bank's input and output registers in its pair's channel
 set problems {}
 set registers 0

@@ -1,13 +1,24 @@
 # read path stations
-# Each bank's input and output registers are kept to the rows of the channel
-# next to its own pins. The legalizer keeps every other cell out of such a
-# region, so the middle rows stay free for ties, hold buffers and the
-# stations' logic. The regions are made here because the scan swap before
-# this script replaces every flop, which drops it from its group.
+# Each bank's input and output registers are kept to the first rows of the
+# channel past the cut at its own pins. The legalizer keeps every other cell
+# out of such a region, so the middle rows stay free for ties, hold buffers
+# and the stations' logic. The regions are made here because the scan swap
+# before this script replaces every flop, which drops it from its group.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set register_depth [expr {$register_rows * $row_height}]
+set first_row [lindex [$block getRows] 0]
+set row_pitch [[$first_row getSite] getHeight]
+set row_base [lindex [$first_row getOrigin] 1]
+set register_depth [expr {$register_rows * $row_pitch / double($dbu)}]
+
+# the row edge at or beyond y, going up (1) or down (-1)
+proc first_row_edge {y direction} {
+  global row_pitch row_base
+  set rows [expr {($y - $row_base) / double($row_pitch)}]
+  set rows [expr {$direction > 0 ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  expr {$row_base + round($rows) * $row_pitch}
+}
+
 set members {}
 set bank_boxes {}
 foreach inst [$block getInsts] {
@@ -24,13 +35,12 @@ dict for {index placed} $bank_boxes {
   if {![dict exists $members $index]} {
     error "no registers of g_bank\[$index\].u_bank found for its placement region"
   }
-  set margin [expr {round($macro_row_clearance * $dbu)}]
   set depth [expr {round($register_depth * $dbu)}]
   if {$orient eq "MX"} {
-    set y0 [expr {[$box yMax] + $margin}]
+    set y0 [first_row_edge [expr {[$box yMax] + $pin_rail_clearance * $dbu}] 1]
     set y1 [expr {$y0 + $depth}]
   } else {
-    set y1 [expr {[$box yMin] - $margin}]
+    set y1 [first_row_edge [expr {[$box yMin] - $pin_rail_clearance * $dbu}] -1]
     set y0 [expr {$y1 - $depth}]
   }
   set region [odb::dbRegion_create $block "bank${index}_registers"]
@@ -40,6 +50,50 @@ dict for {index placed} $bank_boxes {
   foreach inst [dict get $members $index] {
     $group addInst $inst
   }
+}
+
+# reset synchronizers at their pin
+# After its 6 ns port budget and the mean clock arrival, the bound on presetn
+# leaves under a nanosecond for the wire, so its synchronizers and their scan
+# bypass muxes are held beside the pin. Their outputs are ordinary timed paths.
+dict for {port synchronizers} $pin_synchronizers {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port for its reset synchronizers"
+  }
+  set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+  set y0 [first_row_edge [expr {$pin_y - $synchronizer_rows * $row_pitch / 2}] -1]
+  set y1 [expr {$y0 + $synchronizer_rows * $row_pitch}]
+  set x0 [expr {round($core_margin_x * $dbu)}]
+  set x1 [expr {$x0 + round($synchronizer_width * $dbu)}]
+  set cells {}
+  foreach name $synchronizers {
+    foreach stage {first_stage second_stage} {
+      set found [lmap inst [$block getInsts] {
+        if {![string match "$name.$stage*" [$inst getName]]} continue
+        set inst
+      }]
+      if {[llength $found] != 1} {
+        error "expected one $name.$stage, found [llength $found]"
+      }
+      lappend cells {*}$found
+    }
+    set second_stage [lindex $found 0]
+    foreach iterm [[[$second_stage findITerm Q] getNet] getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A0" &&
+          [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block "${port}_synchronizers"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region "${port}_synchronizers"]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts "region ${port}_synchronizers: [llength $cells] cells"
 }
 
 # supply nets

@@ -28,6 +28,12 @@ set bank_pair_gap 5.0
 set bank_column_gap 20.16
 set spine_width 180.0
 set register_rows 8
+set pin_rail_clearance 2.0
+
+# floorplan: reset synchronizers held at their pin
+set pin_synchronizers {presetn {u_pclk_reset u_bridge_reset}}
+set synchronizer_width 30.0
+set synchronizer_rows 4
 
 # floorplan: hub memories
 set order_table_master RM_IHPSG13_1P_512x16_c2_bm_bist

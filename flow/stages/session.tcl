@@ -88,9 +88,18 @@ proc report_gates {name drc_report} {
     # an endpoint that only a set_max_delay bounds is timed, though
     # check_setup lists it
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
+    # the layout timer also lists an input port that drives nothing (paddr[1:0]
+    # of the word-aligned apb), which is no endpoint of any path
     set open 0
+    set unused {}
     foreach line [split $text \n] {
         if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+            continue
+        }
+        set bterm [$block findBTerm $pin_name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+            ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+            lappend unused $pin_name
             continue
         }
         set pins [get_pins -quiet $pin_name]
@@ -99,6 +108,9 @@ proc report_gates {name drc_report} {
         }
     }
     lappend lines [list unconstrained $open [expr {$open == 0 ? "pass" : "fail"}]]
+    if {[llength $unused]} {
+        puts "$name: input ports without loads, not counted as endpoints: [join $unused]"
+    }
 
     set unrouted 0
     foreach net [$block getNets] {
