@@ -171,7 +171,7 @@ eqcheck:
 
 early: place
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(NUM_THREADS) --early $(BUILD_DIR)/3_place.def \
-	    --out build/signoff_early_$(LEVEL)
+	    --out $(BUILD_ROOT)/signoff_early_$(LEVEL)
 
 test:
 	tb/run.sh
@@ -186,9 +186,8 @@ signoff:
 	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS)
 
 # what every landing runs: the sources against their limits, then each level
-# at full size as far as its flow has reached (the top has not routed yet, so
-# it stops after the clock tree with a slack gate there), with its floorplan,
-# constraint and equivalence checks, and the own checks
+# at full size through detailed routing with its gate, floorplan, constraint
+# and equivalence checks, and the own checks
 SIGNOFF_CI_CHECKS ?= lock,design,bench
 CI_LEVELS ?= vcat_member quinoa_vcat
 ci:
@@ -197,9 +196,7 @@ ci:
 	        --out build/signoff_ci_$$level || exit 1; \
 	done
 	$(MAKE) LEVEL=vcat_member views gate check_floorplan early eqcheck
-	$(MAKE) LEVEL=quinoa_vcat cts
-	flow/stage_gate.sh quinoa_vcat 4_cts
-	$(MAKE) LEVEL=quinoa_vcat check_floorplan early eqcheck
+	$(MAKE) LEVEL=quinoa_vcat gate check_floorplan early eqcheck
 	$(MAKE) xcheck scan-shift
 
 xcheck:
@@ -217,4 +214,4 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff_early_$(LEVEL)
+	rm -rf $(BUILD_DIR) $(BUILD_ROOT)/signoff_early_$(LEVEL)
