@@ -41,9 +41,20 @@ macro area over the core.
      - 1
      - not routed
      - 3,834,430 (48%)
+   * - top-2
+     - c8acbb7
+     - ``quinoa_vcat``
+     - final, GDS with the partitions merged
+     - +0.585
+     - 0
+     - +0.088
+     - 2 edges over adjusted capacity, free tracks left
+     - 0
+     - 3,841,263 (48%)
 
 Records
 -------
 
 - ``member-1.rst``: the partition's first full pass.
 - ``top-1.rst``: the top's first pass, stopped at detailed routing.
+- ``top-2.rst``: the top's first routed pass.
