@@ -8,28 +8,29 @@ group's payload in sequence order to the GFP decapsulator as 32-bit words.
 It is built as four copies of the hardened member partition `vcat_member`
 and the top `quinoa_vcat`, with a deskew word width of 32 bits.
 
-![Member partition, routed (run member-1)](doc/images/vcat_member.png)
+![Top, routed, with the four partitions and sixteen banks (run top-2)](doc/images/quinoa_vcat.png)
 
-**Status: not signed off.** The partition is routed and its views are
-written; the top is placed and has its clock tree, but does not route yet.
-No whole sign-off run has been made at either level.
+**Status: not signed off.** Both levels route at full size with positive
+setup and hold slack in the flow, and the top's GDS has the partitions merged.
+No whole sign-off run has been made at either level yet.
 
 ## Targets
 
 Figures come from commit 3b38355 (partition, run member-1) and commit
-aff8f3d (top, run top-1); the runs are recorded in `runs/`.
+c8acbb7 (top, run top-2); the runs are recorded in `runs/`. Flow figures use
+the flow's own extraction and are not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk` at slow, 1.08 V, 125 C | 8.0 ns, setup uncertainty 240 ps | partition +1.472 ns after extraction; top -0.555 ns after the clock tree (reset input paths) | member-1, top-1 |
-| Hold at fast | 50 ps uncertainty | partition +0.054 ns after extraction; top not routed | member-1 |
-| `pclk` | 20 ns, asynchronous | constrained; top not routed | top-1 |
+| `clk` at slow, 1.08 V, 125 C | 8.0 ns, setup uncertainty 240 ps | partition +1.472 ns, top +0.585 ns after extraction | member-1, top-2 |
+| Hold at fast | 50 ps uncertainty | partition +0.054 ns, top +0.088 ns after extraction | member-1, top-2 |
+| `pclk` | 20 ns, asynchronous | met in the flow (within the top's figures above) | top-2 |
 | Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 (bench run `workload`, RTL) | bench |
 | Read latency | 7 cycles from every bank | held by an RTL assertion in every bench run; flat timing not run | bench |
-| Outline | the die plan's L, at most 7.0 mm2 | 6.951 mm2 (3400.32 x 2358.72 um less a 1131.84 x 945.00 um notch) | top-1 |
+| Outline | the die plan's L, at most 7.0 mm2 | 6.951 mm2 (3400.32 x 2358.72 um less a 1131.84 x 945.00 um notch) | top-2 |
 | Partition utilization | 63% | 64.5% placed, 66% routed | member-1 |
-| Channels between partitions | at most 30 um | 29.28 and 29.82 um | top-1 |
-| Static IR drop | 1.5% per level | top 0.97% by the flow's own analysis at default activity (estimate); sign-off not run | top-1 |
+| Channels between partitions | at most 30 um | 29.28 and 29.82 um | top-2 |
+| Static IR drop | 1.5% per level | top 0.97% by the flow's own analysis at default activity, on the floorplan (estimate); sign-off not run | floorplan chapter |
 | Cells | 21,000 per partition, 26,000 top (plan's estimates) | 3,631 per partition, about 24,700 top | synthesis |
 
 ## Use
@@ -43,11 +44,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the partition
-through routing and its views with the routed-level gate, the top through the
-clock tree with a slack gate there, the floorplan and scan check, the early
-sign-off run and the equivalence proof at both levels, and the four-state
-reset check and scan shift simulation. Other targets: `make LEVEL=... synth
+It runs `signoff run --only lock,design,bench,mutants` at both levels, both
+levels through detailed routing (and the partition's views) with the routed
+gate, the floorplan and scan check, the early sign-off run and the
+equivalence proof at both levels, and the four-state reset check and scan
+shift simulation. Other targets: `make LEVEL=... synth
 floorplan place cts route finish views images`, `make test` (every bench run
 in both simulators at both widths), `make model` (protocol models, outside
 CI), `make signoff` (every level from a clean checkout, outside CI).
@@ -64,20 +65,19 @@ CI), `make signoff` (every level from a clean checkout, outside CI).
 
 Closed: specification, interface, review table; protocol models (both pass,
 every broken variant fails); RTL of both levels; reference model and
-self-checking bench; synthesis of both levels; the partition's flow through
-routing, GDS and timing views with its floorplan, scan, early sign-off and
-equivalence checks; the top's floorplan and placement with the same checks.
+self-checking bench (seven runs, passing); synthesis of both levels; both
+levels through routing and GDS, with the partition's timing views, the
+floorplan, scan, early sign-off and equivalence checks.
 
 Open:
-- The top does not route: detailed routing stops on access to bank pins
-  (DRT-0073), and the clock tree stage misses by 0.555 ns on reset input
-  paths (listed in `signoff/pending`).
-- No whole `signoff run` at either level; coverage and mutants have not been
-  run; flat timing across both levels, and the slew measurement on the clock
-  tree, are not written.
-- The bench keeps to five runs (eleven fit the limit); a group of 63 members
-  is not driven with traffic, because it needs about 2.2 million cycles to
-  lock. Misses and weaknesses are listed in `doc/verification.rst`.
+- No whole `signoff run` at either level, so DRC, LVS, IR drop, gate-level
+  simulation, crossings and sign-off timing are unjudged; coverage has not
+  been run; flat timing across both levels, the clock-tree slew measurement,
+  the partition's port budgets in its four placements and `make signoff` as
+  a whole are not written or not run.
+- A group of 63 members is not driven with traffic, because it needs about
+  2.2 million cycles to lock. Misses and weaknesses are listed in
+  `doc/verification.rst`.
 - The team simulator's random start also randomizes the RTL assertions'
   guard, so the bench's random-start run fails there before the first reset
   (`make test`); the sign-off simulator passes it.
