@@ -64,3 +64,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20]", "scan_in[21]", "scan_in[22]", "scan_in[23]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]"]
 stage = "layout"
 reason = "the top's own flip-flops are swapped to scan flip-flops after the floorplan and stitched into chains 16 to 23 after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset of the APB address is ignored, as the interface says"
