@@ -58,3 +58,4 @@ Records
 - ``member-1.rst``: the partition's first full pass.
 - ``top-1.rst``: the top's first pass, stopped at detailed routing.
 - ``top-2.rst``: the top's first routed pass.
+- ``signoff-1.rst``: the first whole sign-off runs of both levels.

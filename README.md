@@ -10,27 +10,30 @@ and the top `quinoa_vcat`, with a deskew word width of 32 bits.
 
 ![Top, routed, with the four partitions and sixteen banks (run top-2)](doc/images/quinoa_vcat.png)
 
-**Status: not signed off.** Both levels route at full size with positive
-setup and hold slack in the flow, and the top's GDS has the partitions merged.
-No whole sign-off run has been made at either level yet.
+**Status: not signed off.** Both levels route at full size, and the top's
+GDS has the partitions merged. In their first whole sign-off runs
+(`runs/signoff-1.rst`) the partition passes 27 checks, with mutants open and
+no recorded figures yet, and the top passes 22, with the RTL comparison,
+mutants, the recorded figures and the checks that need the partition's report
+still open.
 
 ## Targets
 
-Figures come from commit 3b38355 (partition, run member-1) and commit
-c8acbb7 (top, run top-2); the runs are recorded in `runs/`. Flow figures use
-the flow's own extraction and are not sign-off figures.
+Figures come from commit 3b38355 (partition, run member-1), commit c8acbb7
+(top, run top-2) and the sign-off runs of commit fba9333 (signoff-1); the
+runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk` at slow, 1.08 V, 125 C | 8.0 ns, setup uncertainty 240 ps | partition +1.472 ns, top +0.585 ns after extraction | member-1, top-2 |
-| Hold at fast | 50 ps uncertainty | partition +0.054 ns, top +0.088 ns after extraction | member-1, top-2 |
-| `pclk` | 20 ns, asynchronous | met in the flow (within the top's figures above) | top-2 |
-| Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 (bench run `workload`, RTL) | bench |
+| `clk` at slow, 1.08 V, 125 C | 8.0 ns, setup uncertainty 240 ps | sign-off setup slack: partition +1.429 ns, top +0.377 ns (both modes, three corners) | signoff-1 |
+| Hold at fast | 50 ps uncertainty | sign-off hold slack: partition +0.026 ns, top +0.082 ns | signoff-1 |
+| `pclk` | 20 ns, asynchronous | met (within the top's slack above) | signoff-1 |
+| Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 in, 648.0 out (bench run `workload`) | signoff-1 |
 | Read latency | 7 cycles from every bank | held by an RTL assertion in every bench run; flat timing not run | bench |
 | Outline | the die plan's L, at most 7.0 mm2 | 6.951 mm2 (3400.32 x 2358.72 um less a 1131.84 x 945.00 um notch) | top-2 |
 | Partition utilization | 63% | 64.5% placed, 66% routed | member-1 |
 | Channels between partitions | at most 30 um | 29.28 and 29.82 um | top-2 |
-| Static IR drop | 1.5% per level | top 0.97% by the flow's own analysis at default activity, on the floorplan (estimate); sign-off not run | floorplan chapter |
+| Static IR drop | 1.5% per level | partition 0.03% (sign-off); top not judged yet, 0.97% by the flow's own analysis at default activity (estimate) | signoff-1, floorplan chapter |
 | Cells | 21,000 per partition, 26,000 top (plan's estimates) | 3,631 per partition, about 24,700 top | synthesis |
 
 ## Use
@@ -70,11 +73,15 @@ levels through routing and GDS, with the partition's timing views, the
 floorplan, scan, early sign-off and equivalence checks.
 
 Open:
-- No whole `signoff run` at either level, so DRC, LVS, IR drop, gate-level
-  simulation, crossings and sign-off timing are unjudged; coverage has not
-  been run; flat timing across both levels, the clock-tree slew measurement,
-  the partition's port budgets in its four placements and `make signoff` as
-  a whole are not written or not run.
+- Sign-off (`runs/signoff-1.rst`): mutants below the bars, no recorded
+  figures (`runs/signoff.csv`) at either level; at the top the RTL comparison
+  fails on register pairing (2,207 of 6,416 registers) although the
+  equivalence tool proves the netlist equal, and power, IR drop, DRC, LVS and
+  levels were not judged because the partition's report was written
+  elsewhere. `make signoff` has not been run as a whole.
+- Flat timing across both levels, the clock-tree slew measurement and a
+  check of the partition's port budgets in its four placements are not
+  written yet.
 - A group of 63 members is not driven with traffic, because it needs about
   2.2 million cycles to lock. Misses and weaknesses are listed in
   `doc/verification.rst`.
