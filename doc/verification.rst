@@ -80,6 +80,13 @@ compressed as far as the interface allows. A member sends its first word 160 VC
 multiframes after its first V5, about 100,000 cycles for VC-11 and 134,000 for
 VC-12 with one member on each bus.
 
+The runs spread their groups and members over the number ranges (groups 0,
+6, 11, 18, 24, 33, 37, 40, 44, 51 and 57, members from 1 to 76), because much
+of the per-group and per-member logic is replicated and a fault in one copy
+shows only when that number carries traffic. Every run reads ``MEMBER_CFG``
+and ``MEMBER_LOC`` of one member of each tributary after the power-on reset,
+which must read zero once the memories are cleared.
+
 Errors are injected by K4 multiframe number: an inverted alignment bit (frame
 3), an MFI string advanced by 11, an SQ string with bits inverted, one or two
 inverted BIP-2 bits in the next V5, and a changed signal label.
@@ -177,7 +184,7 @@ in each run ends it when its cycle budget is spent.
      - Review rows
    * - ``workload``
      - Full STM-4 load: two VC-12 members on each tributary, all eight in
-       one group with delays of 0 to 26 words, starting MFI 20. Register traffic
+       group 44 with delays of 0 to 26 words, starting MFI 20. Register traffic
        at the full byte rate during the steady window: status and counters of
        the active members, group state, and provisioning of members without
        traffic, each read back. Then four enabled groups of 63 members that
@@ -190,8 +197,8 @@ in each run ends it when its cycle budget is spent.
        are enabled.
      - 6, 7, 9
    * - ``mfi_wrap``
-     - Two VC-11 groups of two members across four tributaries, at 10 and 19
-       words of delay, from MFI 25, so that both align before the MFI wrap and
+     - Groups 40 and 11, each of two VC-11 members across four tributaries,
+       at 10 and 19 words of delay, from MFI 25, so that both align before the MFI wrap and
        read across it. Egress stalls of 0.9 times the read margin every 1,000
        to 1,500 cycles, until 4,000 cycles after the most delayed member has
        wrapped. Then ``egr_ready`` is held low from inside a chunk of the
@@ -203,30 +210,37 @@ in each run ends it when its cycle budget is spent.
        then clear.
      - 1, 3, 6
    * - ``bringup``
-     - Group 0 enabled before its members lock, its second member locking
-       about 20 VC multiframes later. Group 1 enabled only after both of its
-       members send, the leader 17 words ahead. Six disables and enables of
-       group 1 at random phases. Refused and ignored accesses. Then group 0
-       is disabled in mid-traffic, group 1 is moved onto group 0's order table
-       slots and rings by ``MEMBER_LOC`` writes to its sending members, and
-       group 0's members go on sending.
+     - Group 37 enabled before its members lock, its second member (3.11)
+       locking about 20 VC multiframes later. Group 57 (members 2.31 and
+       1.76) enabled only after both of its members send, the leader 17 words
+       ahead. Six disables and enables of group 57 at random phases. Refused
+       and ignored accesses, and three pairs of back-to-back transfers. Then
+       group 37 is disabled in mid-traffic and its member 0.10 is disabled by
+       a ``MEMBER_CFG`` write. Group 57 is moved onto group 37's order table
+       slots and rings by ``MEMBER_LOC`` writes to its sending members.
      - Every egress word, no stale byte at any alignment. ``GROUP_CFG`` of an
        enabled group refused and unchanged, ``PART_CFG`` refused, unmapped
        addresses refused with zero data, ``ID`` unchanged by a write, the
        member window out of range reads zero and ignores writes with OKAY.
-       Group 0 ends on a chunk boundary. The location writes hold against the
-       byte pipeline over six read-backs. Group 1 is undisturbed by the
-       disabled group's words in its slots.
+       The member out of frame reads ``IN_FRAME`` clear. Group 37 ends on a
+       chunk boundary. The location writes hold against the byte pipeline
+       over six read-backs. Group 57 is undisturbed by the disabled group's
+       words in its slots. The disabled member stays stopped and its
+       neighbour goes on sending. At the end ``MEMBER_STATUS`` and
+       ``MEMBER_COUNT`` of all 84 members of tributary 2, which carries one
+       register stop.
      - 2, 7, 15, 17
    * - ``lom_reset``
-     - Random start state. A VC-11 group of three and a group of one. Two
+     - Random start state. A VC-11 group of three (group 24) and a group of
+       one (group 0). Two
        alignment mismatches in a row on one member, and single errors on the
        others: one alignment mismatch, one corrupted MFI string, one corrupted
        SQ string, three BIP-2 bit errors and a new signal label. Then
        ``presetn`` alone in mid-traffic, ``rst_n`` alone in mid-traffic with
        full recovery, and both together.
      - The member out of lock stops, its group realigns and resumes after
-       relock with no stale byte. The single errors stop nobody
+       relock with no stale byte. Its status is read every quarter K4
+       multiframe through the relock, so ``SQ_ACCEPTED`` may not come early. The single errors stop nobody
        (``STOPS`` zero, no jump), ``BIP_ERRORS`` counts three, the label
        changes. ``REALIGNS`` one, alarm of tributary 1 and ``REALIGN`` set.
        ``presetn``: no jump, the interrupt registers clear, the first access
@@ -243,39 +257,42 @@ in each run ends it when its cycle budget is spent.
        every ``rst_n`` sweep.
      - 4, 5, 18
    * - ``half_range``
-     - Two VC-11 groups of two members, whose second member carries an MFI 16
-       below the first, which is M/2 at either width. In group 0 its bytes
-       arrive one word early, so it lags by M/2 - 1 words (12,799 at 32
-       bits). In group 1 they arrive in phase and the lag is exactly M/2.
+     - Groups 6 and 33, each of two VC-11 members, whose second member
+       carries an MFI 16 below the first, which is M/2 at either width. In
+       group 6 its bytes arrive one word early, so it lags by M/2 - 1 words
+       (12,799 at 32 bits). In group 33 they arrive in phase and the lag is
+       exactly M/2.
        Both groups are enabled before their members send.
      - No egress word of either group. ``OVERRUNS`` at least one and
        ``REALIGNS`` equal to it in both groups, ``IRQ_STATUS`` 0x30 and
        ``irq`` high, both bits set again after a clear. ``ACTIVE`` falls
-       after the disable.
+       after the disable. At the end ``GROUP_CTRL`` and ``GROUP_COUNT`` of
+       all 64 groups, so an alarm counted in the wrong group shows.
      - 2, 3
    * - ``stalled_chunk``
-     - A VC-12 group of three members on tributaries 0 to 2 and one member
-       of group 1 on tributary 3. The scheduler is stopped inside a chunk
-       (below), and meanwhile group 0 is disabled and enabled again, once
-       for each word inside a chunk. Then a member is stopped by a
-       ``MEMBER_CFG`` write in the same window. Then group 0 is disabled in
+     - Group 18 of three VC-12 members (0.29, 1.1 and 2.36) and a spare
+       group 51 of one member (3.28). The scheduler is stopped inside a chunk
+       (below), and meanwhile group 18 is disabled and enabled again, once
+       for each word inside a chunk. Then member 1.1 is stopped by a
+       ``MEMBER_CFG`` write in the same window. Then group 18 is disabled in
        a stalled chunk, and after ``ACTIVE`` has fallen its first slot and
-       ring go to group 1, while the members of group 0 go on sending. The
-       member of group 0 that holds that slot is then stopped by a
+       ring go to group 51, while the members of group 18 go on sending.
+       Member 0.29, which holds that slot, is then stopped by a
        ``MEMBER_CFG`` write.
      - Every byte of the stalled chunk. ``ALIGNED`` zero with ``ENABLE`` and
        ``ACTIVE`` set from the trigger until egress resumes, then a jump
        straight after the stalled chunk to a later one, and ``ALIGNED`` set
        again. No overrun, ``REALIGNS`` counts the stop alone. After the
        disable ``ACTIVE`` stays set and ``GROUP_CFG`` is refused, and the
-       stream ends exactly at the end of the stalled chunk. Group 1 delivers
+       stream ends exactly at the end of the stalled chunk. Group 51 delivers
        only its own member's payload, and does not realign on the
-       invalidate of a group 0 member that names its slot.
+       invalidate of a group 18 member that names its slot. ``STOPS`` of
+       each member stopped by a write counts that stop.
      - 3, 7, 17
 
 The second review's cases are covered as follows. A member word that arrives
 during the alignment scan (review row 15) can occur at every alignment with
-traffic flowing, most often in ``bringup``, where group 1 is realigned seven
+traffic flowing, most often in ``bringup``, where group 57 is realigned seven
 times at random phases against its members' words. A slot left unwritten by
 such a race holds an older word, or the unwritten contents of a bank, and shows
 as a stale byte. One corrupted MFI string in an aligned member (row 16) is
@@ -328,8 +345,8 @@ Run times
 ~~~~~~~~~
 
 Cycles of ``clk`` at a deskew width of 32, and processor time of each run in
-the sign-off bench build (Verilator, cell models from Liberty) on this
-machine:
+the sign-off bench build (Verilator, cell models from Liberty), measured while
+other sign-off jobs shared the machine:
 
 .. list-table::
    :header-rows: 1
@@ -339,31 +356,35 @@ machine:
      - Seconds
    * - ``workload``
      - 309,000
-     - 7.1
+     - 8.2
    * - ``mfi_wrap``
-     - 153,000
-     - 3.5
+     - 154,000
+     - 3.6
    * - ``bringup``
-     - 152,000
-     - 4.0
+     - 169,000
+     - 8.8
    * - ``lom_reset``
-     - 366,000
-     - 8.5
+     - 367,000
+     - 8.9
    * - ``resets``
      - 53,000
      - 1.1
    * - ``half_range``
-     - 106,000
-     - 2.8
+     - 109,000
+     - 3.2
    * - ``stalled_chunk``
      - 194,000
-     - 7.2
+     - 5.9
 
-The seven runs take 34 to 37 s together against the sign-off limit of 40 s.
-The bench build of ``tb/run.sh``, with the kit's SRAM and clock gate models,
-is about a third slower. Most of the time is spent on member lock, 160 VC
-multiframes of each member's bytes. In ``stalled_chunk`` two member restarts
-wait for the next K4 multiframe, up to 27,000 cycles each.
+The seven runs took 39 to 40 s of processor time together in two such
+measurements, and the sign-off bench check, whose limit is 40 s, passed both
+times. On an idle machine the same runs took 34 to 37 s
+before the register sweeps of ``bringup`` and ``half_range`` were added, which
+cost about 20,000 cycles. Any further run must therefore be short. The bench
+build of ``tb/run.sh``, with the kit's SRAM and clock gate models, is about a
+third slower. Most of the time is spent on member lock, 160 VC multiframes of
+each member's bytes. In ``stalled_chunk`` two member restarts wait for the
+next K4 multiframe, up to 27,000 cycles each.
 
 Running the bench
 -----------------
@@ -413,6 +434,114 @@ a user of such a block would expect:
 - With two members exactly M/2 apart, either may count as the newest, since
   neither difference exceeds M/2. Both choices must end in an overrun and no
   egress word.
+
+Mutant testing
+--------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, at the top level and again with the partition netlist in place
+of the four partitions. The draw depends only on each expression's text, so
+the same mutants return while the RTL stays as it is. Every survivor of the
+first measurement was traced to the port behaviour it changes, and the bench
+gained the check or stimulus that shows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Check
+   * - Per-group state, alarm counting or ``ACTIVE`` of one group
+     - Groups spread over the range, and ``GROUP_CTRL`` and ``GROUP_COUNT``
+       of all 64 groups at the end of ``half_range``
+   * - Per-member sending or stop flags of one member number
+     - Members 1, 28, 29, 36, 63 and 76 carry traffic, ``STOPS`` read after
+       every register stop, all 84 members of one tributary read in
+       ``bringup``
+   * - ``ENABLE`` ignored by the send decision
+     - A sending member disabled in ``bringup`` must stay stopped
+   * - ``IN_FRAME`` stuck at one
+     - A member read during its quiet bytes in ``bringup``
+   * - A partial memory clearing
+     - Provisioning read back after power-on, and after ``rst_n`` in
+       ``lom_reset``
+   * - SQ accepted one string early after a relock
+     - Status of the relocking member read every quarter K4 multiframe in
+       ``lom_reset``
+
+Results of the sign-off mutant check before and after these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Limit
+     - Before
+     - After
+   * - ``quinoa_vcat``
+     - all
+     - 85%
+     - 23 of 30 (76.7%)
+     - 26 of 30 (86.7%)
+   * - ``quinoa_vcat``
+     - control
+     - 70%
+     - 12 of 20 (60%)
+     - 19 of 20 (95%)
+   * - ``vcat_member``
+     - all
+     - 85%
+     - 20 of 30 (66.7%)
+     - 26 of 30 (86.7%)
+   * - ``vcat_member``
+     - control
+     - 70%
+     - passed
+     - 18 of 20 (90%)
+
+These survivors are left, with the reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - BIP-2 parity bit inverted in the framing row (top), MFI history bit
+       inverted in the tracking row (partition)
+     - The bit is rewritten with every byte of the member. Between the byte
+       that sets it and the byte that uses it lie 104 or 140 bytes, or 32
+       VC multiframes of them, always an even number, so the inversions
+       cancel.
+   * - Multiframe search, a miss flag cleared while out of lock (partition)
+     - The flag is already clear whenever the member is out of lock.
+   * - Partition register decode of register 2 as ``PART_CFG``, and a write
+       to ``MEMBER_STATUS`` taken as a read (partition)
+     - The top never sends member 127 to a partition, and ends writes to
+       ``MEMBER_STATUS`` and ``MEMBER_COUNT`` itself.
+   * - Command register clock gate always open (partition)
+     - The top changes the shared ``cfg_`` bus only when it starts an access,
+       and only one access is in flight at a time.
+   * - APB slave, the wait for the previous acknowledge (top)
+     - At the specified clocks the acknowledge is seen low again before the
+       earliest access phase that APB allows after the previous transfer, so
+       the wait state is not entered. The back-to-back transfers of
+       ``bringup`` do not reach it either.
+   * - Newest-word flag of group 18 stuck at one (top)
+     - Not caught. It can only move the read time of an alignment later,
+       and the bench accepts any later chunk after an alignment.
+   * - Alignment start of group 40 taken from the wrong write lane event
+       (top, control)
+     - Not caught, and not traced further.
+   * - APB update of ``GROUP_CTRL`` done without the grant of the group
+       state port (top)
+     - Not caught. The first measurement caught it in ``workload`` before
+       the group numbers changed. No run reads ``ENABLE`` back after writing
+       it while the scheduler is busy.
+   * - An MFI phase adopted without stopping the member (partition, control)
+     - Not caught. No run carries three shifted MFI strings, which would
+       need about six K4 multiframes of one member.
 
 Misses and weaknesses
 ---------------------
@@ -466,4 +595,4 @@ Weaknesses of the bench:
   nothing outside the unit depends on it.
 - Slots and rings given to another group while the old one is still
   ``ACTIVE`` have no defined outcome, so no run tries it.
-- Coverage and mutant scores have not been measured with these runs.
+- Coverage has not been measured with these runs.

@@ -287,6 +287,44 @@ module quinoa_vcat_tb;
     check(MEMBER_COUNT);
   endtask
 
+  // every member of a partition, with or without traffic
+  task automatic check_partition(int partition);
+    for (int m = 0; m < members_of(model.part_vc11[partition]); m++) begin
+      select(partition, m);
+      check(MEMBER_STATUS);
+      check(MEMBER_COUNT);
+    end
+  endtask
+
+  task automatic check_groups();
+    for (int g = 0; g < GROUPS; g++) begin
+      check(GROUP_CTRL + 12'(4 * g));
+      check(GROUP_COUNT + 12'(4 * g));
+    end
+  endtask
+
+  // the second transfer starts in the cycle after the first one completes
+  task automatic back_to_back(bit first_write, bit [11:0] first_address, bit [31:0] first_data, bit second_write,
+                              bit [11:0] second_address, bit [31:0] second_data);
+    bit [31:0] value;
+    bit refused;
+    bit done;
+    apb.chained = 1;
+    apb.transfer(first_write, first_address, first_data, 0, value, refused, done);
+    apb.chained = 0;
+    if (first_write)
+      model.write_done(first_address, first_data, refused);
+    else
+      model.read_done(first_address, value, refused, 1);
+    apb.transfer(second_write, second_address, second_data, 1, value, refused, done);
+    if (!done)
+      error($sformatf("transfer %03h after %03h abandoned", second_address, first_address));
+    else if (second_write)
+      model.write_done(second_address, second_data, refused);
+    else
+      model.read_done(second_address, value, refused, 1);
+  endtask
+
   task automatic expect_sending(vcat_member_stream stream, bit sending);
     bit [31:0] value;
     select(stream.partition, stream.member);
@@ -357,6 +395,13 @@ module quinoa_vcat_tb;
     check(ID);
     check(STATUS);
     check_interrupts();
+
+    // provisioning rows come out of the memory clearing as zero
+    for (int p = 0; p < PARTITIONS; p++) begin
+      select(p, 62 - 20 * p);
+      check(MEMBER_CFG);
+      check(MEMBER_LOC);
+    end
   endtask
 
   // provisioning

@@ -18,6 +18,10 @@ module vcat_tb_apb (
   int longest = 0;
   int waits = 0;
 
+  // with chained set, a transfer ends in the setup phase of the next one,
+  // which the caller must start at once
+  bit chained = 0;
+
   initial begin
     paddr = 0;
     psel = 0;
@@ -80,7 +84,7 @@ module vcat_tb_apb (
     if (!presetn)
       return;
     @(negedge pclk);
-    psel = 0;
+    psel = chained;
     penable = 0;
     done = 1;
     transfers++;

@@ -48,7 +48,8 @@
     int turns = 2;
     int unsigned seed = $urandom;
     vcat_member_stream streams[$];
-    int groups[$] = '{0};
+    int group = 44;
+    int groups[$] = '{group};
     int idle_groups[$];
     longint start_cycle;
     longint start_bytes;
@@ -67,12 +68,12 @@
       streams.push_back(add_stream(3, 62 - k, 0, seed, streams.size(), 32 + 20, delay_bytes(0, $urandom_range(4))));
       streams.push_back(add_stream(1, 40 - 30 * k, 0, seed, streams.size(), 32 + 20, delay_bytes(0, k == 0 ? 26 : 8)));
     end
-    provision_group(0, 0, 0, streams);
-    enable_group(0, 1);
+    provision_group(group, 0, 0, streams);
+    enable_group(group, 1);
     write(IRQ_ENABLE, 32'h3F);
     ingress_on = 1;
 
-    wait_synced(0, k4_cycles(0, turns) * 7);
+    wait_synced(group, k4_cycles(0, turns) * 7);
     foreach (streams[i])
       check_member(streams[i]);
     expect_flow(groups, 3000);
@@ -81,7 +82,7 @@
     ready_percent = 90;
     start_cycle = cycle;
     start_bytes = ingress_bytes;
-    start_words = model.boards[0].words;
+    start_words = model.boards[group].words;
     background_stop = 0;
     fork
       background_registers(streams, groups, 44, 5);
@@ -89,7 +90,7 @@
     expect_flow(groups, 12_000);
     figure = real'(ingress_bytes - start_bytes) * 1000.0 / real'(cycle - start_cycle);
     payload_in = (ingress_bytes - start_bytes) * payload_bytes(0) / frame_bytes(0);
-    payload_out = 4 * (model.boards[0].words - start_words);
+    payload_out = 4 * (model.boards[group].words - start_words);
     $display("FIGURE ingress_bytes_per_kcycle %0.1f", figure);
     $display("FIGURE egress_bytes_per_kcycle %0.1f", real'(payload_out) * 1000.0 / real'(cycle - start_cycle));
     if (figure < 666.0)
@@ -125,7 +126,7 @@
       ready_forced_low = 0;
     end
     expect_flow(groups, 2000);
-    check_counts(0, 0);
+    check_counts(group, 0);
     foreach (idle_groups[i])
       check_counts(idle_groups[i], 0);
     check_interrupts();
@@ -137,7 +138,7 @@
   task automatic test_mfi_wrap();
     int unsigned seeds[2];
     vcat_member_stream streams[2][$];
-    int groups[$] = '{0, 1};
+    int groups[$] = '{40, 11};
     longint stall;
     longint wrap_k4 = 64;
     longint wrapped_at;
@@ -152,16 +153,16 @@
     streams[0].push_back(add_stream(0, 3, 1, seeds[0], 0, 32 + 25, 0));
     streams[0].push_back(add_stream(1, 7, 1, seeds[0], 1, 32 + 25, delay_bytes(1, 10)));
     streams[1].push_back(add_stream(2, 20, 1, seeds[1], 0, 32 + 25, delay_bytes(1, 19)));
-    streams[1].push_back(add_stream(3, 21, 1, seeds[1], 1, 32 + 25, 0));
-    provision_group(0, 0, 0, streams[0]);
-    provision_group(1, 2, 48, streams[1]);
-    enable_group(0, 1);
-    enable_group(1, 1);
+    streams[1].push_back(add_stream(3, 63, 1, seeds[1], 1, 32 + 25, 0));
+    provision_group(groups[0], 0, 0, streams[0]);
+    provision_group(groups[1], 2, 48, streams[1]);
+    enable_group(groups[0], 1);
+    enable_group(groups[1], 1);
     write(IRQ_ENABLE, 32'h30);
     ingress_on = 1;
 
-    wait_synced(0, k4_cycles(1, 1) * 7);
-    wait_synced(1, k4_cycles(1, 1) * 7);
+    wait_synced(groups[0], k4_cycles(1, 1) * 7);
+    wait_synced(groups[1], k4_cycles(1, 1) * 7);
     if (streams[1][0].k4_number() >= wrap_k4)
       error("the groups aligned after the MFI wrap, which this run must cross");
     foreach (streams[g, k])
@@ -179,29 +180,30 @@
         wrapped_at = cycle;
     end
     expect_flow(groups, 2000);
-    check_counts(0, 0);
-    check_counts(1, 0);
+    check_counts(groups[0], 0);
+    check_counts(groups[1], 0);
     check_interrupts();
 
     // past the margin from inside a chunk of the 19-word group
     foreach (resyncs[g]) begin
-      resyncs[g] = model.boards[g].resyncs;
-      model.boards[g].resync_allowed = 1;
-      model.overrun_allowed[g] = 1;
+      resyncs[g] = model.boards[groups[g]].resyncs;
+      model.boards[groups[g]].resync_allowed = 1;
+      model.overrun_allowed[groups[g]] = 1;
     end
     model.irq_maybe = 6'h30;
-    stall_group = 1;
+    stall_group = groups[1];
     stall_armed = 1;
     wait (ready_forced_low);
     clocks(word_cycles(1, 1) * (ring_words(1) + 8));
     ready_forced_low = 0;
-    wait_resync(0, resyncs[0], k4_cycles(1, 1) / 2);
-    wait_resync(1, resyncs[1], k4_cycles(1, 1) / 2);
+    wait_resync(groups[0], resyncs[0], k4_cycles(1, 1) / 2);
+    wait_resync(groups[1], resyncs[1], k4_cycles(1, 1) / 2);
     expect_flow(groups, 3000);
     for (int g = 0; g < 2; g++) begin
-      read(GROUP_COUNT + 12'(4 * g), value, 0);
-      if (value[15:0] == 0 || value[31:16] != value[15:0] + 16'(model.invalidates[g]))
-        error($sformatf("group %0d counts %0d overruns and %0d realigns after a stall past its margin", g, value[15:0],
+      read(GROUP_COUNT + 12'(4 * groups[g]), value, 0);
+      if (value[15:0] == 0 || value[31:16] != value[15:0] + 16'(model.invalidates[groups[g]]))
+        error($sformatf("group %0d counts %0d overruns and %0d realigns after a stall past its margin", groups[g],
+                        value[15:0],
                         value[31:16]));
     end
     read(IRQ_STATUS, value, 0);
@@ -216,8 +218,8 @@
 
   // Members that lock at different times, a group enabled after its members
   // send with the leader 17 words ahead, refused accesses, and slot and ring
-  // reuse: group 1 takes over the slots and rings of disabled group 0, whose
-  // members go on sending.
+  // reuse: the second group takes over the slots and rings of the disabled
+  // first group, whose members go on sending unless disabled themselves.
   task automatic test_bringup();
     int unsigned seeds[2];
     vcat_member_stream early[$];
@@ -226,6 +228,8 @@
     bit [31:0] value;
     bit sending;
     bit refused;
+    int groups[$] = '{37, 57};
+    int reused[$] = '{57};
 
     foreach (seeds[i])
       seeds[i] = $urandom;
@@ -233,52 +237,56 @@
     power_on();
     set_partitions(1, 1, 1, 1);
     early.push_back(add_stream(0, 10, 1, seeds[0], 0, 32 + 4, 0));
-    early.push_back(add_stream(1, 11, 1, seeds[0], 1, 32 + 4, delay_bytes(1, 4)));
+    early.push_back(add_stream(3, 11, 1, seeds[0], 1, 32 + 4, delay_bytes(1, 4)));
     early[1].quiet_until = 20 * frame_bytes(1) + 70;
-    late.push_back(add_stream(2, 30, 1, seeds[1], 0, 32 + 4, delay_bytes(1, 17)));
-    late.push_back(add_stream(3, 31, 1, seeds[1], 1, 32 + 4, 0));
-    provision_group(0, 100, 1000, early);
-    enable_group(0, 1);
-    provision_group(1, 110, 1200, late);
+    late.push_back(add_stream(2, 31, 1, seeds[1], 0, 32 + 4, delay_bytes(1, 17)));
+    late.push_back(add_stream(1, 76, 1, seeds[1], 1, 32 + 4, 0));
+    provision_group(groups[0], 100, 1000, early);
+    enable_group(groups[0], 1);
+    provision_group(groups[1], 110, 1200, late);
     ingress_on = 1;
 
-    // group 1 is enabled only once both of its members send
+    // a member out of frame reads as such
+    clocks(2000);
+    check_member(early[1]);
+
+    // the second group is enabled only once both of its members send
     model.check_members = 0;
     for (int tries = 0; tries < 64; tries++) begin
       clocks(k4_cycles(1, 1) / 8);
-      select(2, 30);
+      select(late[0].partition, late[0].member);
       read(MEMBER_STATUS, value);
       sending = value[4];
-      select(3, 31);
+      select(late[1].partition, late[1].member);
       read(MEMBER_STATUS, value);
       if (sending && value[4])
         break;
     end
     model.check_members = 1;
     if (!sending || !value[4])
-      error("the members of group 1 do not send");
+      error("the members of the second group do not send");
     clocks(1000);
-    enable_group(1, 1);
-    wait_synced(1, k4_cycles(1, 1));
-    wait_synced(0, k4_cycles(1, 1) * 3);
+    enable_group(groups[1], 1);
+    wait_synced(groups[1], k4_cycles(1, 1));
+    wait_synced(groups[0], k4_cycles(1, 1) * 3);
     foreach (early[i])
       check_member(early[i]);
     foreach (late[i])
       check_member(late[i]);
-    expect_flow('{0, 1}, 3000);
+    expect_flow(groups, 3000);
 
-    // realign group 1 at scattered phases against its members' words
+    // realign the second group at scattered phases against its members' words
     for (int i = 0; i < 6; i++) begin
-      enable_group(1, 0);
-      drain_group(1);
+      enable_group(groups[1], 0);
+      drain_group(groups[1]);
       clocks($urandom_range(word_cycles(1, 1)));
-      enable_group(1, 1);
-      wait_synced(1, k4_cycles(1, 1) / 4);
+      enable_group(groups[1], 1);
+      wait_synced(groups[1], k4_cycles(1, 1) / 4);
     end
 
     // refused and ignored accesses
-    write(GROUP_CFG + 12'(4 * 1), group_value(1, 2, 30, 300));
-    check(GROUP_CFG + 12'(4 * 1));
+    write(GROUP_CFG + 12'(4 * groups[1]), group_value(1, 2, 30, 300));
+    check(GROUP_CFG + 12'(4 * groups[1]));
     write(PART_CFG, 32'h0);
     check(PART_CFG);
     foreach (unmapped[i]) begin
@@ -295,16 +303,27 @@
     check(MEMBER_SEL);
     write(MEMBER_CFG, 32'h0015_2B01);
     check(MEMBER_CFG);
-    expect_flow('{0, 1}, 2000);
-    check_counts(0, 0);
-    check_counts(1, 0);
+    expect_flow(groups, 2000);
+    check_counts(groups[0], 0);
+    check_counts(groups[1], 0);
 
-    // hand the slots and rings of group 0 to group 1; the location writes hit
-    // sending members and must hold against their bytes
-    enable_group(0, 0);
-    drain_group(0);
-    enable_group(1, 0);
-    drain_group(1);
+    // back to back on the APB, each transfer in the cycle after the last
+    back_to_back(1, IRQ_ENABLE, 32'h2D, 0, IRQ_ENABLE, 0);
+    back_to_back(0, GROUP_CFG + 12'(4 * groups[0]), 0, 1, MEMBER_SEL,
+                 {22'd0, 2'(late[0].partition), 8'(late[0].member)});
+    back_to_back(0, MEMBER_STATUS, 0, 0, MEMBER_COUNT, 0);
+
+    // hand the slots and rings of the first group to the second; the location
+    // writes hit sending members and must hold against their bytes
+    enable_group(groups[0], 0);
+    drain_group(groups[0]);
+
+    // a sending member that is disabled stops and stays stopped
+    select(early[0].partition, early[0].member);
+    write(MEMBER_CFG, model.members[early[0].partition][early[0].member].config_value() & ~32'd1);
+
+    enable_group(groups[1], 0);
+    drain_group(groups[1]);
     foreach (late[k]) begin
       select(late[k].partition, late[k].member);
       write(MEMBER_LOC, {3'd0, 13'(1000 + ring_words(1) * k), 7'd0, 9'(100 + k)});
@@ -317,15 +336,18 @@
         check(MEMBER_STATUS);
       end
     end
-    write(GROUP_CFG + 12'(4 * 1), group_value(1, 2, 100, 1000));
-    enable_group(1, 1);
-    wait_synced(1, k4_cycles(1, 1) * 2);
-    expect_flow('{1}, k4_cycles(1, 1) / 2);
-    expect_sending(early[0], 1);
+    write(GROUP_CFG + 12'(4 * groups[1]), group_value(1, 2, 100, 1000));
+    enable_group(groups[1], 1);
+    wait_synced(groups[1], k4_cycles(1, 1) * 2);
+    expect_flow(reused, k4_cycles(1, 1));
+    expect_sending(early[0], 0);
     expect_sending(early[1], 1);
-    check_counts(0, 0);
-    check_counts(1, 0);
+    check_counts(groups[0], 0);
+    check_counts(groups[1], 0);
     check_interrupts();
+
+    // the register stops counted where they happened and nowhere else
+    check_partition(late[0].partition);
   endtask
 
   // Single errors that must not stop a member, a loss of multiframe in
@@ -343,6 +365,8 @@
     bit [31:0] value;
     bit refused;
     bit done;
+    int groups[$] = '{24, 0};
+    int single[$] = '{0};
 
     foreach (seeds[i])
       seeds[i] = $urandom;
@@ -355,19 +379,19 @@
     d = add_stream(3, 4, 1, seeds[1], 0, 32 + 9, 0);
     first = '{a, b, c};
     second = '{d};
-    provision_group(0, 0, 0, first);
-    provision_group(1, 3, 72, second);
-    enable_group(0, 1);
-    enable_group(1, 1);
+    provision_group(groups[0], 0, 0, first);
+    provision_group(groups[1], 3, 72, second);
+    enable_group(groups[0], 1);
+    enable_group(groups[1], 1);
     write(IRQ_ENABLE, 32'h0F);
     ingress_on = 1;
-    wait_synced(0, k4_cycles(1, 1) * 7);
-    wait_synced(1, k4_cycles(1, 1) * 7);
+    wait_synced(groups[0], k4_cycles(1, 1) * 7);
+    wait_synced(groups[1], k4_cycles(1, 1) * 7);
     check_interrupts();
 
     // two alignment mismatches in a row take b out of lock; single errors of
     // every kind on the other members must not stop them
-    resyncs = model.boards[0].resyncs;
+    resyncs = model.boards[groups[0]].resyncs;
     k4 = b.k4_number();
     if (b.frame_count() % 32 < 2)
       k4--;
@@ -375,8 +399,8 @@
     b.mfas_errors.push_back(k4 + 2);
     c.mfas_errors.push_back(k4 + 1);
     c.mfi_errors.push_back(k4 + 2);
-    d.mfi_errors.push_back(k4 + 1);
-    d.sq_errors.push_back(k4 + 2);
+    d.mfi_errors.push_back(d.k4_number() + 1);
+    d.sq_errors.push_back(d.k4_number() + 2);
     a.sq_errors.push_back(k4 + 1);
     a.label = a.label ^ 3'b110;
     wait_k4(b, k4 + 1);
@@ -393,12 +417,18 @@
     check_member(b);
     check_member(c);
     check_member(d);
-    expect_flow('{1}, 2000);
-    wait_resync(0, resyncs, k4_cycles(1, 1) * 8);
-    expect_flow('{0, 1}, 3000);
+    expect_flow(single, 2000);
+
+    // the status of b is read through its relock and the new acceptance
+    for (int i = 0; i < 32 && model.boards[groups[0]].resyncs <= resyncs; i++) begin
+      clocks(k4_cycles(1, 1) / 4);
+      check_member(b);
+    end
+    wait_resync(groups[0], resyncs, k4_cycles(1, 1) * 8);
+    expect_flow(groups, 3000);
     check_member(b);
-    check_counts(0, 0);
-    check_counts(1, 0);
+    check_counts(groups[0], 0);
+    check_counts(groups[1], 0);
     check_interrupts();
     if (model.irq_status != 6'h22)
       error($sformatf("the model expects IRQ_STATUS %02h, not an alarm of tributary 1 and a realignment", model.irq_status));
@@ -415,7 +445,7 @@
     apb.transfer(0, GROUP_CFG, 0, 1, value, refused, done);
     model.read_done(GROUP_CFG, value, refused, 1);
     check_interrupts();
-    expect_flow('{0, 1}, 3000);
+    expect_flow(groups, 3000);
 
     // rst_n alone: egress stops, IRQ_ENABLE stays, the rest clears, and the
     // access in the first pclk cycle after the reset is refused
@@ -430,18 +460,21 @@
     wait_ready();
     check_interrupts();
     check(MEMBER_CFG);
+    check(MEMBER_LOC);
     check(GROUP_CFG);
     check(GROUP_CTRL);
+    check(GROUP_CFG + 12'(4 * groups[0]));
+    check(GROUP_CTRL + 12'(4 * groups[0]));
     check(PART_CFG + 12'h4);
     set_partitions(1, 1, 1, 1);
-    provision_group(0, 0, 0, first);
-    provision_group(1, 3, 72, second);
-    enable_group(0, 1);
-    enable_group(1, 1);
-    wait_synced(0, k4_cycles(1, 1) * 7);
-    wait_synced(1, k4_cycles(1, 1) * 2);
-    expect_flow('{0, 1}, 2000);
-    check_counts(0, 0);
+    provision_group(groups[0], 0, 0, first);
+    provision_group(groups[1], 3, 72, second);
+    enable_group(groups[0], 1);
+    enable_group(groups[1], 1);
+    wait_synced(groups[0], k4_cycles(1, 1) * 7);
+    wait_synced(groups[1], k4_cycles(1, 1) * 2);
+    expect_flow(groups, 2000);
+    check_counts(groups[0], 0);
 
     // both together
     #(real'($urandom_range(80)) / 10.0);
@@ -629,6 +662,7 @@
     longint start;
     bit all_sending;
     bit [31:0] value;
+    int groups[2] = '{6, 33};
 
     foreach (seeds[i])
       seeds[i] = $urandom;
@@ -639,15 +673,15 @@
     streams[0].push_back(add_stream(1, 13, 1, seeds[0], 1, 32 + 4, -delay_bytes(1, 1)));
     streams[1].push_back(add_stream(2, 14, 1, seeds[1], 0, 32 + 20, 0));
     streams[1].push_back(add_stream(3, 15, 1, seeds[1], 1, 32 + 4, 0));
-    provision_group(0, 0, 0, streams[0]);
-    provision_group(1, 2, 48, streams[1]);
+    provision_group(groups[0], 0, 0, streams[0]);
+    provision_group(groups[1], 2, 48, streams[1]);
     for (int g = 0; g < 2; g++) begin
-      model.boards[g].silent = 1;
-      model.overrun_allowed[g] = 1;
+      model.boards[groups[g]].silent = 1;
+      model.overrun_allowed[groups[g]] = 1;
     end
     model.irq_maybe = 6'h30;
-    enable_group(0, 1);
-    enable_group(1, 1);
+    enable_group(groups[0], 1);
+    enable_group(groups[1], 1);
     write(IRQ_ENABLE, 32'h30);
     ingress_on = 1;
 
@@ -666,10 +700,10 @@
     foreach (streams[g, k])
       check_member(streams[g][k]);
     for (int g = 0; g < 2; g++) begin
-      expect_control(g, 1, 1, -1);
-      read(GROUP_COUNT + 12'(4 * g), value, 0);
+      expect_control(groups[g], 1, 1, -1);
+      read(GROUP_COUNT + 12'(4 * groups[g]), value, 0);
       if (value[15:0] == 0 || value[31:16] != value[15:0])
-        error($sformatf("group %0d counts %0d overruns and %0d realigns half the range apart", g, value[15:0],
+        error($sformatf("group %0d counts %0d overruns and %0d realigns half the range apart", groups[g], value[15:0],
                         value[31:16]));
     end
     read(IRQ_STATUS, value, 0);
@@ -688,18 +722,21 @@
     model.irq_status = value[5:0];
 
     for (int g = 0; g < 2; g++) begin
-      enable_group(g, 0);
-      drain_group(g);
+      enable_group(groups[g], 0);
+      drain_group(groups[g]);
     end
     if (egress_words != 0)
       error($sformatf("%0d egress words from groups whose chunk check must fail", egress_words));
+
+    // the alarms counted in their own groups only, and no group is left active
+    check_groups();
   endtask
 
   // A VC-12 group of three members. The scheduler is stopped inside a chunk
   // by egress backpressure, at each word of a chunk in turn, and the group is
   // disabled and enabled again meanwhile; then a member is stopped in the same
   // window; then the group is disabled in a stalled chunk and its slots and
-  // rings go to group 1 once ACTIVE has fallen.
+  // rings go to a spare group once ACTIVE has fallen.
   task automatic test_stalled_chunk();
     int unsigned seeds[2];
     vcat_member_stream streams[$];
@@ -709,6 +746,10 @@
     int chunk_words;
     int resyncs;
     bit refused;
+    int groups[2] = '{18, 51};
+    int members[3] = '{29, 1, 36};
+    int main_group[$] = '{18};
+    int spare_group[$] = '{51};
 
     foreach (seeds[i])
       seeds[i] = $urandom;
@@ -716,97 +757,99 @@
     power_on();
     set_partitions(0, 0, 0, 0);
     for (int k = 0; k < 3; k++)
-      streams.push_back(add_stream(k, 20 + k, 0, seeds[0], k, 32 + 10, delay_bytes(0, $urandom_range(2))));
-    spare = add_stream(3, 50, 0, seeds[1], 0, 32 + 10, 0);
-    provision_group(0, 0, 0, streams);
-    provision_group(1, 16, 512, '{spare});
-    enable_group(0, 1);
+      streams.push_back(add_stream(k, members[k], 0, seeds[0], k, 32 + 10, delay_bytes(0, $urandom_range(2))));
+    spare = add_stream(3, 28, 0, seeds[1], 0, 32 + 10, 0);
+    provision_group(groups[0], 0, 0, streams);
+    provision_group(groups[1], 16, 512, '{spare});
+    enable_group(groups[0], 1);
     write(IRQ_ENABLE, 32'h3F);
     ingress_on = 1;
-    wait_synced(0, k4_cycles(0, 1) * 7);
+    wait_synced(groups[0], k4_cycles(0, 1) * 7);
     foreach (streams[i])
       check_member(streams[i]);
-    expect_flow('{0}, 2000);
-    chunk_words = model.boards[0].chunk_bytes() / 4;
+    expect_flow(main_group, 2000);
+    chunk_words = model.boards[groups[0]].chunk_bytes() / 4;
 
     // The alignment of the enable must wait for the stalled chunk. The members
     // resume and run a ring and more past it, which overwrites the chunk's
     // slots if the alignment completes early.
     for (int word = 1; word < chunk_words; word++) begin
-      stall_scheduler(0, word, chunk);
-      resyncs = model.boards[0].resyncs;
-      enable_group(0, 0);
-      enable_group(0, 1);
-      expect_control(0, 1, 1, 0);
-      resume_members(0);
+      stall_scheduler(groups[0], word, chunk);
+      resyncs = model.boards[groups[0]].resyncs;
+      enable_group(groups[0], 0);
+      enable_group(groups[0], 1);
+      expect_control(groups[0], 1, 1, 0);
+      resume_members(groups[0]);
       clocks(hold);
-      expect_control(0, 1, 1, 0);
+      expect_control(groups[0], 1, 1, 0);
       ready_forced_low = 0;
-      wait_resync(0, resyncs, k4_cycles(0, 1) / 4);
-      if (model.boards[0].jumped_from != chunk + 1)
-        error($sformatf("group 0 stalled in chunk %0d resumed after chunk %0d", chunk,
-                        model.boards[0].jumped_from - 1));
-      expect_flow('{0}, 1000);
-      expect_control(0, 1, 1, 1);
+      wait_resync(groups[0], resyncs, k4_cycles(0, 1) / 4);
+      if (model.boards[groups[0]].jumped_from != chunk + 1)
+        error($sformatf("group %0d stalled in chunk %0d resumed after chunk %0d", groups[0], chunk,
+                        model.boards[groups[0]].jumped_from - 1));
+      expect_flow(main_group, 1000);
+      expect_control(groups[0], 1, 1, 1);
     end
-    check_counts(0, 0);
+    check_counts(groups[0], 0);
     check_interrupts();
 
     // a member stopped by a write of its configuration starts an alignment
     // that waits in the same way
     select(streams[1].partition, streams[1].member);
-    stall_scheduler(0, 1, chunk);
-    resyncs = model.boards[0].resyncs;
+    stall_scheduler(groups[0], 1, chunk);
+    resyncs = model.boards[groups[0]].resyncs;
     write(MEMBER_CFG, model.members[streams[1].partition][streams[1].member].config_value());
-    expect_control(0, 1, 1, 0);
-    resume_members(0);
+    expect_control(groups[0], 1, 1, 0);
+    resume_members(groups[0]);
     clocks(hold);
-    expect_control(0, 1, 1, 0);
+    expect_control(groups[0], 1, 1, 0);
     ready_forced_low = 0;
-    wait_resync(0, resyncs, k4_cycles(0, 1) * 2);
-    if (model.boards[0].jumped_from != chunk + 1)
-      error($sformatf("group 0 stalled in chunk %0d resumed after chunk %0d", chunk, model.boards[0].jumped_from - 1));
-    expect_flow('{0}, 1000);
+    wait_resync(groups[0], resyncs, k4_cycles(0, 1) * 2);
+    if (model.boards[groups[0]].jumped_from != chunk + 1)
+      error($sformatf("group %0d stalled in chunk %0d resumed after chunk %0d", groups[0], chunk,
+                      model.boards[groups[0]].jumped_from - 1));
+    expect_flow(main_group, 1000);
     check_member(streams[1]);
-    check_counts(0, 0);
+    check_counts(groups[0], 0);
     check_interrupts();
     clear_interrupts();
 
     // disabled in a stalled chunk: ACTIVE holds, GROUP_CFG is refused, and
     // the chunk leaves whole and last once egress takes it
-    stall_scheduler(0, chunk_words - 1, chunk);
-    enable_group(0, 0);
-    expect_control(0, 0, 1, -1);
-    write_register(GROUP_CFG, group_value(0, 2, 100, 1000), refused);
+    stall_scheduler(groups[0], chunk_words - 1, chunk);
+    enable_group(groups[0], 0);
+    expect_control(groups[0], 0, 1, -1);
+    write_register(GROUP_CFG + 12'(4 * groups[0]), group_value(0, 2, 100, 1000), refused);
     if (!refused)
       error("a GROUP_CFG write to a disabled group with a stalled chunk ended OKAY");
-    check(GROUP_CFG);
-    resume_members(0);
+    check(GROUP_CFG + 12'(4 * groups[0]));
+    resume_members(groups[0]);
     clocks(hold);
-    expect_control(0, 0, 1, -1);
+    expect_control(groups[0], 0, 1, -1);
     ready_forced_low = 0;
-    drain_group(0);
-    if (model.boards[0].position != (chunk + 1) * model.boards[0].chunk_bytes())
-      error($sformatf("group 0 disabled in chunk %0d stopped at byte %0d of its stream, not at the end of that chunk",
-                      chunk, model.boards[0].position));
+    drain_group(groups[0]);
+    if (model.boards[groups[0]].position != (chunk + 1) * model.boards[groups[0]].chunk_bytes())
+      error($sformatf("group %0d disabled in chunk %0d stopped at byte %0d of its stream, not at the end of that chunk",
+                      groups[0], chunk, model.boards[groups[0]].position));
 
-    // only now do the slot and ring of member 0 of group 0 go to group 1,
-    // while the members of group 0 go on sending
+    // only now do the slot and ring of member 0 of the first group go to the
+    // spare group, while the members of the first group go on sending
     select(spare.partition, spare.member);
     write(MEMBER_LOC, {3'd0, 13'd0, 7'd0, 9'd0});
-    write(GROUP_CFG + 12'h4, group_value(0, 1, 0, 0));
-    enable_group(1, 1);
-    wait_synced(1, k4_cycles(0, 1) * 2);
-    expect_flow('{1}, 2000);
+    write(GROUP_CFG + 12'(4 * groups[1]), group_value(0, 1, 0, 0));
+    enable_group(groups[1], 1);
+    wait_synced(groups[1], k4_cycles(0, 1) * 2);
+    expect_flow(spare_group, 2000);
     foreach (streams[i])
       expect_sending(streams[i], 1);
 
-    // the invalidate of member 0 of group 0 names the slot that group 1 now
-    // uses, and must be dropped with its disabled group
+    // the invalidate of member 0 of the first group names the slot that the
+    // spare group now uses, and must be dropped with its disabled group
     select(streams[0].partition, streams[0].member);
     write(MEMBER_CFG, model.members[streams[0].partition][streams[0].member].config_value());
-    expect_flow('{1}, 2000);
-    check_counts(0, 0);
-    check_counts(1, 0);
+    expect_flow(spare_group, 2000);
+    check_member(streams[0]);
+    check_counts(groups[0], 0);
+    check_counts(groups[1], 0);
     check_interrupts();
   endtask
