@@ -270,6 +270,13 @@ address ``RING_BASE`` + R k + p. At the end of the chunk t and p advance by
 one. A chunk, once started, runs to its end. The scheduler issues a read only
 against credit in the eight-entry egress FIFO, counting the words in flight.
 
+The checks run ahead of the reads. Checked chunks wait in a queue of two,
+which holds at most one chunk of each group, and the next check may run while
+a chunk is being read. A group is visited only when a word, an invalidate or
+an enable has touched it since its last failed check or scan, so enabled
+groups without traffic cost the read port nothing, and the invalidation of a
+group's slots runs in bursts of eight slots per visit.
+
 Clearing ``ENABLE`` takes effect at the next chunk boundary, when ``ACTIVE``
 and ``ALIGNED`` fall. Setting ``ENABLE`` again while ``ACTIVE`` is still set
 starts an alignment that waits for that boundary in the same way.
