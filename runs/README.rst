@@ -59,3 +59,4 @@ Records
 - ``top-1.rst``: the top's first pass, stopped at detailed routing.
 - ``top-2.rst``: the top's first routed pass.
 - ``signoff-1.rst``: the first whole sign-off runs of both levels.
+- ``signoff-2.rst``: the partition signed off.

@@ -10,12 +10,12 @@ and the top `quinoa_vcat`, with a deskew word width of 32 bits.
 
 ![Top, routed, with the four partitions and sixteen banks (run top-2)](doc/images/quinoa_vcat.png)
 
-**Status: not signed off.** Both levels route at full size, and the top's
-GDS has the partitions merged. In their first whole sign-off runs
-(`runs/signoff-1.rst`) the partition passes 27 checks, with mutants open and
-no recorded figures yet, and the top passes 22, with the RTL comparison,
-mutants, the recorded figures and the checks that need the partition's report
-still open.
+**Status: the partition `vcat_member` is signed off (SIGNOFF PASS at commit
+d821368, run signoff-2); the top is not.** Both levels route
+at full size, and the top's GDS has the partitions merged. The top's first
+whole sign-off run (`runs/signoff-1.rst`) passed 22 checks, with the RTL
+comparison, the recorded figures and the checks that need the partition's
+report still open.
 
 ## Targets
 
@@ -73,12 +73,12 @@ levels through routing and GDS, with the partition's timing views, the
 floorplan, scan, early sign-off and equivalence checks.
 
 Open:
-- Sign-off (`runs/signoff-1.rst`): mutants below the bars, no recorded
-  figures (`runs/signoff.csv`) at either level; at the top the RTL comparison
-  fails on register pairing (2,207 of 6,416 registers) although the
-  equivalence tool proves the netlist equal, and power, IR drop, DRC, LVS and
-  levels were not judged because the partition's report was written
-  elsewhere. `make signoff` has not been run as a whole.
+- Top sign-off (`runs/signoff-1.rst`): no recorded figures yet; the RTL
+  comparison fails on register pairing (2,207 of 6,416 registers) although
+  the equivalence tool proves the netlist equal; power, IR drop, DRC, LVS and
+  levels were not judged in that run because the partition's report was
+  written elsewhere, and the top has not been run since the partition
+  passed. `make signoff` has not been run as a whole.
 - Flat timing across both levels, the clock-tree slew measurement and a
   check of the partition's port budgets in its four placements are not
   written yet.
