@@ -188,7 +188,7 @@ signoff:
 # what every landing runs: the sources against their limits, then each level
 # at full size through detailed routing with its gate, floorplan, constraint
 # and equivalence checks, and the own checks
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LEVELS ?= vcat_member quinoa_vcat
 ci:
 	@for level in $(CI_LEVELS); do \

@@ -65,6 +65,10 @@ ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20
 stage = "layout"
 reason = "the top's own flip-flops are swapped to scan flip-flops after the floorplan and stitched into chains 16 to 23 after the first global placement"
 
+[[retimed]]
+registers = ["u_group_state.*", "u_alarm_count.*", "u_egress_fifo.*", "u_reassembly.*"]
+reason = "the comparison names the elements of the unpacked arrays (phase, scan, overrun_pending, realign_pending, tag_valid) by a flat index and synthesis by element, and pairs the FIFO's count and write pointer differently, so these registers find no partner; make eqcheck proves the same netlist equal to the RTL register by register"
+
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
