@@ -66,7 +66,7 @@ STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/scan.tcl
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC)
 
 .PHONY: all synth floorplan place cts route finish views images eco gate eqcheck early test model \
-    signoff check_floorplan ci xcheck scan-shift doc-images clean versions
+    signoff handoff check_floorplan ci xcheck scan-shift doc-images clean versions
 
 all: route
 
@@ -184,6 +184,8 @@ signoff:
 	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS)
 	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate eqcheck
 	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS)
+	$(MAKE) flat-timing xcheck scan-shift
+	$(MAKE) handoff
 
 # what every landing runs: the sources against their limits, then each level
 # at full size through detailed routing with its gate, floorplan, constraint
@@ -210,8 +212,28 @@ scan-shift:
 	    BUILD_ROOT=$(BUILD_ROOT) PARTITION_DIR=$(PARTITION_DIR) PDK_ROOT=$(PDK_ROOT) \
 	    python3 scripts/scan_shift/run.py
 
+# what chip integration receives, from the builds and sign-off runs of both levels
+HANDOFF_DIR := $(BUILD_ROOT)/handoff
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff:
+	@rm -rf $(HANDOFF_DIR)
+	@for level in vcat_member quinoa_vcat; do \
+	    mkdir -p $(HANDOFF_DIR)/$$level || exit 1; \
+	    cp $(BUILD_ROOT)/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds || exit 1; \
+	    cp $(BUILD_ROOT)/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v || exit 1; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	    for corner in $(CORNERS); do \
+	        cp $(BUILD_ROOT)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF_DIR)/$$level/$$level.$$corner.spef || exit 1; \
+	    done; \
+	done
+	cp $(BUILD_ROOT)/vcat_member/views/vcat_member.lef $(BUILD_ROOT)/vcat_member/views/vcat_member_*.lib \
+	    $(HANDOFF_DIR)/vcat_member/
+	@ls -R $(HANDOFF_DIR)
+
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(BUILD_DIR) $(BUILD_ROOT)/signoff_early_$(LEVEL)
+
+include scripts/flat_timing/flat_timing.mk
