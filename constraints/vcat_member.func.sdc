@@ -1,7 +1,13 @@
 source /opt/signoff/sdc.tcl
 
 set period 8.0
-set budget [expr {0.3 * $period}]
+# every port is registered inside, so the top takes most of the period
+set input_budget [expr {0.75 * $period}]
+set output_budget [expr {0.7 * $period}]
+# outputs stay put for 0.1 ns past the mean clock arrival, because the top's
+# shortest path from a partition output to its capture register is 0.04 ns
+# short of hold on its own
+set output_hold -0.1
 
 # clk
 create_clock -name clk -period $period [get_ports clk]
@@ -23,33 +29,33 @@ set outside [at_mean_arrival clk]
 
 # ingress
 set ingress [get_ports {ing_data* ing_member* ing_v5 ing_k4 ing_valid}]
-set_input_delay {*}$outside -max $budget $ingress
+set_input_delay {*}$outside -max $input_budget $ingress
 set_input_delay {*}$outside -min 0.0 $ingress
 
 # member words to the write lane
 set writes [get_ports {wr_valid wr_kind wr_group* wr_slot* wr_base* wr_time* wr_data*}]
-set_output_delay {*}$outside -max $budget $writes
-set_output_delay {*}$outside -min 0.0 $writes
+set_output_delay {*}$outside -max $output_budget $writes
+set_output_delay {*}$outside -min $output_hold $writes
 
 # register access
 set requests [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
-set_input_delay {*}$outside -max $budget $requests
+set_input_delay {*}$outside -max $input_budget $requests
 set_input_delay {*}$outside -min 0.0 $requests
 set responses [get_ports {cfg_rdata* cfg_ack cfg_alarm}]
-set_output_delay {*}$outside -max $budget $responses
-set_output_delay {*}$outside -min 0.0 $responses
+set_output_delay {*}$outside -max $output_budget $responses
+set_output_delay {*}$outside -min $output_hold $responses
 
 # scan
 set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$outside -max $budget $scan_inputs
+set_input_delay {*}$outside -max $input_budget $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min $output_hold [get_ports scan_out*]
 
 # reset
 # rst_n passes through u_reset_sync before it reaches any register, so it
 # is taken as asynchronous here and only its wire to the first stage is
-# bounded, to the 70% of the period that the partition owns
-set_max_delay -ignore_clock_latency [expr {$period - $budget}] -from [get_ports rst_n]
+# bounded, to the share of the period that the partition owns
+set_max_delay -ignore_clock_latency [expr {$period - $input_budget}] -from [get_ports rst_n]
 # the synchronizer's first stage resolves any arrival, so hold has no meaning
 set_false_path -hold -from [get_ports rst_n]

@@ -402,6 +402,39 @@ against the west edge. Their outputs are ordinary timed paths with a whole
 period to reach the APB logic. The synchronizers of ``rst_n`` have about
 3 ns for their wire and stay with their loads in the spine.
 
+Partition port budgets
+----------------------
+
+Every port of ``vcat_member`` is registered inside it, next to its pin, so
+the partition needs only a small part of the period at its boundary and the
+top gets the rest. The budgets are set in the partition's constraints as
+input and output delays from the mean clock arrival at its registers, and in
+its sign-off configuration as the bounds that those delays must cover:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Inputs, latest arrival
+     - Outputs, time left outside
+     - Outputs, held after the clock
+   * - ``func`` (8 ns)
+     - 6.0 ns (75%)
+     - 5.6 ns (70%)
+     - 0.1 ns
+   * - ``shift`` (40 ns)
+     - 30.0 ns (75%)
+     - 28.0 ns (70%)
+     - 0.1 ns
+
+Inputs may arrive as early as the clock edge. ``rst_n`` is bounded to the
+partition's share, 2.0 ns in ``func``, from the pin to its synchronizer. The
+first budgets, 30% of the period on each side, did not hold at the top:
+ingress and scan inputs arrive at the top's own ports 3.6 ns and 12 ns after
+the clock, before any wire, and ``cfg_wdata`` crosses most of the die.
+``make flat-timing`` measures each copy's use of the budgets in its own
+placement (see Flat timing in the verification of the layout, below).
+
 Power grid
 ----------
 

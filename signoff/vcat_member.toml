@@ -14,20 +14,21 @@ sdc = ["constraints/vcat_member.func.sdc"]
 name = "shift"
 sdc = ["constraints/vcat_member.shift.sdc"]
 
-# the partition's own budgets, which hold in each of its four places in the top
+# the partition's own budgets, which hold in each of its four places in the
+# top: every port is registered inside, so the top takes most of the period
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
+input_ns = [0.0, 6.0]
+output_ns = [-0.1, 5.6]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
+input_ns = [0.0, 30.0]
+output_ns = [-0.1, 28.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
