@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
 # Row pieces narrower than one set of TopMetal1 straps could miss both
 # supplies, so they are dropped, which also empties the partition channels.
 set row_min_width [expr {$top_strap_pitch + $top_strap_width}]
-cut_rows -halo_width_x 1.0 -halo_width_y [expr {$macro_row_clearance - 0.1}] -row_min_width $row_min_width
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
 
 # rows clear of the memories' pin edges
 # Every rail carries a via stack up to TopMetal1 under each strap, and on the
@@ -210,8 +210,8 @@ foreach inst [$block getInsts] {
     MX {set pin_edge [$box yMax]}
     default {error "memory [$inst getName] is [$inst getOrient], expected R0 or MX"}
   }
-  set cut_x0 [expr {[$box xMin] - round(1.0 * $dbu)}]
-  set cut_x1 [expr {[$box xMax] + round(1.0 * $dbu)}]
+  set cut_x0 [expr {[$box xMin] - round($macro_halo_x * $dbu)}]
+  set cut_x1 [expr {[$box xMax] + round($macro_halo_x * $dbu)}]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box xMax] <= $cut_x0 || [$row_box xMin] >= $cut_x1} continue

@@ -26,6 +26,11 @@ set bank_channel_height 94.50
 set macro_row_clearance 0.60
 set bank_pair_gap 5.0
 set bank_column_gap 20.16
+# rows keep clear of every macro, so that a cell's NWell stands 1.8 um from a
+# memory's NWell and 3.2 um from its buried layer, which sign-off reads as
+# other nets because it takes the memories as black boxes
+set macro_halo_x 3.4
+set macro_halo_y 2.2
 set spine_width 180.0
 set register_rows 8
 set pin_rail_clearance 2.0
