@@ -17,6 +17,12 @@ if {$view eq "lef"} {
     if {![info exists abstract_crossing_layers]} {
         set abstract_crossing_layers {}
     }
+    # the strap's obstruction is widened, because the router keeps only the
+    # plain spacing from an obstruction and a strap wants the wide-metal one
+    set abstract_margin 0.1
+    set die [[ord::get_db_block] getDieArea]
+    set die_x [expr {[$die xMax] / $micron}]
+    set die_y [expr {[$die yMax] / $micron}]
     foreach layer $abstract_crossing_layers {
         set rects {}
         foreach net [[ord::get_db_block] getNets] {
@@ -28,8 +34,10 @@ if {$view eq "lef"} {
                             continue
                         }
                         lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
-                            [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
-                            [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+                            [expr {max([$box xMin] / $micron - $abstract_margin, 0.0)}] \
+                            [expr {max([$box yMin] / $micron - $abstract_margin, 0.0)}] \
+                            [expr {min([$box xMax] / $micron + $abstract_margin, $die_x)}] \
+                            [expr {min([$box yMax] / $micron + $abstract_margin, $die_y)}]]
                     }
                 }
             }
