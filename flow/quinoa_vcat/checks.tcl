@@ -1,5 +1,5 @@
 # generic targets
-set macro_halo 0.5
+set macro_halo 2.2
 set check_macros {u_member0 R0 u_member1 R0 u_member2 R0 u_member3 R0 u_order_table* MX u_group_context* MX}
 for {set bank 0} {$bank < 16} {incr bank} {
   dict set check_macros [format {g_bank\\\[%d\\\]*} $bank] [expr {$bank % 2 ? "R0" : "MX"}]
