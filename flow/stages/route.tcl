@@ -34,9 +34,13 @@ global_route -congestion_report_file $report_dir/5_route.congestion.rpt
 
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+# extracted wires load more than the global route estimates
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# hold buffers can land away from their loads, so slew and load are
+# repaired again with them in place
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 
