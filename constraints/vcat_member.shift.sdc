@@ -24,6 +24,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # port electrical environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# the write buses of the west column cross the east column on Metal5, 900 um
+# with no place for a buffer, so their drivers inside are sized for it
+set_load 0.4 [get_ports wr_*]
 
 set outside [at_mean_arrival clk]
 

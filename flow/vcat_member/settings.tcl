@@ -2,7 +2,7 @@
 set scan_control_ports {scan_en scan_mode}
 
 # floorplan
-set core_utilization 0.63
+set core_utilization 0.615
 set die_margin {7.56 7.56 4.80 4.80}
 set macro_halo 10.0
 set ingress_strip 40.32
