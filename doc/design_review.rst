@@ -109,7 +109,8 @@ flow runs in ``runs/``.
      - The L is at most 7.0 mm2. The fit at 64 bits was tried first and the
        width set from it (floorplan chapter).
      - The first top floorplan run, with its macro placement, areas and
-       picture.
+       picture; the floorplan check of every run holds the L at 6.951 mm2
+       (runs top-2 and top-3).
    * - 11
      - No north-south path from the upper partitions to the spine: nothing
        crosses a bank or partition vertically, and the spine would be 85%
@@ -119,21 +120,24 @@ flow runs in ``runs/``.
        logic, and a track budget of at most 70% for the spine and every
        channel.
      - The track budget in the floorplan chapter and global routing of the
-       top without overflow.
+       top with free tracks on every gcell edge and no router violation
+       (runs top-2 and top-3).
    * - 12
      - Partition SRAMs stacked back to front leave the lower one's pins
        facing the upper one's back.
      - Serious
      - The SRAMs lie across the partition's north and south edges facing the
        logic, or stand R90 along its west and east edges.
-     - The partition floorplan and global routing at 63% utilization.
+     - The partition floorplan and global routing at 63.6% placed
+       utilization, routed without violation (run member-2).
    * - 13
      - The hub and the 64x64 group context do not fit the south edge left
        by a row of 64-bit bank pairs.
      - Serious
      - The hub is at least 820 um wide at the foot of the spine with the
        group context lying flat.
-     - The top floorplan run.
+     - The top floorplan run; the floorplan check of every run places the
+       group context flat on the south edge (runs top-2 and top-3).
    * - 14
      - Hold into the SRAMs at the fast corner needs about 0.3 ns on some
        1,300 bank inputs, and the banks' supply needs Metal5 landings.
@@ -141,7 +145,8 @@ flow runs in ``runs/``.
      - Both are counted in the pin channels' height, the top's cells and the
        Metal5 track budget over the banks.
      - Hold at the fast corner after clock tree synthesis, and the top's
-       global routing.
+       global routing; sign-off and flat timing hold slack at the fast corner
+       (runs signoff-4 and flat-2).
    * - 15
      - A word that arrives during the alignment scan sets only its order
        table entry, the scan has already passed that member, and t is set one

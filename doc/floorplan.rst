@@ -111,7 +111,7 @@ of the hub at a density of 0.65, which the L does not have at 64 bits.
 
 ``DESKEW_WIDTH`` is therefore 32, with 512x32 banks of 416.64 x 191.34 um,
 and the outline stays as it is. The partitions came out at
-844.80 x 521.64 um (0.44 mm\ :sup:`2`), which would leave room for more
+844.80 x 532.98 um (0.45 mm\ :sup:`2`), which would leave room for more
 64-bit pairs, but still not for eight: the south edge would take four in two
 rows, the column east of the spine two, and the 618 um beyond that column one
 pair turned R90.
@@ -136,16 +136,16 @@ column would send its buses to the west edge, 845 um further from the spine.
      - Lower-left corner (um)
      - Orientation
    * - ``u_member0``
-     - 89.76, 1818.18
+     - 89.76, 1806.84
      - R0
    * - ``u_member1``
-     - 963.84, 1818.18
+     - 963.84, 1806.84
      - R0
    * - ``u_member2``
-     - 89.76, 1266.72
+     - 89.76, 1244.04
      - R0
    * - ``u_member3``
-     - 963.84, 1266.72
+     - 963.84, 1244.04
      - R0
 
 The channel between the columns is 29.28 um wide and the one between the rows
@@ -511,21 +511,36 @@ targets:
        memories MX
    * - Memory pin edges
      - no row, and so no rail, within 2 um of a memory's pin edge
+   * - Keep-out
+     - no cell within 2.2 um of a memory or partition, since sign-off takes
+       a memory's wells for another net (rows end 3.4 um beside and 2.2 um
+       beyond each macro)
    * - Bank registers
      - every flop of ``g_bank[i].u_bank`` in its pair's channel
    * - Routing layers
      - signals on Metal2 to Metal5, nothing above Metal5
 
+Flat timing
+-----------
+
+``make flat-timing`` times the top with its four partitions linked from the
+partition's routed netlist, with the extracted parasitics of both levels, in
+both modes at the slow corner (setup) and the fast corner (hold). It fails
+on negative slack, on a partition port budget that a copy misses in its
+placement, and on a net without parasitics, and it reports each read cycle
+of every bank. The farthest bank is 15, 2.0 mm from the request register;
+its worst cycle is the memory access (+0.535 ns at the slow corner), and its
+longest wire, the channel return to the hub, keeps +3.0 ns. The script and
+its reports are described beside it in ``scripts/flat_timing``.
+
 What was run
 ------------
 
-The figures in this chapter come from synthesis of the top at both widths,
-the flow's floorplan and placement stages, the floorplan check and a global
-route of the placed top, all with the partition's abstract and timing views
-of 844.80 x 521.64 um. The top has since gone through clock tree synthesis,
-hold repair, detailed routing and the finish stage on the same views. The
-router left no violations. The worst setup and hold slacks are +0.57 ns and
-+0.10 ns on global-route parasitics, and +0.59 ns and +0.09 ns with
-extracted ones. Sign-off has not run on this floorplan, so the track use, the
-distances and the drop are estimates. The drop rests on default switching
-activity, not on the workload.
+The figures in this chapter come from synthesis of the top at both widths
+and from the layouts of runs member-2 and top-3, which went through every
+stage to GDS with the partition's abstract and timing views of
+844.80 x 532.98 um. Both levels then went through the whole sign-off run
+(signoff-4) and flat timing (flat-2). The track budgets and the station
+distances were computed from the placed top, and the drop figures above
+from the flow's own analysis at default activity; sign-off's drop for the
+workload is in the run record.

@@ -52,6 +52,27 @@ macro area over the core.
      - 0
      - 3,841,263 (48%)
 
+   * - member-2
+     - 0f56f3d
+     - ``vcat_member``
+     - final, GDS, views; budgets of flat-1, write drivers sized for 0.4 pF
+     - +0.254
+     - 0
+     - +0.070
+     - 22 edges over adjusted capacity, free tracks left
+     - 0
+     - 279,491 (63.6% placed)
+   * - top-3
+     - 0f56f3d
+     - ``quinoa_vcat``
+     - final, GDS with the partitions merged; rows 3.4 and 2.2 um clear of macros
+     - +0.566
+     - 0
+     - +0.084
+     - 168 edges over adjusted capacity, free tracks left
+     - 0
+     - 3,885,890 (49%)
+
 Records
 -------
 
@@ -60,3 +81,7 @@ Records
 - ``top-2.rst``: the top's first routed pass.
 - ``signoff-1.rst``: the first whole sign-off runs of both levels.
 - ``signoff-2.rst``: the partition signed off.
+- ``signoff-3.rst``: the top's first complete sign-off run, failed on DRC.
+- ``flat-1.rst``: flat timing, the partition's first budgets missed.
+- ``flat-2.rst``: flat timing of the final layouts.
+- ``signoff-4.rst``: both levels on the final layouts.
