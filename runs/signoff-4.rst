@@ -70,6 +70,14 @@ Changes since signoff-3, each from a report:
      - 0, clean
      - 0, clean
 
+The router's last lines for top-3 (``build/quinoa_vcat/logs/5_route.log``)::
+
+    [INFO GRT-9010] 168 gcell edges exceed the adjusted capacity by 170 tracks; all have free tracks.
+    [INFO GRT-0012] Found 0 antenna violations.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 3424986 um.
+    Total number of vias = 298619.
+
 Own checks on the same layouts: flat timing (run flat-2), the four-state
 reset check and the scan shift simulation through all 24 chains passed. The
 kit's well rules on the top's whole GDS, memories included, found no error,
