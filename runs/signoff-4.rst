@@ -88,3 +88,25 @@ Not checked: metal density (sign-off notes that density was not checked,
 and the flow places no metal fill), the inside of the kit's memories, which
 sign-off takes as black boxes, and the IR drop with real supply pads, since
 sign-off feeds each level over its own top straps.
+
+Clean checkout
+--------------
+
+``make signoff NUM_THREADS=8`` in a fresh clone of commit 60b33ba, with an
+empty build folder, rebuilt both levels to GDS and repeated the layouts
+above exactly. It took 44.6 minutes and ended with::
+
+    SIGNOFF PASS vcat_member: 28 passed; not applicable: lock, frozen,
+    rebuilt, levels, goals, faults
+    SIGNOFF PASS quinoa_vcat: 30 passed; not applicable: lock, frozen,
+    rebuilt, faults
+    flat timing func_slow_1p08V_125C: pass
+    flat timing func_fast_1p32V_m40C: pass
+    flat timing shift_slow_1p08V_125C: pass
+    flat timing shift_fast_1p32V_m40C: pass
+    PASS scan_shift quinoa_vcat: 24 chains, 10377 scan flops, longest 975, 1 s
+
+The record check passed at both levels (18 of 18 figures within 2% of
+``runs/signoff.csv``), and ``make handoff`` gathered the views in
+``build/handoff``. The lock check was not applicable in the fresh clone; in
+the working checkout it passed.

@@ -10,10 +10,9 @@ and the top `quinoa_vcat`, with a deskew word width of 32 bits.
 
 ![Top, routed, with the four partitions and sixteen banks (run top-3)](doc/images/quinoa_vcat.png)
 
-**Status: both levels give SIGNOFF PASS (run signoff-4, on the layouts of
-commit 0f56f3d), and flat timing across both levels passes (run flat-2).**
-The RTL is frozen. The whole `make signoff` from a clean checkout is
-described under Closed and open.
+**Status: signed off. `make signoff` from a clean checkout of commit
+60b33ba gave SIGNOFF PASS at both levels, and flat timing and the project's
+own checks passed (run signoff-4).** The RTL is frozen.
 
 ## Targets
 
@@ -86,13 +85,12 @@ Closed: specification, interface, review table; protocol models (both pass,
 every broken variant fails); RTL of both levels, frozen; reference model and
 self-checking bench (seven runs, passing in both simulators at both widths);
 both levels through routing and GDS with the partitions merged at the top;
-sign-off of the partition (SIGNOFF PASS); flat timing across both levels with
-the partition's budgets met in all four placements; four-state reset check
+sign-off of both levels (SIGNOFF PASS) from a clean checkout with
+`make signoff`; flat timing across both levels with the partition's budgets
+met in all four placements; four-state reset check
 and scan shift through all 24 chains; coverage and mutants in CI.
 
 Open:
-- `make signoff` has not yet been run as a whole from a clean checkout; the
-  sign-off runs above were started by hand on the same layouts.
 - Metal density is not checked and no metal fill is placed; sign-off notes
   that density was not checked.
 - The kit's memories are black boxes in sign-off's DRC and LVS.
