@@ -24,7 +24,9 @@ set boxes {}
 foreach box $blackboxes {
     lappend boxes -blackbox $box
 }
-read_rtl -top $env(SYNTH_TOP) -include rtl {*}$boxes -ignore_assertions $env(SYNTH_RTL)
+# the bits of unpacked arrays are named as the sign-off rtl check reads the
+# RTL, counted over the whole array (phase[0] to phase[127]) and not by element
+read_rtl -top $env(SYNTH_TOP) -include rtl -arrays bits {*}$boxes -ignore_assertions $env(SYNTH_RTL)
 
 # registers keep their names and places for the equivalence proof and the
 # sign-off rtl check
