@@ -1,10 +1,11 @@
 package vcat_pkg;
 
-  // deskew word width, 64 or 32; the second width is built for its own bench run
-`ifdef VCAT_DESKEW_64
-  localparam int DESKEW_WIDTH = 64;
-`else
+  // deskew word width, 64 or 32: 64 is the specification's planned width
+  // and the one built; 32 is built only for its own bench runs
+`ifdef VCAT_DESKEW_32
   localparam int DESKEW_WIDTH = 32;
+`else
+  localparam int DESKEW_WIDTH = 64;
 `endif
 
   localparam int WORD_BYTES = DESKEW_WIDTH / 8;

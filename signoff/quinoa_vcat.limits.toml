@@ -69,3 +69,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ingress_bytes_per_kcycle"
 min = 666.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 8020403.0

@@ -15,7 +15,7 @@ name = "shift"
 sdc = ["constraints/quinoa_vcat.shift.sdc"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
@@ -64,10 +64,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20]", "scan_in[21]", "scan_in[22]", "scan_in[23]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]"]
 stage = "layout"
 reason = "the top's own flip-flops are swapped to scan flip-flops after the floorplan and stitched into chains 16 to 23 after the first global placement"
-
-[[retimed]]
-registers = ["u_group_state.*", "u_alarm_count.*", "u_egress_fifo.*", "u_reassembly.*"]
-reason = "the comparison names the elements of the unpacked arrays (phase, scan, overrun_pending, realign_pending, tag_valid) by a flat index and synthesis by element, and pairs the FIFO's count and write pointer differently, so these registers find no partner; make eqcheck proves the same netlist equal to the RTL register by register"
 
 [[allow]]
 what = "unread_input"

@@ -1,9 +1,9 @@
 package vcat_tb_pkg;
 
-`ifdef VCAT_DESKEW_64
-  localparam int WORD_BITS = 64;
-`else
+`ifdef VCAT_DESKEW_32
   localparam int WORD_BITS = 32;
+`else
+  localparam int WORD_BITS = 64;
 `endif
   localparam int WORD_BYTES = WORD_BITS / 8;
 
