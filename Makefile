@@ -212,24 +212,6 @@ scan-shift:
 	    BUILD_ROOT=$(BUILD_ROOT) PARTITION_DIR=$(PARTITION_DIR) PDK_ROOT=$(PDK_ROOT) \
 	    python3 scripts/scan_shift/run.py
 
-# what chip integration receives, from the builds and sign-off runs of both levels
-HANDOFF_DIR := $(BUILD_ROOT)/handoff
-CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-handoff:
-	@rm -rf $(HANDOFF_DIR)
-	@for level in vcat_member quinoa_vcat; do \
-	    mkdir -p $(HANDOFF_DIR)/$$level || exit 1; \
-	    cp $(BUILD_ROOT)/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds || exit 1; \
-	    cp $(BUILD_ROOT)/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v || exit 1; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
-	    for corner in $(CORNERS); do \
-	        cp $(BUILD_ROOT)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF_DIR)/$$level/$$level.$$corner.spef || exit 1; \
-	    done; \
-	done
-	cp $(BUILD_ROOT)/vcat_member/views/vcat_member.lef $(BUILD_ROOT)/vcat_member/views/vcat_member_*.lib \
-	    $(HANDOFF_DIR)/vcat_member/
-	@ls -R $(HANDOFF_DIR)
-
 versions:
 	@$(TOOL_VERSIONS)
 
@@ -237,3 +219,4 @@ clean:
 	rm -rf $(BUILD_DIR) $(BUILD_ROOT)/signoff_early_$(LEVEL)
 
 include scripts/flat_timing/flat_timing.mk
+include scripts/handoff/handoff.mk
