@@ -65,10 +65,10 @@ export LEVEL NUM_THREADS BUILD_DIR FLOW_DIR SDC NETLIST TECH_LEF CELL_LEF MACRO_
 STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/scan.tcl
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC)
 
-.PHONY: all synth floorplan place cts route finish views images eco gate eqcheck early test model \
+.PHONY: all synth floorplan place cts route repair finish views images eco gate eqcheck early test model \
     signoff handoff check_floorplan ci xcheck scan-shift doc-images clean versions
 
-all: route
+all: repair
 
 synth:
 	@mkdir -p $(BUILD_DIR)/synth
@@ -100,9 +100,14 @@ route: cts
 	    "$(BUILD_DIR)/4_cts.odb $(SETTINGS) flow/stages/route.tcl $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/route.tcl
 
-finish: route
+repair: route
+	@$(RUN) $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/logs/5_repair.log \
+	    "$(BUILD_DIR)/5_route.odb $(SETTINGS) flow/stages/repair.tcl $(STAGE_SCRIPTS)" \
+	    $(LAYOUT) flow/stages/repair.tcl
+
+finish: repair
 	@$(RUN) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/logs/6_final.log \
-	    "$(BUILD_DIR)/5_route.odb $(SETTINGS) flow/stages/finish.tcl $(STAGE_SCRIPTS)" \
+	    "$(BUILD_DIR)/5_repair.odb $(SETTINGS) flow/stages/finish.tcl $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/finish.tcl
 	@$(RUN) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/logs/6_final_gds.log \
 	    "$(BUILD_DIR)/6_final.def flow/def2gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS)" \
@@ -135,15 +140,15 @@ eco: finish
 
 # a routed level fails on slack, open endpoints, unrouted nets, router
 # violations, antennas or a broken grid unless signoff/pending lists it
-gate: route
-	flow/gate.sh $(LEVEL) $(BUILD_DIR)/reports/5_route.gates.rpt
+gate: repair
+	flow/gate.sh $(LEVEL) $(BUILD_DIR)/reports/5_repair.gates.rpt
 
 check_floorplan: place
 	$(LAYOUT) flow/check_floorplan.tcl
 
 images:
 	@mkdir -p $(BUILD_DIR)/images
-	@for stage in 2_floorplan 3_place 4_cts 5_route 6_final; do \
+	@for stage in 2_floorplan 3_place 4_cts 5_route 5_repair 6_final; do \
 	    if [ -f $(BUILD_DIR)/$$stage.def ]; then \
 	        STAGE=$$stage QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init \
 	            -threads $(NUM_THREADS) flow/image.tcl > $(BUILD_DIR)/logs/image_$$stage.log 2>&1 \
@@ -156,7 +161,7 @@ images:
 CONVERT ?= convert
 doc-images: images
 	@mkdir -p doc/images
-	$(CONVERT) $(BUILD_DIR)/images/$(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(BUILD_DIR)/$(stage).def),$(stage)))).png \
+	$(CONVERT) $(BUILD_DIR)/images/$(lastword $(foreach stage,3_place 4_cts 5_route 5_repair 6_final,$(if $(wildcard $(BUILD_DIR)/$(stage).def),$(stage)))).png \
 	    -resize 600x -colors 64 PNG8:doc/images/$(LEVEL).png
 
 # the last netlist that the layout wrote
@@ -164,7 +169,7 @@ CLOCKS_vcat_member := clk
 CLOCKS_quinoa_vcat := clk pclk
 RESETS_vcat_member := rst_n
 RESETS_quinoa_vcat := rst_n presetn
-EQ_NETLIST ?= $(firstword $(foreach stage,6_final 5_route 4_cts 3_place,$(wildcard $(BUILD_DIR)/$(stage).v)))
+EQ_NETLIST ?= $(firstword $(foreach stage,6_final 5_repair 5_route 4_cts 3_place,$(wildcard $(BUILD_DIR)/$(stage).v)))
 eqcheck:
 	@test -n "$(EQ_NETLIST)" || { echo "no netlist from the layout of $(LEVEL)"; exit 1; }
 	$(EQUIV) $(LEVEL) $(BUILD_DIR) "$(RTL)" "$(PARTITIONS)" "$(CLOCKS_$(LEVEL))" "$(RESETS_$(LEVEL))" $(EQ_NETLIST)

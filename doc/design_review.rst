@@ -185,3 +185,91 @@ flow runs in ``runs/``.
        ``scan_mode`` bypasses the synchronizers.
      - Timing sign-off (recovery and removal, setup into the holding
        registers); bench run ``resets``.
+
+Review of the floorplan at 64 bits
+----------------------------------
+
+The change of ``DESKEW_WIDTH`` from 32 to 64 bits gave the top a new
+floorplan: eight pairs of 512x64 banks along the south edge, the hub strip
+above them, and the partitions above the strip with their buses leaving by
+the west channel and the pocket. That plan was reviewed in the same way
+before its first run, with the kit's LEF and Liberty figures and the RTL's
+port counts. Rows 19 to 23 are its faults. The layout runs that followed
+found the faults of rows 24 and 25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The pair channel's budget counted Metal5 over the banks, but nothing
+       can leave Metal5 over a bank, since Metal1 to Metal4 are blocked
+       there. With the spine registers in the spine, the cut through a
+       channel next to the spine carries 4 x (78 + 68) = 584 signals on 450
+       Metal3 and Metal5 tracks, 130%.
+     - Serious
+     - Each bank's spine and return registers, and the unnamed logic between
+       its own cells, are held by its placement region in the rows at its
+       pins, so the cut carries the broadcast request, the selects and one
+       returned byte for each bank.
+     - The floorplan check of bank registers in their channels and global
+       routing of the top without overflow beyond the free tracks (run
+       top-7).
+   * - 20
+     - Hold into the memories was sized at the fast corner only. At the slow
+       corner the kit's Liberty asks 1.03 ns of hold on data and 0.89 ns on
+       address, against a flop's 0.33 ns clock to output, so one delay cell
+       an input misses by about 0.1 ns.
+     - Minor
+     - The flow repairs hold at both corners; the channels keep five middle
+       rows for the delay cells and ties.
+     - Hold at both corners in the flow and in sign-off (run signoff-5).
+   * - 21
+     - The plan counted about 110 ties a bank and 25 rows a channel. The
+       memories have 207 tied pins a bank, and the rail clearance at the
+       pin edges leaves 23 rows.
+     - Minor
+     - The floorplan chapter counts 414 ties and 23 rows a pair.
+     - The floorplan chapter.
+   * - 22
+     - A partition of 844.80 x 540.54 um placed at 64.8%, outside the 63%
+       utilization target.
+     - Minor
+     - The partition is sized at 63% placed (908.16 x 517.86 um, with the
+       strip beside its memories widened).
+     - The floorplan check of the partition (run member-3).
+   * - 23
+     - The scheduler captures the order table's output directly, and the
+       table's 6.3 ns access at the slow corner leaves about 1 ns for up to
+       1,240 um of wire.
+     - Minor
+     - The order table stands on the strip's floor 20 um east of the spine
+       and faces the scheduler.
+     - Sign-off setup at the slow corner and flat timing (runs signoff-5
+       and flat-3).
+   * - 24
+     - With the spine between the second and third columns and the strip
+       228 um high, the first layout put the write lane and scheduler in
+       the pocket and the group state under the partitions: 1,451 nets had
+       to cross the strip beside the pocket on 966 tracks, with the order
+       table standing in the strip's mouth.
+     - Serious
+     - The partitions are made wider and lower, which raises the strip to
+       304 um, and the spine moves between the third and fourth columns,
+       under the notch, so the hub sits in the widest free area next to the
+       pocket. The order table stands beside the spine's head, the group
+       context along the notch's floor.
+     - Global routing of the top (runs top-4 and top-5).
+   * - 25
+     - The flow timed ``scan_en`` at the 8 ns clock, where sign-off holds it
+       at 0, and its repair strung buffers across the die on congested
+       wires (setup -4.5 ns on the scan enable pins of the bank registers).
+     - Minor
+     - The flow gives paths from the scan enable five cycles, the 40 ns
+       shift period at which the shift mode times them.
+     - Sign-off timing of the shift mode (run signoff-5).

@@ -2,12 +2,16 @@ Floorplan
 =========
 
 The top ``quinoa_vcat`` fills the die plan's L, whose north-east corner
-belongs to the STM-4 framer. The four partitions stand in a 2x2 block in the
-north-west corner, under the ingress pins. East of them a vertical spine runs
-from the north edge down to the hub, which lies along the south edge with
-the egress pins below it. Six pairs of deskew banks stand in two rows of
-three east of the spine, under the notch, and two more pairs stand at the
-south edge under the partitions. The scripts are
+belongs to the STM-4 framer. The sixteen deskew banks stand in eight facing
+pairs along the south edge, four columns in two rows, with a vertical spine
+between the third and fourth columns, under the notch, that carries the bank
+traffic and the egress to the egress pins at its foot. Above the banks a hub
+strip runs the whole width of the core, and under the notch it reaches up to
+the notch's floor. The four partitions stand in a 2x2 block in the
+north-west corner above the strip, under the ingress pins. Their buses leave
+through the west channel and through the pocket between the block and the
+notch, and both open onto the strip. The hub's logic gathers at the spine's
+head, between the pocket and the space under the notch. The scripts are
 ``flow/quinoa_vcat/floorplan.tcl`` and ``pdn.tcl``, with the sizes and
 margins in ``settings.tcl``. They find the partitions, memories and bank
 registers by their masters and instance names and read every macro's size
@@ -16,16 +20,16 @@ from its LEF, so the figures below follow the views that the flow reads.
 .. figure:: floorplan.png
    :width: 100%
 
-   Macro placement of the top. The shaded bars are the regions that hold
-   each bank's registers next to its pins.
+   Macro placement of the top.
 
 Outline
 -------
 
 The die is kept rectangular, as the bounding box of the L, and the notch is
 taken out of it: its rows are cut back, a placement blockage covers it, and
-every routing layer, Metal1 to TopMetal2, has an obstruction over it. The power grid stops at these obstructions. No pin lies on the die
-edges that bound the notch.
+every routing layer, Metal1 to TopMetal2, has an obstruction over it. The
+power grid stops at these obstructions. No pin lies on the die edges that
+bound the notch.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +46,9 @@ edges that bound the notch.
    * - L
      -
      - 6.951
-   * - Core margin
-     - 9.60 west and east, 7.56 south and north
-     -
+   * - Core of the L
+     - 9.60 margin west and east, 7.56 south and north
+     - 6.872
 
 The notch is 33.3% of the width and 40.1% of the height, and the L stays
 below the 7.0 mm\ :sup:`2` of the die plan. The width is a whole number of
@@ -53,81 +57,51 @@ below the 7.0 mm\ :sup:`2` of the die plan. The width is a whole number of
 Deskew word width
 -----------------
 
-The first floorplan was tried at ``DESKEW_WIDTH`` = 64, with the macros alone
-in the same L and partitions of the planned 0.8 mm\ :sup:`2`
-(880 x 910 um). A 512x64 bank is 784.48 x 191.34 um, and a facing pair with
-its 94.50 um pin channel and 0.60 um rail clearances is 784.48 x 478.38 um.
+``DESKEW_WIDTH`` is 64, the width that the specification plans, with sixteen
+512x64 banks of 784.48 x 191.34 um. A facing pair with its 94.50 um pin
+channel and 0.60 um rail clearances is 784.48 x 478.38 um.
 
-.. figure:: floorplan_width64.png
-   :width: 100%
-
-   Macro-only trial at 64 bits. Four pairs find a place; the other four,
-   drawn east of the die, do not.
-
-East of the spine, from 2058.72 um to the core edge at 3390.72 um, there is
-room for one column of 784.48 um; a second would end at 3632.68 um. Under
-the notch that column takes two pairs, with 434 um left below them for the
-hub, which needs the south edge and at least 820 um of width for the group
-context. The south edge under the partitions takes two pairs side by side
-(1,574 um of 1,789 um). The pocket between the partitions and the notch is
-390 um wide and takes none, since even a pair turned R90 is 478 um wide. Four
-of the eight pairs fit.
-
-The areas lead to the same answer:
+The first layouts were built at 32 bits. That width was chosen from a trial
+with the macros alone and partitions of the planned 0.8 mm\ :sup:`2`, in
+which only four of the eight 64-bit pairs found a place. The partitions came
+out at 0.46 mm\ :sup:`2`, and the routed top at 32 bits placed its cells at
+49% with large parts of the L empty. With the true sizes the L holds eight
+64-bit pairs and leaves the hub's logic room at a moderate density:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - 64 bits (mm\ :sup:`2`)
-     - 32 bits (mm\ :sup:`2`)
-   * - Sixteen banks
-     - 2.402
-     - 1.276
-   * - Eight pairs with their pin channels
+   * - Core of the L
+     - 6.872
+   * - Eight pairs of 512x64 banks with their pin channels
      - 3.002
-     - 1.595
-   * - Four partitions of the planned size
-     - 3.200
-     - 3.200
+   * - Four partitions of 908.16 x 517.86 um
+     - 1.881
    * - Order table and group context
      - 0.096
-     - 0.096
-   * - Spine (180 um) and west channel (80 um), full height
-     - 0.61
-     - 0.61
-   * - Total before the hub's logic
-     - 6.91
-     - 5.50
-   * - Left of the L for the hub's logic
-     - 0.04
-     - 1.45
+   * - Left for the top's cells, channels and pins
+     - 1.893
+   * - The top's cells: 0.607 from synthesis, 0.130 for the scan swap
+       (8,951 flops at 14.5 um\ :sup:`2` each), 0.09 for the clock tree and
+       repair
+     - 0.83
 
-Synthesis of the top gives 0.592 mm\ :sup:`2` of cells at 64 bits (26,471
-cells, 8,777 flops) and 0.481 mm\ :sup:`2` at 32 bits (23,212 cells, 6,743
-flops), before the scan swap, which adds 14.5 um\ :sup:`2` a flop. About a
-third of it sits in the pin channels. The rest needs some 0.6 mm\ :sup:`2`
-of the hub at a density of 0.65, which the L does not have at 64 bits.
-
-``DESKEW_WIDTH`` is therefore 32, with 512x32 banks of 416.64 x 191.34 um,
-and the outline stays as it is. The partitions came out at
-844.80 x 532.98 um (0.45 mm\ :sup:`2`), which would leave room for more
-64-bit pairs, but still not for eight: the south edge would take four in two
-rows, the column east of the spine two, and the 618 um beyond that column one
-pair turned R90.
+The cells take 44% of what is left. The routed top holds its cells at 67%
+of the core with the macros counted (run top-7).
 
 Partitions
 ----------
 
 Every pin of ``vcat_member`` but the ingress is on its east edge, and its
-ingress pins are at the east end of its north edge. The write lane's input
-buffers and the register access logic are placed in the spine and at its
-foot, so every partition is placed R0 and faces the spine. The east column's
-``wr_`` and ``cfg_`` pins open straight onto the spine. The west column's
-pins face the channel between the columns; from there their buses cross the
-east column on Metal5, 845 um, at the height of their pins. The partition's
-abstract obstructs Metal5 only at its own supply shapes. Mirrored, the west
-column would send its buses to the west edge, 845 um further from the spine.
+ingress pins are at the east end of its north edge. The east column
+(``u_member1``, ``u_member3``) stands in R0 with its pins on the pocket. The
+west column (``u_member0``, ``u_member2``) is mirrored (MY), so that its pins
+face the west channel. Both the pocket and the west channel have rows and
+open onto the hub strip, so every partition bus has a place for repeaters
+along its way and none crosses another partition. Metal5 is obstructed over
+the partitions at the top, so the router cannot take a bus across one.
 
 .. list-table::
    :header-rows: 1
@@ -136,99 +110,125 @@ column would send its buses to the west edge, 845 um further from the spine.
      - Lower-left corner (um)
      - Orientation
    * - ``u_member0``
-     - 89.76, 1806.84
-     - R0
+     - 169.92, 1821.96
+     - MY
    * - ``u_member1``
-     - 963.84, 1806.84
+     - 1107.36, 1821.96
      - R0
    * - ``u_member2``
-     - 89.76, 1244.04
-     - R0
+     - 169.92, 1274.28
+     - MY
    * - ``u_member3``
-     - 963.84, 1244.04
+     - 1107.36, 1274.28
      - R0
 
-The channel between the columns is 29.28 um wide and the one between the rows
-29.82 um. Both carry wires only. The first has no rows, and the second is
-covered by a placement blockage, because buffers there drew the west column's
-buses down the narrow channel. Between the block and the north edge, 11.34 um
-of rows hold the buffers of the ingress ports. The west channel, 80.16 um
-between the west edge and the partitions, holds the buffers of the west-edge
-pins.
+The partition is 908.16 x 517.86 um. Its memories span the west part of its
+north and south edges, and the strip of logic beside them is 103.68 um wide,
+which makes the partition wider and lower than the 844.80 x 555.66 um that a
+narrower strip gives at the same utilization. The 38 um it saves in each row
+raise the hub strip to 304 um.
 
-A partition may be at most 900.6 um wide, where bank column C meets the core
-edge, and 909.3 um tall, where the lower row meets the south pairs. The
-floorplan script stops with a message beyond either.
+The channel between the columns is 29.28 um wide and the one between the
+rows 29.82 um. Both carry wires only: the first has no rows and the second
+is covered by a placement blockage. Between the block and the north edge,
+11.34 um of rows hold the buffers of the ingress ports. The west channel,
+160.32 um between the west core edge and the block, and the pocket, 247.96
+um between the block and the notch's keep-out, carry the buses to the strip.
+The floorplan script stops with a message if the partitions leave a pocket
+narrower than 240 um or a hub strip lower than 200 um.
 
 Deskew banks and hub
 --------------------
 
 Bank 2k of pair k is mirrored (MX) below and bank 2k+1 stands in R0 above, so
 that both face the shared pin channel of 94.50 um (25 rows), each 0.60 um
-clear of the channel's row edge. Pairs 0 and 1 are at the south edge under
-``u_member2``; pairs 2 to 7 fill two rows of three columns east of the spine,
-the upper row 8.40 um below the notch.
+clear of the channel's row edge. Pairs 0 to 3 form the lower row, in columns
+A to D from the west, and pairs 4 to 7 the upper row.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pair
-     - Banks
-     - Lower-left corner (um)
-     - Channel, y (um)
-   * - 0, 1
-     - 0 to 3
-     - 94.56 and 516.00; 8.40
-     - 200.34 to 294.84
-   * - 2, 3, 4
-     - 4 to 9
-     - 1988.64, 2425.44 and 2862.24; 443.10
-     - 635.04 to 729.54
-   * - 5, 6, 7
-     - 10 to 15
-     - 1988.64, 2425.44 and 2862.24; 926.94
-     - 1118.88 to 1213.38
+   * - Column
+     - x (um)
+     - Pairs (banks)
+   * - A
+     - 14.88 to 799.36
+     - 0 (0, 1) and 4 (8, 9)
+   * - B
+     - 819.84 to 1604.32
+     - 1 (2, 3) and 5 (10, 11)
+   * - C
+     - 1624.80 to 2409.28
+     - 2 (4, 5) and 6 (12, 13)
+   * - D
+     - 2601.12 to 3385.60
+     - 3 (6, 7) and 7 (14, 15)
 
-The columns are 20.16 um apart, so that nets between the two rows of pairs
-find vertical tracks between them. Below the lower row the hub runs along the
-south edge, 435 um high, from the south pairs to the core's east edge. The
-group context (784.48 x 64.36 um) lies flat on the south edge at
-x = 2088.48 um and the order table beside it at x = 2892.96 um, both mirrored
-so that their pins face the hub's logic.
+The lower row runs from 8.40 to 486.78 um and the upper row from 492.24 to
+970.62 um, with the pin channels at 200.34 to 294.84 and 684.18 to 778.68 um.
+Columns A, B and C are 20.16 um apart, so that nets between the two rows of
+pairs find vertical tracks between them. The spine, 191.84 um wide from
+2409.28 to 2601.12 um, lies under the notch between columns C and D.
+
+The spine stands there, and not between columns B and C, because the hub
+needs the widest free area next to it. With the spine between B and C and a
+strip 228 um high, the first layout put the write lane and the scheduler in
+the pocket and the group state under the partitions, and 1,451 nets had to
+cross the strip beside the pocket on 966 tracks (run top-4). Under the notch
+the strip widens to 438 um and meets the pocket, so the hub's logic, the
+head of the spine and the mouth of the pocket lie together.
+
+The hub strip lies between the banks (970.62 um) and the partitions' floor
+(1274.28 um), 303.66 um high, and east of the pocket it reaches the notch's
+keep-out at 1408.72 um. The order table (236.80 x 191.34 um) stands on the
+strip's floor 20 um east of the spine, at x = 2620.80 um, mirrored so that
+its pins face up. The scheduler takes the order table's output straight into
+a register. The table's access takes about 6.3 ns at the slow corner, which
+leaves about 1 ns of the period for wire, so the table stands next to the
+spine's head. The group context (784.48 x 64.36 um) lies along the notch's
+floor at x = 2605.92 um in R0, so that its pins face down to the scheduler
+between the two memories.
 
 The channel's 25 rows lose the first and the last along the banks, because
 a rail 0.60 um from a memory's pin edge carries a via stack under every
 TopMetal1 strap, and those stacks shut in the Metal2 pins beneath the strap.
-With such rails the router found no access point for 104 bank pins. Every
-row with a rail nearer than 2 um to a memory's pin edge is therefore cut
-back along the memory, which leaves the pins 4.38 um of free Metal2 and
-Metal3 to escape through. The hub memories need no cut, since their nearest
-rails already lie 3.68 um (group context) and 5.22 um (order table) from
-their pins.
+Every row with a rail nearer than 2 um to a memory's pin edge is therefore
+cut back along the memory, which leaves the pins 4.38 um of free Metal2 and
+Metal3 to escape through.
 
-A pair's channel then holds two banks' input and output registers (168
-flops), two clock gates, 220 ties for the memories' test and mask pins and
-about 88 hold buffers, some 14,000 um\ :sup:`2` of the 36,220 um\ :sup:`2`
-of its 23 rows, and the stations' registers (106 flops, 6,700 um\ :sup:`2`)
-where the placer puts them in it. Each bank's input and output registers are
-held by a placement region to the eight rows (30.24 um) next to the cut row
-at its own pins. The legalizer keeps every cell that is not in a region's
-group out of it, so the regions leave the middle seven rows free for the
-ties, the hold buffers and the stations. A region over the whole channel
-pushed the ties 200 um away, behind the banks, and left the global route
-48,000 tracks short. The regions are made in ``pdn.tcl``, after the scan
-swap, which replaces every flop.
+A pair's channel then has 23 rows. Each bank's input and output registers,
+its spine and return registers (``g_bank[i].u_channel``), and the unnamed
+logic between them, such as the byte lane select, are held by a placement
+region to the nine rows (34.02 um) next to the cut row at its own pins.
+Nothing leaves Metal5 over a bank, since Metal1 to Metal4 are blocked there,
+so a spine register in the spine would send the bank's whole word (78
+signals) and the whole read word back (68) along the pair channel's own
+tracks: four banks' worth, 584 signals, through the channel of a pair next
+to the spine, more than its 450 Metal3 and Metal5 tracks. Held by their
+bank, the stations take only the broadcast request (85 signals), the two
+selects of each bank and one returned byte of each bank through that cut.
+The legalizer keeps every cell that is not in a region's group out of it, so
+the middle five rows stay free for the 414 ties of the memories' test and
+mask pins and for the hold buffers. Cells that the repairs add inside a
+region join its group before each legalization, so that they are not carried
+away from their nets.
 
 Channels and track budgets
 --------------------------
 
-Metal1 to Metal4 are blocked over every memory and partition and Metal5 runs
-east to west, so every north-south path uses a channel. A channel's budget
-counts the signals that cross a cut through it against its Metal2 and Metal4
-tracks at 0.48 um pitch, less 1 um at each edge and 5 tracks a layer for each
-TopMetal1 strap whose via stacks stand in it, and may reach 70%. The planned
-signals follow the RTL's ports. The routed nets are those whose global route
-crosses the cut on Metal2 or Metal4.
+Metal1 to Metal4 are blocked over every memory and partition, and Metal5
+runs east to west, so every north-south path uses a channel. A channel's
+budget counts the signals that cross a cut through it against its Metal2
+and Metal4 tracks at 0.48 um pitch, less 1 um at each edge and 5 tracks a
+layer for each TopMetal1 strap whose via stacks stand in it, and may reach
+70%. An east-west cut through a pair channel or the strip counts its Metal3
+and Metal5 tracks at 0.42 um. The planned signals follow the RTL's ports: a
+partition's ``wr_`` bus is 110 signals, its ``cfg_`` outputs 34, the shared
+``cfg_`` inputs 42 and a request for each partition, the ingress 18 for each
+partition, the bank request 85 (write row and data, read row and lane) with
+two selects for each bank, the return one byte for each bank, and the egress
+40. The routed nets are those whose detailed route crosses the cut, counted
+from the routed DEF of run top-7.
 
 .. list-table::
    :header-rows: 1
@@ -240,70 +240,95 @@ crosses the cut on Metal2 or Metal4.
      - Planned use
      - Routed nets
      - Routed use
-   * - Spine, at the top of the hub
-     - 180.00
-     - 670
-     - 172 bank, 182 ``cfg_``, 100 from the write lane, 10 clock and scan
-     - 69%
-     - 229
-     - 34%
-   * - Spine, at the notch floor
-     - 180.00
-     - 670
-     - 182 ``cfg_``, 100 from the write lane, 10
-     - 44%
-     - 288
-     - 43%
-   * - Spine, beside ``u_member3``
-     - 180.00
-     - 670
-     - 156 ``wr_`` and 112 ``cfg_`` of the upper row, 10
-     - 41%
-     - 319
-     - 48%
-   * - Pocket, beside ``u_member1``
-     - 454.84
-     - 1,716
-     - 156 ``wr_``, 112 ``cfg_``, 19 ingress of ``u_member3``
-     - 17%
-     - 260
-     - 15%
+   * - Spine, at the top of the banks
+     - 191.84
+     - 710
+     - 85 request, 32 selects, 128 return, 40 egress, 10 clock and scan
+     - 42%
+     - 226
+     - 32%
+   * - Spine, between the bank rows
+     - 191.84
+     - 710
+     - 85, 16 selects, 64 return, 40, 10
+     - 30%
+     - 321
+     - 45%
+   * - West channel, beside ``u_member2``
+     - 160.32
+     - 600
+     - 220 ``wr_``, 68 ``cfg_`` outputs, 44 ``cfg_`` inputs, 6 clock,
+       resets and scan enables
+     - 56%
+     - 351
+     - 59%
+   * - West channel, beside ``u_member0``
+     - 160.32
+     - 600
+     - 110 ``wr_``, 34, 44, 6, 18 ingress of ``u_member2``
+     - 35%
+     - 167
+     - 28%
+   * - Pocket, beside ``u_member3``
+     - 247.96
+     - 924
+     - 220 ``wr_``, 68, 44, 18 ingress of ``u_member3``, 16 scan of
+       ``u_member1`` and ``u_member3``, 6
+     - 40%
+     - 416
+     - 45%
+   * - Hub strip, under ``u_member3``
+     - 303.66 high
+     - 1,446
+     - 288 from the west column, 82 APB, 44 ``cfg_``, 24 scan, 10
+     - 31%
+     - 713
+     - 49%
+   * - Pair channel in column C at the spine, upper row
+     - 94.50 high
+     - 450
+     - 85, 12 selects, 48 return
+     - 32%
+     - 250
+     - 56%
+   * - Pair channel in column C at the spine, lower row
+     - 94.50 high
+     - 450
+     - 85, 12, 48
+     - 32%
+     - 222
+     - 49%
+   * - Between bank columns A and B
+     - 20.16
+     - 74
+     - none planned
+     - 0%
+     - 72
+     - 97%
+   * - Between bank columns B and C
+     - 20.16
+     - 74
+     - none planned
+     - 0%
+     - 58
+     - 78%
    * - Between the partition columns
      - 29.28
      - 112
-     - 19 ingress of ``u_member2``
-     - 17%
-     - 56
-     - 50%
-   * - West channel, beside ``u_member2``
-     - 80.16
-     - 294
-     - 16 scan
-     - 5%
-     - 9
-     - 3%
-   * - Between bank columns
-     - 20.16
-     - 74
      - none
      - 0%
-     - 34
-     - 46%
+     - 17
+     - 15%
 
-The bank traffic is the broadcast of row, data and lane (52 signals), two
-selects per bank and one returned byte per bank (8), for the twelve banks
-east of the spine. ``cfg_`` counts the shared write, address and data (42)
-once and the request, acknowledge, alarm and read data of each partition (35)
-once for each. The write lane's two-entry buffers sit in the spine at the
-height of the partitions, so only its bank write and order table traffic go
-down. The pair channels run east to west: a row's channel carries the
-broadcast and the selects and returns of its six banks (112) on Metal3 and
-Metal5, 225 tracks each, 25% of them.
-
-The global route of the placed top, with 30% of every layer held back, ended
-with an overflow of one track on one gcell edge. The channel between the
-partition columns carries more than planned, because the west column's pins
-escape through it to Metal5.
+The strip and the pair channels carry more than planned: the strip takes the
+hub's own nets between the logic under the partitions and the logic under
+the notch, and the channels take the buffered copies of the broadcast
+request, the hold buffers' nets and the ties' nets. The gaps between bank
+columns, planned for nets between the two rows only, take nets of the bank
+request that the router brings down from the strip; they are the fullest
+cuts, over the 70% budget, and routed without violation. The global route
+of run top-7, with 30% of every layer held back, exceeded that reserve on
+6,700 gcell edges and kept free tracks on all of them.
 
 Read path
 ---------
@@ -312,42 +337,20 @@ A read passes the request register in the hub, the spine register and the
 bank input register, the memory, the bank output register, the channel
 return register and the hub return register, one clock each. The bank input
 and output registers are held to the rows next to the bank's pins, so the
-memory's own cycle has no wire. The spine and return registers
-(``g_bank[i].u_channel``) are free, and the placer puts them in or beside
-their pair's channel. The distances below are Manhattan, between the centres
-of the registers of each station, in the placed top.
+memory's own cycle has no wire, and the spine and return registers are held
+to the same rows. The longest wires are therefore the request from the hub
+to the spine register and the returned byte from the return register to the
+hub. Pair 0 in column A is the farthest from the spine's head: from the
+request register at the head, about 2,500 um west and 850 um south of the
+hub, to its bank's registers, some 3.3 mm, which is about 2 ns of repeated
+wire at the slow corner against 7.76 ns of the period. The flat timing
+report gives every cycle of every bank (see Flat timing).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Banks
-     - Request to spine register (um)
-     - Spine to bank registers (um)
-     - Return register to hub (um)
-   * - 0 to 3, south edge
-     - 1,750 to 2,100
-     - 70 to 290
-     - 1,090 to 1,440
-   * - 4, 5, 10, 11, column A
-     - 280 to 520
-     - 50 to 70
-     - 630 to 1,180
-   * - 6, 7, 12, 13, column B
-     - 780 to 990
-     - 20 to 30
-     - 1,140 to 1,640
-   * - 8, 9, 14, 15, column C
-     - 1,180 to 1,390
-     - 40
-     - 1,540 to 2,050
-
-No station lies more than 2.1 mm from the one before it, within the 2.5 mm
-that the seven-cycle latency allows; the farthest bank, 15, returns over
-2.05 mm. At the placement, with ideal clocks, the worst setup slack of the
-top is -0.20 ns, on ``cfg_write`` into ``u_member0``. The clock tree and
-its repair close it, and the routed top has +0.57 ns. Hold into the memories at the fast corner needs about
-0.3 ns on each of the 44 used inputs of a bank, 704 in all, which the hold
-repair adds as delay cells in the middle rows of the pair channels.
+Hold into the memories needs delay on each used input: the kit's Liberty
+asks about 0.9 to 1.0 ns of hold on address and data at the slow corner and
+0.4 ns at the fast corner, against a flop's clock to output of 0.33 and
+0.15 ns. The hold repair adds those delay cells in the middle rows of the
+pair channels.
 
 Pins
 ----
@@ -361,36 +364,39 @@ Pins
      - Layer
    * - ``ing0_*``, ``ing1_*``
      - north
-     - straight above the ingress pins of ``u_member0`` (889 to 906 um) and
-       ``u_member1`` (1764 to 1780 um)
+     - straight above the ingress pins of ``u_member0`` (at its west end,
+       since it is mirrored) and ``u_member1`` (at its east end)
      - Metal2
    * - ``ing2_*``
      - north
-     - over the channel between the partition columns (936 to 953 um), which
-       leads down to the ingress pins of ``u_member2``
+     - over the west channel, which leads down to the ingress pins of
+       ``u_member2`` at its north-west corner
      - Metal2
    * - ``ing3_*``
      - north
-     - over the spine (1811 to 1827 um), beside the ingress pins of
-       ``u_member3`` at its foot
+     - over the pocket, which leads down to the ingress pins of
+       ``u_member3`` at its north-east corner
      - Metal2
    * - ``egr_*``
      - south
-     - 1691.52 to 1766.40 um, at the foot of the spine
+     - centred under the spine
      - Metal2
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``pclk``,
-       ``presetn``, APB, ``irq``, ``scan_in`` and ``scan_out`` 16 to 23
+       ``presetn``, APB, ``irq``, and ``scan_in``, ``scan_out`` 16 to 23,
+       4 to 7 and 12 to 15
      - west
-     - 107.52 to 367.08 um, beside the hub
+     - from 10 um above the hub strip's floor upward
      - Metal3
-   * - ``scan_in``, ``scan_out`` 0 to 7 and 8 to 15
+   * - ``scan_in``, ``scan_out`` 0 to 3 and 8 to 11
      - west
      - centred on ``u_member0`` and on ``u_member2``
      - Metal3
 
+The chains of ``u_member1`` and ``u_member3`` leave their partitions on the
+pocket and come round through the strip, since no wire crosses a partition.
 North-edge pins of a bus are 0.96 um apart, south-edge pins 1.92 um and
-west-edge pins 2.52 um. The east edge and the notch's edges carry no pins. The
-supply pins are the TopMetal2 straps.
+west-edge pins 2.52 um. The east edge and the notch's edges carry no pins.
+The supply pins are the TopMetal2 straps.
 
 The reset inputs are bounded to one ``clk`` period from the clock edge, with
 the port budget and the mean clock arrival counted inside the bound. For
@@ -400,7 +406,7 @@ after the setup time of the first stage. Its two synchronizers
 therefore held by a placement region of four rows and 30 um beside the pin,
 against the west edge. Their outputs are ordinary timed paths with a whole
 period to reach the APB logic. The synchronizers of ``rst_n`` have about
-3 ns for their wire and stay with their loads in the spine.
+3 ns for their wire and stay with their loads in the strip.
 
 Partition port budgets
 ----------------------
@@ -454,9 +460,10 @@ orientation one pair meets the periphery supply and one the array supply.
 The landings join the TopMetal1 straps above them, and take 16 um of the
 191 um of Metal5 over a bank.
 
-The top's share of the static drop is 1.5% of the supply. The power grid
-analysis of the placed top, at the slow corner with default switching
-activity (107 mW, 80% of it in the flops), gave these worst drops:
+The top's share of the static drop is 1.5% of the supply. The strap pitch was
+chosen on the placed top at 32 bits, with the flow's own power grid analysis
+at the slow corner and default switching activity (107 mW, 80% of it in the
+flops), which gave these worst drops:
 
 .. list-table::
    :header-rows: 1
@@ -478,10 +485,11 @@ activity (107 mW, 80% of it in the flops), gave these worst drops:
      - 6.7
      - 0.56
 
-The worst point at 75.6 um lay in the spine beside ``u_member3``, where the
-write lane and register flops crowd. The grid uses 50.4 um, which keeps the
-drop at two thirds of the share, with room for the workload's activity, and
-its via stacks take 10% of Metal2 and Metal4 against 13% at 37.8 um.
+The worst point at 75.6 um lay where the write lane and register flops
+crowd. The grid uses 50.4 um, which kept the drop at two thirds of the
+share, with room for the workload's activity, and its via stacks take 10% of
+Metal2 and Metal4 against 13% at 37.8 um. Sign-off's drop of the top at 64
+bits, with the workload's activity, is in the run record.
 
 Checks
 ------
@@ -505,10 +513,10 @@ targets:
      - ``ing*`` north and west of the notch; ``egr_*`` south; every other
        signal port west
    * - Partition channels
-     - both at most 30 um; every partition in R0
+     - both at most 30 um; the west column MY and the east column R0
    * - Memories
-     - each pair MX under R0 with at least 94.50 um between them; the hub's
-       memories MX
+     - each pair MX under R0 with at least 94.50 um between them; the order
+       table MX and the group context R0
    * - Memory pin edges
      - no row, and so no rail, within 2 um of a memory's pin edge
    * - Keep-out
@@ -516,7 +524,8 @@ targets:
        a memory's wells for another net (rows end 3.4 um beside and 2.2 um
        beyond each macro)
    * - Bank registers
-     - every flop of ``g_bank[i].u_bank`` in its pair's channel
+     - every flop of ``g_bank[i].u_bank`` and ``g_bank[i].u_channel`` in its
+       pair's channel
    * - Routing layers
      - signals on Metal2 to Metal5, nothing above Metal5
 

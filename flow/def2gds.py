@@ -1,3 +1,5 @@
+import os
+
 import pya
 
 technology = pya.Technology()
@@ -5,7 +7,14 @@ technology.load(tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.map_file = map
-lefdef.lef_files = lefs.split()
+# the reader takes relative LEF paths from the DEF's folder, and a macro
+# whose LEF it misses becomes an empty cell without a size, which puts a
+# mirrored partition a whole width off its place
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+absent = [path for path in lef_paths if not os.path.isfile(path)]
+if absent:
+    raise RuntimeError("no LEF file " + " ".join(absent))
+lefdef.lef_files = lef_paths
 lefdef.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -1,6 +1,6 @@
 # generic targets
 set macro_halo 2.2
-set check_macros {u_member0 R0 u_member1 R0 u_member2 R0 u_member3 R0 u_order_table* MX u_group_context* MX}
+set check_macros {u_member0 MY u_member1 R0 u_member2 MY u_member3 R0 u_order_table* MX u_group_context* R0}
 for {set bank 0} {$bank < 16} {incr bank} {
   dict set check_macros [format {g_bank\\\[%d\\\]*} $bank] [expr {$bank % 2 ? "R0" : "MX"}]
 }

@@ -58,7 +58,73 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# partitions, 2x2 in the north-west corner
+# deskew banks in facing pairs along the south edge, four columns in two
+# rows, with the spine between the third and fourth columns under the notch
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $bank_masters} continue
+  if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    error "bank macro [$inst getName] carries no g_bank index"
+  }
+  dict set banks $index [$inst getName]
+}
+if {[dict size $banks] != 16} {
+  error "expected 16 deskew banks, found [dict size $banks]"
+}
+set bank_cell [[$block findInst [dict get $banks 0]] getMaster]
+set bank_width [microns [$bank_cell getWidth]]
+set bank_height [microns [$bank_cell getHeight]]
+set pair_height [expr {2 * ($bank_height + $macro_row_clearance) + $bank_channel_height}]
+
+# A pair's channel starts on a row edge, and the banks stand just clear of
+# the rails on its first and last rows.
+proc pair_base {channel_y} {
+  global core_y0 row_height bank_height macro_row_clearance
+  set channel_y [expr {$core_y0 + [snap [expr {$channel_y - $core_y0}] $row_height]}]
+  expr {$channel_y - $macro_row_clearance - $bank_height}
+}
+
+set column_a [snap [expr {$core_x0 + $bank_edge_gap + 0.47}] 0.48]
+set column_b [snap [expr {$column_a + $bank_width + $bank_column_gap + 0.47}] 0.48]
+set column_c [snap [expr {$column_b + $bank_width + $bank_column_gap + 0.47}] 0.48]
+set column_d [snap [expr {$core_x1 - $bank_edge_gap - $bank_width}] 0.48]
+set columns [list $column_a $column_b $column_c $column_d]
+set spine_x0 [expr {$column_c + $bank_width}]
+set spine_x1 $column_d
+if {$spine_x1 - $spine_x0 < $spine_min_width} {
+  error "the spine is [expr {$spine_x1 - $spine_x0}] um wide, less than $spine_min_width"
+}
+if {$spine_x0 < $notch_x} {
+  error "the spine starts at $spine_x0 um, west of the notch"
+}
+
+set lower_row [pair_base [expr {$core_y0 + $bank_height + $macro_row_clearance + $row_height - 1e-3}]]
+set upper_row [pair_base [expr {$lower_row + $pair_height + $bank_pair_gap + $bank_height + $macro_row_clearance + $row_height - 1e-3}]]
+set banks_top [expr {$upper_row + $pair_height}]
+
+set pairs {}
+foreach y [list $lower_row $upper_row] {
+  foreach x $columns {
+    lappend pairs [list $x $y]
+  }
+}
+
+# the lower bank is flipped so that both face the shared channel
+foreach pair $pairs number {0 1 2 3 4 5 6 7} {
+  lassign $pair x y
+  set lower [dict get $banks [expr {2 * $number}]]
+  set upper [dict get $banks [expr {2 * $number + 1}]]
+  place_macro -macro_name $lower -location [list $x $y] -orientation MX -exact
+  set channel_y0 [expr {$y + $bank_height + $macro_row_clearance}]
+  set channel_y1 [expr {$channel_y0 + $bank_channel_height}]
+  place_macro -macro_name $upper \
+    -location [list $x [expr {$channel_y1 + $macro_row_clearance}]] -orientation R0 -exact
+}
+
+# partitions, 2x2 in the north-west corner above the hub strip
+# The west column is mirrored, so that every partition's buses leave on the
+# west channel or the pocket by the notch and reach the hub strip without
+# crossing another partition.
 set partitions [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} continue
   $inst getName
@@ -90,73 +156,24 @@ set lower_right [[$block findInst u_member3] getBBox]
 set partitions_x0 [microns [$upper_left xMin]]
 set partitions_x1 [microns [$lower_right xMax]]
 set partitions_y0 [microns [$lower_right yMin]]
+set pocket_x0 $partitions_x1
+set pocket_x1 [expr {$notch_x - $notch_clearance}]
+if {$pocket_x1 - $pocket_x0 < $pocket_min_width} {
+  error "partitions of ${partition_width} um leave a pocket of [expr {$pocket_x1 - $pocket_x0}] um by the notch"
+}
+set strip_height [expr {$partitions_y0 - $banks_top}]
+if {$strip_height < $hub_strip_min_height} {
+  error "partitions of ${partition_height} um leave a hub strip of $strip_height um over the banks"
+}
+puts [format "floorplan: spine %.2f to %.2f, bank rows end at %.2f, hub strip %.2f high, pocket %.2f to %.2f" \
+  $spine_x0 $spine_x1 $banks_top $strip_height $pocket_x0 $pocket_x1]
 
-# deskew banks in facing pairs: six in two rows of three east of the spine,
-# two along the south edge under the partitions
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $bank_masters} continue
-  if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
-    error "bank macro [$inst getName] carries no g_bank index"
-  }
-  dict set banks $index [$inst getName]
-}
-if {[dict size $banks] != 16} {
-  error "expected 16 deskew banks, found [dict size $banks]"
-}
-set bank_cell [[$block findInst [dict get $banks 0]] getMaster]
-set bank_width [microns [$bank_cell getWidth]]
-set bank_height [microns [$bank_cell getHeight]]
-set pair_height [expr {2 * ($bank_height + $macro_row_clearance) + $bank_channel_height}]
-
-# A pair's channel starts on a row edge, and the banks stand just clear of
-# the rails on its first and last rows.
-proc pair_base {channel_y} {
-  global core_y0 row_height bank_height macro_row_clearance
-  set channel_y [expr {$core_y0 + [snap [expr {$channel_y - $core_y0}] $row_height]}]
-  expr {$channel_y - $macro_row_clearance - $bank_height}
-}
-
-set spine_x0 $partitions_x1
-set spine_x1 [snap [expr {$partitions_x1 + $spine_width}] 0.48]
-set columns {}
-for {set column 0} {$column < 3} {incr column} {
-  lappend columns [snap [expr {$spine_x1 + $column * ($bank_width + $bank_column_gap)}] 0.48]
-}
-if {[lindex $columns end] + $bank_width > $core_x1} {
-  error "partitions of ${partition_width} um push bank column C past the core"
-}
-set upper_row [pair_base [expr {$notch_y - $notch_clearance - $bank_height - $macro_row_clearance - $bank_channel_height}]]
-set lower_row [pair_base [expr {$upper_row - $bank_pair_gap - $bank_channel_height - $macro_row_clearance - $bank_height}]]
-set hub_top [expr {$lower_row - $bank_pair_gap}]
-
-set south_row [pair_base [expr {$core_y0 + $bank_height + $macro_row_clearance + $row_height - 1e-3}]]
-set south_west [snap [expr {$partitions_x0 + $bank_pair_gap}] 0.48]
-set south_east [snap [expr {$south_west + $bank_width + $bank_pair_gap}] 0.48]
-if {$south_row + $pair_height + $bank_pair_gap > $partitions_y0} {
-  error "partitions of ${partition_height} um leave no room for the south bank row"
-}
-
-set pairs [list [list $south_west $south_row] [list $south_east $south_row]]
-foreach y [list $lower_row $upper_row] {
-  foreach x $columns {
-    lappend pairs [list $x $y]
-  }
-}
-
-# the lower bank is flipped so that both face the shared channel
-foreach pair $pairs number {0 1 2 3 4 5 6 7} {
-  lassign $pair x y
-  set lower [dict get $banks [expr {2 * $number}]]
-  set upper [dict get $banks [expr {2 * $number + 1}]]
-  place_macro -macro_name $lower -location [list $x $y] -orientation MX -exact
-  set channel_y0 [expr {$y + $bank_height + $macro_row_clearance}]
-  set channel_y1 [expr {$channel_y0 + $bank_channel_height}]
-  place_macro -macro_name $upper \
-    -location [list $x [expr {$channel_y1 + $macro_row_clearance}]] -orientation R0 -exact
-}
-
-# hub memories on the south edge under the bank rows, pins facing north
+# hub memories at the spine's head, under the notch
+# The scheduler takes the order table's output straight into a register, and
+# the table's access leaves about 1 ns of the period, so the table stands on
+# the strip's floor beside the spine's head with its pins up. The group
+# context lies along the notch's floor with its pins down, so that both face
+# the scheduler between them.
 set group_context [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $group_context_master} continue
   $inst getName
@@ -170,15 +187,19 @@ if {[llength $group_context] != 1 || [llength $order_table] != 1} {
 }
 set context_cell [[$block findInst $group_context] getMaster]
 set table_cell [[$block findInst $order_table] getMaster]
-set context_x [snap [expr {$spine_x1 + $hub_memory_offset}] 0.48]
-set table_x [snap [expr {$context_x + [microns [$context_cell getWidth]] + $hub_memory_gap}] 0.48]
-place_macro -macro_name $group_context -location [list $context_x $core_y0] -orientation MX -exact
-place_macro -macro_name $order_table -location [list $table_x $core_y0] -orientation MX -exact
-if {$core_y0 + [microns [$table_cell getHeight]] + $hub_memory_gap > $hub_top} {
-  error "the order table reaches into the bank rows"
+set hub_floor [expr {$banks_top + $bank_pair_gap}]
+set table_x [snap [expr {$spine_x1 + $hub_memory_offset}] 0.48]
+place_macro -macro_name $order_table -location [list $table_x $hub_floor] -orientation MX -exact
+set context_width [microns [$context_cell getWidth]]
+set context_height [microns [$context_cell getHeight]]
+set context_x [snap [expr {$core_x1 - $context_width}] 0.48]
+set context_y [expr {$core_y0 + [snap [expr {$notch_y - $notch_clearance - $context_height - $core_y0}] $row_height] - $macro_row_clearance}]
+place_macro -macro_name $group_context -location [list $context_x $context_y] -orientation R0 -exact
+if {$context_x < $spine_x0} {
+  error "the group context reaches west of the spine"
 }
-if {$table_x + [microns [$table_cell getWidth]] > $core_x1} {
-  error "the order table ends past the core"
+if {$hub_floor + [microns [$table_cell getHeight]] + $hub_memory_gap > $context_y} {
+  error "the order table reaches the group context"
 }
 
 foreach inst [$block getInsts] {
@@ -234,12 +255,19 @@ foreach inst [$block getInsts] {
 }
 
 # channels between partitions carry wires only
-# Buffers in the channel between the partition rows drew the west column's
-# buses down the 29 um vertical channel; kept out, those buses cross the
-# east column on Metal5 at the height of their pins.
 create_blockage -region [list \
   [microns [$upper_left xMin]] [microns [$lower_left yMax]] \
   [microns [$upper_right xMax]] [microns [$upper_left yMin]]]
+
+# no wire over a partition
+# Every partition net has a way round through the west channel or the pocket,
+# where there are rows for repeaters, so Metal5 over the partitions is closed
+# to the top's wires.
+set crossing_layer [$tech findLayer Metal5]
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $crossing_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
 # pins
 proc place_pin_row {ports layer edge start pitch} {
@@ -270,11 +298,10 @@ proc ports_matching {patterns} {
 }
 
 # ingress: the upper partitions' buses straight above their pins, the lower
-# ones' above the vertical channel nearest to their pins
+# ones' above the west channel or the pocket, which lead down to their pins
 set vertical_channels [list \
-  [list $core_x0 [microns [$upper_left xMin]]] \
-  [list [microns [$upper_left xMax]] [microns [$upper_right xMin]]] \
-  [list $spine_x0 [expr {$notch_x - $notch_clearance}]]]
+  [list $core_x0 $partitions_x0] \
+  [list $pocket_x0 $pocket_x1]]
 foreach name $partitions {
   set partition [$block findInst $name]
   set number [string index $name end]
@@ -312,28 +339,34 @@ foreach name $partitions {
   }
 }
 
-# egress below the hub
+# egress at the foot of the spine
 set egress [ports_matching {egr_data* egr_group* egr_valid egr_ready}]
 place_pin_row $egress Metal2 south \
-  [snap [expr {$spine_x0 - $egress_pin_offset - [llength $egress] * $pin_pitch_south}] 0.48] $pin_pitch_south
+  [snap [expr {($spine_x0 + $spine_x1 - [llength $egress] * $pin_pitch_south) / 2}] 0.48] $pin_pitch_south
 
-# west edge: each partition's chains beside it, and the apb, clocks, resets
-# and the top's own chains beside the hub
-set chains_by_row {{} {} {}}
-for {set chain 0} {$chain < 24} {incr chain} {
-  set row [expr {$chain < 8 ? 2 : ($chain < 16 ? 1 : 0)}]
-  set ports [ports_matching [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"]]
-  lset chains_by_row $row [concat [lindex $chains_by_row $row] $ports]
+# west edge: the chains of the west column beside it, and the apb, clocks,
+# resets, the top's chains and the east column's chains, which come round
+# through the pocket and the hub strip, at the strip's height
+proc chain_ports {first last} {
+  set ports {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend ports {*}[ports_matching [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"]]
+  }
+  return $ports
 }
 set hub_ports [concat \
   [ports_matching {clk rst_n scan_en scan_mode pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr irq}] \
-  [lindex $chains_by_row 0]]
-place_pin_row $hub_ports Metal3 west [snap [expr {$core_y0 + $hub_pin_offset}] 0.42] $pin_pitch_west
-foreach row {1 2} {
-  set middle [expr {[lindex $row_y [expr {$row - 1}]] + $partition_height / 2}]
-  set ports [lindex $chains_by_row $row]
+  [chain_ports 16 23] [chain_ports 4 7] [chain_ports 12 15]]
+place_pin_row $hub_ports Metal3 west [snap [expr {$hub_floor + $hub_pin_offset}] 0.42] $pin_pitch_west
+foreach {row first last} {1 0 3 0 8 11} {
+  set middle [expr {[lindex $row_y $row] + $partition_height / 2}]
+  set ports [chain_ports $first $last]
   place_pin_row $ports Metal3 west \
     [snap [expr {$middle - [llength $ports] * $pin_pitch_west / 2}] 0.42] $pin_pitch_west
+}
+set hub_pins_top [expr {$hub_floor + $hub_pin_offset + [llength $hub_ports] * $pin_pitch_west}]
+if {$hub_pins_top > [lindex $row_y 0] + $partition_height / 2 - 8 * $pin_pitch_west} {
+  error "the west edge pins at the hub strip reach the lower partition's chains"
 }
 
 set unplaced [lmap bterm [$block getBTerms] {

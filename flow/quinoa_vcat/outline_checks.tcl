@@ -151,7 +151,7 @@ if {[dict size $boxes] == 4} {
   result "partitions" $problems
 }
 
-# srams: banks in facing pairs, hub memories facing each other
+# srams: banks in facing pairs, hub memories facing the scheduler
 set problems {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -162,7 +162,9 @@ foreach inst [$block getInsts] {
       continue
     }
     dict set banks $index $inst
-  } elseif {$master in [list $group_context_master $order_table_master] && [$inst getOrient] ne "MX"} {
+  } elseif {$master eq $order_table_master && [$inst getOrient] ne [dict get $hub_memory_orientation order_table]} {
+    lappend problems "[$inst getName] [$inst getOrient]"
+  } elseif {$master eq $group_context_master && [$inst getOrient] ne [dict get $hub_memory_orientation group_context]} {
     lappend problems "[$inst getName] [$inst getOrient]"
   }
 }
@@ -201,12 +203,12 @@ foreach inst [$block getInsts] {
 }
 result "rails clear of $memories memory pin edges" $problems
 
-# read path stations: each bank's input and output registers in its pair's channel
+# read path stations: each bank's registers, and its spine and return registers, in its pair's channel
 set problems {}
 set registers 0
 foreach inst [$block getInsts] {
   set plain [string map {\\ {}} [$inst getName]]
-  if {![regexp {^g_bank\[([0-9]+)\]\.u_bank\.} $plain -> index]} continue
+  if {![regexp {^g_bank\[([0-9]+)\]\.u_(bank|channel)\.} $plain -> index]} continue
   if {[[$inst getMaster] isBlock] || ![string match {*df*} [[$inst getMaster] getName]]} continue
   if {![dict exists $banks $index]} continue
   incr registers

@@ -1,6 +1,9 @@
 # read path stations
-# Each bank's input and output registers are kept to the first rows of the
-# channel past the cut at its own pins. The legalizer keeps every other cell
+# Each bank's input and output registers, and its spine and return registers,
+# are kept to the first rows of the channel past the cut at its own pins. A
+# spine register in the spine would send the bank's whole word along the
+# pair channel, whose own tracks are the only way in, since nothing leaves
+# Metal5 over a bank. The legalizer keeps every other cell
 # out of such a region, so the middle rows stay free for ties, hold buffers
 # and the stations' logic. The regions are made here because the scan swap
 # before this script replaces every flop, which drops it from its group.
@@ -21,14 +24,52 @@ proc first_row_edge {y direction} {
 
 set members {}
 set bank_boxes {}
+set bank_of {}
 foreach inst [$block getInsts] {
   set plain [string map {\\ {}} [$inst getName]]
-  if {![regexp {^g_bank\[([0-9]+)\]\.u_bank\.} $plain -> index]} continue
+  if {![regexp {^g_bank\[([0-9]+)\]\.u_(bank|channel)\.} $plain -> index]} continue
   if {[[$inst getMaster] getName] in $bank_masters} {
     dict set bank_boxes $index [list [$inst getBBox] [$inst getOrient]]
   } else {
     dict lappend members $index $inst
   }
+  dict set bank_of $inst $index
+}
+
+# the unnamed logic between a bank's own cells, such as the byte lane select,
+# joins its bank: a cell all of whose drivers and loads belong to one bank
+proc connected_banks {inst} {
+  global bank_of
+  set banks {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} continue
+      if {![dict exists $bank_of $cell]} {
+        return {}
+      }
+      dict set banks [dict get $bank_of $cell] 1
+    }
+  }
+  dict keys $banks
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $bank_of $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    set banks [connected_banks $inst]
+    if {[llength $banks] == 1} {
+      dict set bank_of $inst [lindex $banks 0]
+      dict lappend members [lindex $banks 0] $inst
+      incr adopted
+    }
+  }
+  if {!$adopted} break
 }
 dict for {index placed} $bank_boxes {
   lassign $placed box orient

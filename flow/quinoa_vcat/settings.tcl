@@ -16,9 +16,10 @@ set core_margin_y 7.56
 # floorplan: partitions
 set partition_master vcat_member
 set partition_channel 29.5
-set partition_orientation {u_member0 R0 u_member1 R0 u_member2 R0 u_member3 R0}
+set partition_orientation {u_member0 MY u_member1 R0 u_member2 MY u_member3 R0}
 set partition_top_gap 11.34
-set west_channel_width 80.16
+set west_channel_width 160.32
+set pocket_min_width 240.0
 
 # floorplan: deskew banks in facing pairs
 set bank_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
@@ -26,13 +27,15 @@ set bank_channel_height 94.50
 set macro_row_clearance 0.60
 set bank_pair_gap 5.0
 set bank_column_gap 20.16
+set bank_edge_gap 5.0
 # rows keep clear of every macro, so that a cell's NWell stands 1.8 um from a
 # memory's NWell and 3.2 um from its buried layer, which sign-off reads as
 # other nets because it takes the memories as black boxes
 set macro_halo_x 3.4
 set macro_halo_y 2.2
-set spine_width 180.0
-set register_rows 8
+set spine_min_width 150.0
+set hub_strip_min_height 200.0
+set register_rows 9
 set pin_rail_clearance 2.0
 
 # floorplan: reset synchronizers held at their pin
@@ -43,15 +46,15 @@ set synchronizer_rows 4
 # floorplan: hub memories
 set order_table_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set group_context_master RM_IHPSG13_1P_64x64_c2_bm_bist
-set hub_memory_offset 100.0
+set hub_memory_offset 20.0
 set hub_memory_gap 20.0
+set hub_memory_orientation {order_table MX group_context R0}
 
 # floorplan: pins
 set pin_pitch_north 0.96
 set pin_pitch_south 1.92
 set pin_pitch_west 2.52
-set egress_pin_offset 40.0
-set hub_pin_offset 100.0
+set hub_pin_offset 10.0
 
 # scan
 set scan_twins {
@@ -71,13 +74,20 @@ set scan_out_buffer sg13g2_buf_2
 set dont_use_cells {sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
 set place_density 0.65
 set place_seed 1
+# a 2 mm wire on one buffer read 2.9 ns of slew at sign-off's corner, where
+# the flow's estimate gave 1.3 ns
+set max_wire_length 800
 
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# the routed wires read up to 0.3 ns slower than the repairs' estimates
+set setup_margin 0.2
+set setup_margin_routed 0.05
 set hold_margin 0.1
+set hold_margin_last 0.05
 
 # routing
 set signal_layers Metal2-Metal5

@@ -13,9 +13,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_design
-repair_timing -setup
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 check_placement
 

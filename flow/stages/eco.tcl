@@ -11,6 +11,7 @@ source $env(ECO_SCRIPT)
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -12,10 +12,11 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+join_regions
 detailed_placement
 improve_placement
 check_placement

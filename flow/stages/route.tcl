@@ -26,6 +26,7 @@ if {[info exists port_diodes] && $port_diodes} {
         $inst setPlacementStatus PLACED
     }
     puts "route: $added port diodes"
+    join_regions
     detailed_placement
     global_connect
 }
@@ -35,12 +36,16 @@ global_route -congestion_report_file $report_dir/5_route.congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 # extracted wires load more than the global route estimates
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # hold buffers can land away from their loads, so slew and load are
-# repaired again with them in place
-repair_design -slew_margin 10 -cap_margin 10
+# repaired again with them in place; the few hold ends that this moves get
+# a last pass with a smaller margin, since a full pass after it spent 500
+# buffers and broke setup by 1.5 ns on the bank request
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin_last
+join_regions
 detailed_placement
 global_route -end_incremental
 
@@ -57,6 +62,12 @@ detailed_route -output_drc $report_dir/5_route.drc.rpt -bottom_routing_layer $bo
 check_antennas -report_file $report_dir/5_route.antenna.rpt
 
 save_stage 5_route
-estimate_parasitics -global_routing
+
+# the routed wires are timed as extracted, since the global route's estimate
+# of a rerouted clock net read 0.3 ns of hold that extraction did not show;
+# the extractor drops the router's patches, so it runs after the save
+define_process_corner -ext_model_index 0 $env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
+write_spef $build_dir/5_route.spef
 report_stage 5_route
 report_gates 5_route $report_dir/5_route.drc.rpt

@@ -21,6 +21,10 @@ proc read_constraints {} {
     foreach port $::scan_control_ports {
         unset_case_analysis [get_ports $port]
     }
+    # a scan enable only switches at the shift clock, 40 ns, five clk
+    # periods; the sign-off modes time it there and hold it at 0 in func
+    set_multicycle_path -setup 5 -from [get_ports $::scan_enable_port]
+    set_multicycle_path -hold 4 -from [get_ports $::scan_enable_port]
     uplevel #0 [list source $::env(RC_TCL)]
 }
 
@@ -144,4 +148,39 @@ proc report_gates {name drc_report} {
         puts $out [join $line " "]
     }
     close $out
+}
+
+# cells that the repairs add where a placement region lies join its group,
+# since the legalizer keeps every cell outside a region's group out of it
+# and would carry a buffer placed there far from its net
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {![llength $groups]} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+        }
+    }
+    if {![llength $boxes]} {
+        return
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[$inst getPlacementStatus] in {NONE FIRM LOCKED COVER}} continue
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "join_regions: $joined cells"
 }

@@ -2,10 +2,10 @@
 set scan_control_ports {scan_en scan_mode}
 
 # floorplan
-set core_utilization 0.615
+set core_utilization 0.598
 set die_margin {7.56 7.56 4.80 4.80}
 set macro_halo 10.0
-set ingress_strip 40.32
+set ingress_strip 103.68
 set context_memory u_context_memory*
 set pack_memory u_pack_memory*
 
@@ -31,13 +31,20 @@ set scan_out_buffer sg13g2_buf_2
 set dont_use_cells {sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
 set place_density 0.70
 set place_seed 1
+# a 2 mm wire on one buffer read 2.9 ns of slew at sign-off's corner, where
+# the flow's estimate gave 1.3 ns
+set max_wire_length 800
 
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# the routed wires read up to 0.3 ns slower than the repairs' estimates
+set setup_margin 0.2
+set setup_margin_routed 0.05
 set hold_margin 0.1
+set hold_margin_last 0.05
 
 # routing
 set signal_layers Metal2-Metal4

@@ -456,7 +456,7 @@ foreach entry $distances {
         [list [list $bank.u_bank.g_sram.u_sram.u_macro] [list $bank.u_bank.read_data*]] \
         [list [list $bank.u_bank.read_*] [list $bank.u_channel.return_byte*]] \
         [list [list $bank.u_channel.return_byte*] [list u_reassembly.hub_byte*]] \
-        [list [list u_reassembly.hub_byte*] [list u_reassembly.assembly*]]]
+        [list [list u_reassembly.hub_byte*] [list u_reassembly.word_data*]]]
     set slacks {}
     set cycle 0
     foreach station $stations label $labels {

@@ -1,0 +1,61 @@
+source [file dirname [info script]]/session.tcl
+
+# the routed layout is repaired once more against its extracted wires, since
+# the repairs before routing work from estimates that read up to 0.3 ns
+# better on the top's long nets; only the nets that change are routed again
+set clock_tree_built 1
+open_stage 5_route
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+read_spef $build_dir/5_route.spef
+
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_routed
+repair_timing -hold -hold_margin $hold_margin_last
+join_regions
+detailed_placement
+check_placement
+
+# nets of cells that were added, resized or moved lose their wires, and the
+# end of the incremental session routes them again
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] &&
+        [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+puts "repair: $changed cells added, resized or moved"
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+
+set bottom [lindex [split $signal_layers -] 0]
+set top [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $report_dir/5_repair.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+check_antennas -report_file $report_dir/5_repair.antenna.rpt
+
+save_stage 5_repair
+
+define_process_corner -ext_model_index 0 $env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
+report_stage 5_repair
+report_gates 5_repair $report_dir/5_repair.drc.rpt
