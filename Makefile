@@ -63,7 +63,8 @@ export LEVEL NUM_THREADS BUILD_DIR FLOW_DIR SDC NETLIST TECH_LEF CELL_LEF MACRO_
     SLOW_LIBS TYP_LIBS FAST_LIBS RC_TCL RCX_RULES SYNTH_LIBS SYNTH_DONT_USE
 
 STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/scan.tcl
-SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC)
+# every stage times the design, so the timing views are among its inputs
+SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS)
 
 .PHONY: all synth floorplan place cts route repair finish views images eco gate eqcheck early test model \
     signoff handoff check_floorplan ci xcheck scan-shift doc-images clean versions

@@ -71,7 +71,10 @@ set scan_never_last {*first_stage*}
 set scan_out_buffer sg13g2_buf_2
 
 # placement
-set dont_use_cells {sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
+# the weakest buffer and inverter are barred at the top: repairs from the
+# estimated wires put them on 0.3 pF nets in the hub strip, 2 ns slower once
+# extracted
+set dont_use_cells {sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_buf_1 sg13g2_inv_1}
 set place_density 0.65
 set place_seed 1
 # a 2 mm wire on one buffer read 2.9 ns of slew at sign-off's corner, where
@@ -85,7 +88,7 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 # the routed wires read up to 0.3 ns slower than the repairs' estimates
 set setup_margin 0.2
-set setup_margin_routed 0.05
+set setup_margin_routed 0.15
 set hold_margin 0.1
 set hold_margin_last 0.05
 
