@@ -72,6 +72,56 @@ macro area over the core.
      - 168 edges over adjusted capacity, free tracks left
      - 0
      - 3,885,890 (49%)
+   * - member-3
+     - f665873
+     - ``vcat_member``
+     - final, GDS, views; 64-bit ``wr_`` port, 908.16 x 517.86 um at 63.0% placed
+     - +0.332
+     - 0
+     - +0.099
+     - none over adjusted capacity
+     - 0
+     - 287,995 (64%)
+   * - top-4
+     - working tree before 41172da
+     - ``quinoa_vcat``
+     - clock tree; global route failed (first floorplan at 64 bits, spine between columns B and C)
+     - +0.060
+     - 0
+     - +0.100
+     - 1,451 nets across 966 tracks
+     - not routed
+     -
+   * - top-5
+     - working tree before 41172da
+     - ``quinoa_vcat``
+     - final; spine under the notch, partitions 908.16 um wide
+     - +0.338
+     - 0
+     - +0.064
+     - reserve exceeded, free tracks left
+     - 0
+     - 5,301,456 (67%)
+   * - top-6
+     - working tree before 41172da
+     - ``quinoa_vcat``
+     - placement and global route only; four ways of holding the hub in place, all dropped
+     - -8.0 to +0.54 (placed)
+     -
+     -
+     - up to 4,294 nets across 1,932 tracks
+     - not routed
+     -
+   * - top-7
+     - f665873
+     - ``quinoa_vcat``
+     - final, GDS with the partitions merged; post-route repair, weakest cells barred
+     - +0.220
+     - 0
+     - +0.082
+     - 6,973 edges over adjusted capacity, free tracks left
+     - 0
+     - 5,321,574 (67%)
 
 Records
 -------
@@ -85,3 +135,8 @@ Records
 - ``flat-1.rst``: flat timing, the partition's first budgets missed.
 - ``flat-2.rst``: flat timing of the final layouts.
 - ``signoff-4.rst``: both levels on the final layouts.
+- ``member-3.rst``: the partition at 64 bits.
+- ``top-4.rst``: the first floorplan at 64 bits, stopped in global routing.
+- ``top-5.rst``: the spine under the notch and wider partitions; the top routes.
+- ``top-6.rst``: holding the hub's logic in place, four trials dropped.
+- ``top-7.rst``: the top at 64 bits with the post-route repair.
