@@ -259,6 +259,23 @@ create_blockage -region [list \
   [microns [$upper_left xMin]] [microns [$lower_left yMax]] \
   [microns [$upper_right xMax]] [microns [$upper_left yMin]]]
 
+# no long wire between partitions
+# The channels between the partitions have no rows, so a net that ran along
+# one would have no place for a repeater: a write bus of u_member1 took the
+# row channel 1.9 mm west on one buffer and read 3.2 ns of slew at sign-off.
+# Both channels are closed to signal routing but for the row channel's ends,
+# where the lower row's ingress pins are reached.
+set wiring_layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5} {$tech findLayer $name}]
+set channel_boxes [list \
+  [list [expr {[$upper_left xMin] + round($channel_open_end * $dbu)}] [$lower_left yMax] \
+        [expr {[$upper_right xMax] - round($channel_open_end * $dbu)}] [$upper_left yMin]] \
+  [list [$upper_left xMax] [$lower_left yMin] [$upper_right xMin] [$upper_left yMax]]]
+foreach box $channel_boxes {
+  foreach layer $wiring_layers {
+    odb::dbObstruction_create $block $layer {*}$box
+  }
+}
+
 # no wire over a partition
 # Every partition net has a way round through the west channel or the pocket,
 # where there are rows for repeaters, so Metal5 over the partitions is closed

@@ -18,6 +18,7 @@ set partition_master vcat_member
 set partition_channel 29.5
 set partition_orientation {u_member0 MY u_member1 R0 u_member2 MY u_member3 R0}
 set partition_top_gap 11.34
+set channel_open_end 150.0
 set west_channel_width 160.32
 set pocket_min_width 240.0
 
@@ -80,6 +81,8 @@ set place_seed 1
 # a 2 mm wire on one buffer read 2.9 ns of slew at sign-off's corner, where
 # the flow's estimate gave 1.3 ns
 set max_wire_length 800
+# a nand4_1 on 0.11 pF read 1.95 ns of slew at sign-off and missed setup
+set flow_max_transition 2.0
 
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -88,7 +91,8 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 # the routed wires read up to 0.3 ns slower than the repairs' estimates
 set setup_margin 0.2
-set setup_margin_routed 0.15
+set setup_margin_routed 0.35
+set routed_limit_margin 30
 set hold_margin 0.1
 set hold_margin_last 0.05
 

@@ -17,6 +17,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# sign-off's slow corner takes the extracted capacitance 12% higher, so the
+# limits and the slack keep a margin for it
+repair_design -max_wire_length $max_wire_length -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $setup_margin_routed
 repair_timing -hold -hold_margin $hold_margin_last
 join_regions

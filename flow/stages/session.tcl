@@ -25,6 +25,11 @@ proc read_constraints {} {
     # periods; the sign-off modes time it there and hold it at 0 in func
     set_multicycle_path -setup 5 -from [get_ports $::scan_enable_port]
     set_multicycle_path -hold 4 -from [get_ports $::scan_enable_port]
+    # the flow's timer reads long wires faster than sign-off's, which takes
+    # their capacitance 12% higher, so its repairs work to a lower slew limit
+    if {[info exists ::flow_max_transition]} {
+        set_max_transition $::flow_max_transition [current_design]
+    }
     uplevel #0 [list source $::env(RC_TCL)]
 }
 

@@ -42,7 +42,8 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 # the routed wires read up to 0.3 ns slower than the repairs' estimates
 set setup_margin 0.2
-set setup_margin_routed 0.15
+set setup_margin_routed 0.35
+set routed_limit_margin 30
 set hold_margin 0.1
 set hold_margin_last 0.05
 
