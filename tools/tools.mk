@@ -25,7 +25,5 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; \
 SIM_FLAGS = --threads 1 --build-threads 2 --timescale 1ns/1ps
 SIM_NETLIST_FLAGS = -nospecify
 
-# a start from random state for the bench's random-start run, SEED filled in per run;
-# the design's own assertions are dropped there, because the random start also
-# draws the register that arms them after the first reset
-SIM_RANDOM_START = --two-state=random:SEED --two-state-module quinoa_vcat --two-state-no-assert
+# a start from random state for the bench's random-start run, SEED filled in per run
+SIM_RANDOM_START = --two-state=random:SEED --two-state-module quinoa_vcat
