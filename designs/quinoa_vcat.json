@@ -74,7 +74,8 @@
       "+test=lom_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=resets +seed=5",
       "+test=half_range +seed=6",
-      "+test=stalled_chunk +seed=7"
+      "+test=stalled_chunk +seed=7",
+      "+test=alignment +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

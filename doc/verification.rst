@@ -37,6 +37,8 @@ Testbench
    * - ``tb/run.sh``
      - Builds and runs every run in Verilator and in the simulator at both
        deskew widths
+   * - ``tests/cases/long_runs.txt``
+     - Plusargs of the runs that are too long for the sign-off set
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -74,22 +76,27 @@ first V5 after that point.
 
 Each tributary serves a round of members, one byte every six cycles, which is
 the full STM-4 byte load. Every tributary of a run has a round of the same
-length, one member in most runs and two in ``workload``, so the members of a
-group receive bytes at the same rate and their delays stay fixed. Time is
+length, one member in most runs, two in ``workload`` and 17 in
+``largest_group``, so the
+members of a group receive bytes at the same rate and their delays stay
+fixed. A run may hold one member's turns after a chosen word, which delays
+that member by the length of the hold. Time is
 compressed as far as the interface allows. A member sends its first word 160 VC
 multiframes after its first V5, about 100,000 cycles for VC-11 and 134,000 for
 VC-12 with one member on each bus.
 
 The runs spread their groups and members over the number ranges (groups 0,
-6, 11, 18, 24, 33, 37, 40, 44, 51 and 57, members from 1 to 76), because much
+3, 6, 7, 11, 18, 24, 31, 33, 37, 40, 44, 51, 52, 57 and 62, members from 1 to
+76), because much
 of the per-group and per-member logic is replicated and a fault in one copy
 shows only when that number carries traffic. Every run reads ``MEMBER_CFG``
 and ``MEMBER_LOC`` of one member of each tributary after the power-on reset,
 which must read zero once the memories are cleared.
 
 Errors are injected by K4 multiframe number: an inverted alignment bit (frame
-3), an MFI string advanced by 11, an SQ string with bits inverted, one or two
-inverted BIP-2 bits in the next V5, and a changed signal label.
+3), an MFI string advanced by 11, in one K4 multiframe or in every one from a
+chosen K4 multiframe on, an SQ string with bits inverted, one or two inverted
+BIP-2 bits in the next V5, and a changed signal label.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -126,6 +133,8 @@ scoreboard applies these rules:
 - The first word after a group's enable may start any chunk t from the newest
   word of the group's members less 2R + 16 up to one past the oldest newest
   word. Later words narrow the candidates until one is left.
+- Where a run knows the newest word of the group at the end of an alignment
+  scan (see ``alignment``), the chunk found must be exactly the one after it.
 - After that, every word must continue the stream: no byte may be lost,
   repeated or reordered, and no stale byte may appear.
 - The stream may jump forward only at a chunk boundary, and only while a
@@ -170,9 +179,11 @@ Each reset is held at its minimum length: ``rst_n`` 16 ``clk`` cycles and
 Runs
 ----
 
-The design description lists seven runs. Each prints ``FIGURE cycles`` and ends
-with ``BENCH PASS``, or prints ``BENCH FAIL`` and calls ``$error``. A watchdog
-in each run ends it when its cycle budget is spent.
+The design description lists the eight runs of the sign-off set, and
+``tests/cases/long_runs.txt`` lists ``largest_group``, which runs only from
+``tb/run.sh``. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``,
+or prints ``BENCH FAIL`` and calls ``$error``. A watchdog in each run ends it
+when its cycle budget is spent.
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +246,17 @@ in each run ends it when its cycle budget is spent.
        one (group 0). Two
        alignment mismatches in a row on one member, and single errors on the
        others: one alignment mismatch, one corrupted MFI string, one corrupted
-       SQ string, three BIP-2 bit errors and a new signal label. Then
-       ``presetn`` alone in mid-traffic, ``rst_n`` alone in mid-traffic with
-       full recovery, and both together.
+       SQ string, three BIP-2 bit errors and a new signal label. Then the
+       MFI strings of member 3.4, alone in group 0, move by 11 for good.
+       Then ``presetn`` alone in mid-traffic, ``rst_n`` alone in mid-traffic
+       with full recovery, and both together.
      - The member out of lock stops, its group realigns and resumes after
        relock with no stale byte. Its status is read every quarter K4
        multiframe through the relock, so ``SQ_ACCEPTED`` may not come early. The single errors stop nobody
-       (``STOPS`` zero, no jump), ``BIP_ERRORS`` counts three, the label
-       changes. ``REALIGNS`` one, alarm of tributary 1 and ``REALIGN`` set.
+       (no jump), ``BIP_ERRORS`` counts three, the label
+       changes. Member 3.4 adopts the new phase at the third moved string,
+       stops once and its group resumes. ``REALIGNS`` one in each group,
+       alarms of tributaries 1 and 3 and ``REALIGN`` set.
        ``presetn``: no jump, the interrupt registers clear, the first access
        is served. ``rst_n``: egress goes quiet, the first access is refused,
        ``IRQ_ENABLE`` is kept, provisioning reads zero, the groups recover.
@@ -289,13 +303,41 @@ in each run ends it when its cycle budget is spent.
        invalidate of a group 18 member that names its slot. ``STOPS`` of
        each member stopped by a write counts that stop.
      - 3, 7, 17
+   * - ``alignment``
+     - Group 40 (members 0.5 and 1.70, 14 words apart) and group 18 (member
+       2.33) are enabled before their members send, from MFI 18, so that
+       their first words lie beyond M/2. Group 62 (member 3.47) flows beside
+       them. When a member starts to send, the run holds the group's leader
+       after its newest word for four word times (below). Group 7, without
+       members, is switched on and off about 150 times while the others flow.
+       Then member 2.33 and member 1.70 are stopped by ``MEMBER_CFG`` writes
+       in the last four VC multiframes of a K4 multiframe, and restart at the
+       next. At 32 bits every tributary also has an idle turn.
+     - The first chunk of each of the four alignments is exactly the one
+       after the newest word: the leader's last word, which arrived during
+       the scan, when the lagging member of group 40 starts, and the first
+       word of the restarting member in group 18. ``ENABLE`` of group 7 reads
+       back as written. ``REALIGNS`` one in groups 40 and 18, none in the
+       others, no overrun.
+     - 2, 15
+   * - ``largest_group`` (long)
+     - Group 31 of 64 VC-12 members, 16 on each tributary, with delays of 0
+       to 26 words, and groups 3 and 52 of two members each, so that every
+       tributary carries 17 members at the full byte rate. A steady window
+       of a quarter K4 multiframe with ``egr_ready`` at 90%, then four egress
+       stalls of 0.9 times the read margin.
+     - Every egress word of the three groups, each group's egress payload at
+       least 95% of its ingress payload in the window, no jump, no overrun
+       and no realignment, status of all 68 members.
+     - 6, 9
 
 The second review's cases are covered as follows. A member word that arrives
-during the alignment scan (review row 15) can occur at every alignment with
-traffic flowing, most often in ``bringup``, where group 57 is realigned seven
-times at random phases against its members' words. A slot left unwritten by
-such a race holds an older word, or the unwritten contents of a bank, and shows
-as a stale byte. One corrupted MFI string in an aligned member (row 16) is
+during the alignment scan (review row 15) is placed on purpose in
+``alignment``, where the leader's words arrive while the scan waits for the
+lagging member, and the first chunk must be the one after the newest of
+them. A word in the cycle that sets ``ALIGNED`` is left to chance in
+``bringup``, where group 57 is realigned seven times at random phases against
+its members' words, and in every other alignment with traffic. One corrupted MFI string in an aligned member (row 16) is
 injected in ``lom_reset`` on two members. Words of a member of a disabled
 group in slots that another group now uses (row 17) are the last phases of
 ``bringup`` and ``stalled_chunk``. An APB read acknowledged just before ``rst_n`` (rows 5 and 18)
@@ -317,7 +359,9 @@ The protocol models' findings are covered as follows:
      - ``stalled_chunk``, the last phase, which follows the rule
    * - Words of a disabled group
      - ``bringup`` and ``stalled_chunk``, the last phases
-   * - Words during the scan and in the cycle that sets ``ALIGNED``
+   * - Words during the scan
+     - ``alignment``, with the read time checked exactly
+   * - Words in the cycle that sets ``ALIGNED``
      - ``bringup`` and every other alignment with traffic, by chance
    * - Write window of R - 1
      - ``mfi_wrap``, an overrun after a stall past the read margin, without
@@ -335,77 +379,152 @@ the alignment completes early. Stalls at word 0 of a chunk are not made,
 because the scheduler is then between chunks and an alignment may complete
 at once.
 
-The largest group carries eight VC-12 members, two on each tributary, in
-``workload``. A group of 63 members would need 63 / 4 members on each bus and
-about 2.2 million cycles to lock, which the run time does not allow. The four
-enabled groups of 63 members without traffic give the order table its largest
-scan load instead.
+The specification sets t one past the newest time index among the words that
+the write lane takes from the start of the slot clearing up to the cycle that
+sets ``ALIGNED``. That cycle is not seen at the ports, and no bound on the
+scan's length is given, so a word of the group that arrives soon after the
+last member's first word may or may not count. ``alignment`` therefore holds
+the leader's turns from the moment the last member starts until four word
+times after that member's first word, and the newest word is then known:
+the leader's last complete word, or the first word of a restarting member
+that is itself the leader. A read time one word early or late fails the run.
+
+The largest group that the register map allows, 64 VC-12 members, runs in
+``largest_group``. Its rings are laid out as the interface chapter requires,
+at ``RING_BASE`` + 32k for member k, so members k and k + 8 share a bank at
+every read position and each bank that a chunk reads serves eight members of
+the group. No ring layout puts more members of one group in one bank. With 17
+members on each tributary, lock takes five K4 multiframes of 17 turns, about
+2.3 million cycles, so the run is not in the sign-off set. ``workload`` adds
+four enabled groups of 63 members without traffic, which give the order
+table its largest scan load.
 
 Run times
 ~~~~~~~~~
 
-Cycles of ``clk`` at a deskew width of 32, and processor time of each run in
-the sign-off bench build (Verilator, cell models from Liberty), measured while
-other sign-off jobs shared the machine:
+Cycles of ``clk`` at a deskew width of 64, processor time of each run in the
+sign-off bench build (Verilator, cell models from Liberty), and the time of
+each run in ``tb/run.sh`` with the kit's models, in both simulators at both
+widths. Other sign-off jobs shared the machine during every measurement.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Cycles
-     - Seconds
+     - Sign-off (s)
+     - Verilator 64 (s)
+     - Simulator 64 (s)
+     - Verilator 32 (s)
+     - Simulator 32 (s)
    * - ``workload``
-     - 309,000
-     - 8.2
+     - 312,750
+     - 6.3
+     - 10.5
+     - 7.4
+     - 10.8
+     - 8.3
    * - ``mfi_wrap``
-     - 154,000
-     - 3.6
+     - 155,282
+     - 3.2
+     - 5.3
+     - 4.2
+     - 5.1
+     - 5.8
    * - ``bringup``
-     - 169,000
-     - 8.8
+     - 155,030
+     - 3.2
+     - 5.8
+     - 4.1
+     - 7.2
+     - 5.1
    * - ``lom_reset``
-     - 367,000
-     - 8.9
+     - 366,811
+     - 8.1
+     - 13.0
+     - 71.6
+     - 14.1
+     - 76.9
    * - ``resets``
-     - 53,000
-     - 1.1
+     - 63,767
+     - 1.2
+     - 2.7
+     - 1.7
+     - 2.3
+     - 1.8
    * - ``half_range``
-     - 109,000
+     - 112,367
+     - 2.5
+     - 4.7
+     - 3.2
+     - 3.6
      - 3.2
    * - ``stalled_chunk``
-     - 194,000
-     - 5.9
+     - 194,180
+     - 4.0
+     - 10.1
+     - 5.2
+     - 6.4
+     - 5.0
+   * - ``alignment``
+     - 125,110
+     - 2.5
+     - 4.7
+     - 3.6
+     - 9.6
+     - 6.6
+   * - ``largest_group``
+     - 2,525,982
+     - not run
+     - 93.6
+     - 58.1
+     - 90.2
+     - 59.1
 
-The seven runs took 39 to 40 s of processor time together in two such
-measurements, and the sign-off bench check, whose limit is 40 s, passed both
-times. On an idle machine the same runs took 34 to 37 s
-before the register sweeps of ``bringup`` and ``half_range`` were added, which
-cost about 20,000 cycles. Any further run must therefore be short. The bench
-build of ``tb/run.sh``, with the kit's SRAM and clock gate models, is about a
-third slower. Most of the time is spent on member lock, 160 VC multiframes of
-each member's bytes. In ``stalled_chunk`` two member restarts wait for the
-next K4 multiframe, up to 27,000 cycles each.
+The eight runs of the sign-off set took 31 s of processor time together, and
+the sign-off bench check, whose limit is 40 s, passed. Most of the time is
+spent on member lock, 160 VC multiframes of each member's bytes. In
+``stalled_chunk`` two member restarts wait for the next K4 multiframe, up to
+27,000 cycles each. At 32 bits ``alignment`` runs with an idle turn on every
+tributary and takes about twice the cycles. ``lom_reset`` is slow in the
+simulator because of its random start. ``largest_group`` takes about 94 s in
+Verilator at 64 bits, and runs only from ``tb/run.sh`` and ``make test``.
 
 Running the bench
 -----------------
 
 ``tb/run.sh`` builds the bench with Verilator and runs every entry of the
-design description's plusargs list, then does the same in the team's
-four-state simulator, first at a deskew width of 32 and then at 64
-(``+define+VCAT_DESKEW_64``). It adds the kit's SRAM models, the core
-behavioural model with ``FUNCTIONAL``, and the standard cell models for the
-clock gate. Builds and logs go to ``build/tb/``. It prints one PASS or FAIL
-line per run and a final line such as ``28 passed, 0 failed``, and exits
-non-zero on any failure. Arguments narrow it to one tool, one width or one
-run, for example ``tb/run.sh verilator 64 mfi_wrap``.
+design description's plusargs list and of ``tests/cases/long_runs.txt``, then
+does the same in the team's four-state simulator, first at a deskew width of
+32 (``+define+VCAT_DESKEW_32`` for the RTL and the bench) and then at 64, the
+default. It adds the kit's SRAM models, the core behavioural model with
+``FUNCTIONAL``, and the standard cell models for the clock gate. Builds and
+logs go to ``build/tb/``. It prints one PASS or FAIL line per run and a final
+line such as ``36 passed, 0 failed``, and exits non-zero on any failure.
+``make test`` runs it whole. Arguments narrow it to one tool, one width or
+one run, for example ``tb/run.sh verilator 64 largest_group``.
 
 A run passes when its last line is ``BENCH PASS`` and the simulator exits with
 zero, so a failed assertion in the RTL fails the run. The run marked with
 ``+verilator+rand+reset+2`` starts from random state in Verilator. The
 simulator takes its random-start option from ``SIM_RANDOM_START`` in the make
-include, with ``SEED`` replaced by the run's seed, and drops the design's own
-assertions in that run (see Misses and weaknesses). Without it the run starts
+include, with ``SEED`` replaced by the run's seed. Without it the run starts
 from unknown values and its line says so.
+
+The RTL assertions are evaluated in every run of both simulators. Each module
+that holds assertions arms them once its synchronized reset has been low at
+four ``clk`` edges in a row. A random start draws the synchronizer stages as
+well, two in the top and four in a partition, whose reset passes the top's
+synchronizer and its own. Drawn lows followed by a drawn high give a false
+reset pulse before the pin's reset arrives. Arming on that pulse let the
+partition's concurrent assertions judge random state in ``lom_reset``, which
+is why the simulator's random-start run once dropped the design's
+assertions. Four low edges in a row include the pin's own reset. The arming
+flags and the checks are simulation code that drives no port, so synthesis,
+which ignores the assertions, removes them. With ``$onehot(phase)`` in
+``vcat_member`` inverted on purpose, every run of the sign-off set failed on
+that assertion in both simulators, ``lom_reset`` included, and passed again
+with it restored.
 
 Decisions of the bench
 ----------------------
@@ -435,16 +554,27 @@ a user of such a block would expect:
 - With two members exactly M/2 apart, either may count as the newest, since
   neither difference exceeds M/2. Both choices must end in an overrun and no
   egress word.
+- The newest word of an alignment is known from the ports only when no word
+  of the group arrives between the last member's first word and the end of
+  the scan, whose length the specification does not bound.
+  ``alignment`` makes that interval free of words by holding the leader, as
+  described under Runs.
+- The scheduler's round robin is not checked at egress. Chunks wait in a
+  queue of two after their checks, and the checks run ahead of the reads, so
+  a group can send two chunks in a row while others wait:
+  a trial of ``alignment`` with three groups after an egress stall gave the
+  order 62, 18, 40, 62, 18, 18, 40. The interface leaves the interleaving of
+  different groups free.
 
 Mutant testing
 --------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, at the top level and again with the partition netlist in place
-of the four partitions. The draw depends only on each expression's text, so
-the same mutants return while the RTL stays as it is. Every survivor of the
-first measurement was traced to the port behaviour it changes, and the bench
-gained the check or stimulus that shows it:
+control logic, once for the top and once for the partition, whose mutants sit
+in ``u_member0`` of the same bench. The draw depends only on each
+expression's text, so the same mutants return while the RTL stays as it is.
+Every survivor was traced to the port behaviour it changes where it has one,
+and the bench gained the check or stimulus that shows it:
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +599,31 @@ gained the check or stimulus that shows it:
    * - SQ accepted one string early after a relock
      - Status of the relocking member read every quarter K4 multiframe in
        ``lom_reset``
+   * - Context row write-back that takes the row of the wrong byte
+     - ``workload``, and two members on every tributary for six VC
+       multiframes at the start of ``resets``, then the status of all eight.
+       With one member on a tributary the rows of consecutive bytes belong
+       to the same member, and the fault does not show.
+   * - Newest-word flag of group 18 stuck at one (top)
+     - ``alignment`` enables group 18 with its first word beyond M/2 of
+       zero, so a stale newest time of zero sets t to 1 and the group never
+       delivers. The exact read time check catches a later t as well.
+   * - Alignment start of group 40 taken from the wrong write lane event
+       (top, control)
+     - ``alignment`` realigns group 40 from a member's invalidate, with the
+       leader held, and the group must resume at the exact chunk.
+   * - APB update of ``GROUP_CTRL`` done without the grant of the group
+       state port (top)
+     - ``ENABLE`` of group 7 written and read back about 150 times in
+       ``alignment`` while three groups flow.
+   * - An MFI phase adopted without stopping the member (partition, control)
+     - Member 3.4 in ``lom_reset`` adopts a phase 11 K4 multiframes away and
+       must count one stop, raise its tributary's alarm and realign its
+       group.
 
-Results of the sign-off mutant check before and after these changes:
+Results of the sign-off mutant check at a deskew width of 64, with the bench
+as it stood when the width changed, before ``alignment`` and the other
+changes above, and with this bench:
 
 .. list-table::
    :header-rows: 1
@@ -478,28 +631,28 @@ Results of the sign-off mutant check before and after these changes:
    * - Level
      - Draw
      - Limit
-     - Before
-     - After
+     - Earlier bench
+     - This bench
    * - ``quinoa_vcat``
      - all
      - 85%
-     - 23 of 30 (76.7%)
-     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+     - 28 of 30 (93.3%)
    * - ``quinoa_vcat``
      - control
      - 70%
-     - 12 of 20 (60%)
+     - 19 of 20 (95%)
      - 19 of 20 (95%)
    * - ``vcat_member``
      - all
      - 85%
-     - 20 of 30 (66.7%)
+     - not measured
      - 26 of 30 (86.7%)
    * - ``vcat_member``
      - control
      - 70%
-     - passed
-     - 18 of 20 (90%)
+     - not measured
+     - 19 of 20 (95%)
 
 These survivors are left, with the reason:
 
@@ -509,19 +662,19 @@ These survivors are left, with the reason:
 
    * - Mutant
      - Reason
-   * - BIP-2 parity bit inverted in the framing row (top), MFI history bit
-       inverted in the tracking row (partition)
+   * - BIP-2 parity bit inverted in the framing row (top), last MFI string
+       bit inverted in the tracking row (partition)
      - The bit is rewritten with every byte of the member. Between the byte
        that sets it and the byte that uses it lie 104 or 140 bytes, or 32
        VC multiframes of them, always an even number, so the inversions
        cancel.
-   * - Multiframe search, a miss flag cleared while out of lock (partition)
-     - The flag is already clear whenever the member is out of lock.
    * - Partition register decode of register 2 as ``PART_CFG``, and a write
-       to ``MEMBER_STATUS`` taken as a read (partition)
+       to ``MEMBER_STATUS`` taken as a read (partition, the second in
+       control)
      - The top never sends member 127 to a partition, and ends writes to
        ``MEMBER_STATUS`` and ``MEMBER_COUNT`` itself.
-   * - Command register clock gate always open (partition)
+   * - Command register clock gate always open, its test enable inverted
+       (partition)
      - The top changes the shared ``cfg_`` bus only when it starts an access,
        and only one access is in flight at a time.
    * - APB slave, the wait for the previous acknowledge (top)
@@ -529,56 +682,54 @@ These survivors are left, with the reason:
        earliest access phase that APB allows after the previous transfer, so
        the wait state is not entered. The back-to-back transfers of
        ``bringup`` do not reach it either.
-   * - Newest-word flag of group 18 stuck at one (top)
-     - Not caught. It can only move the read time of an alignment later,
-       and the bench accepts any later chunk after an alignment.
-   * - Alignment start of group 40 taken from the wrong write lane event
-       (top, control)
-     - Not caught, and not traced further.
-   * - APB update of ``GROUP_CTRL`` done without the grant of the group
-       state port (top)
-     - Not caught. The first measurement caught it in ``workload`` before
-       the group numbers changed. No run reads ``ENABLE`` back after writing
-       it while the scheduler is busy.
-   * - An MFI phase adopted without stopping the member (partition, control)
-     - Not caught. No run carries three shifted MFI strings, which would
-       need about six K4 multiframes of one member.
+   * - Scheduler round robin, the last group served taken in the cycles
+       without a pick instead of at the pick (top, control)
+     - The choice still rotates over every pending group, so each is
+       served, and only the order of chunks of different groups changes,
+       which the interface leaves free. The bench cannot check the round
+       robin at egress (see Decisions of the bench).
+   * - Multiframe search, the lock condition stuck at true (partition)
+     - Not caught, and not traced further. A status read of a member in
+       frame before its first alignment signal did not show it.
 
 Misses and weaknesses
 ---------------------
 
 With the RTL of this checkout every run passes in Verilator and in the
-four-state simulator at both widths. No run is listed as a miss.
-
-The four-state simulator's random start draws every variable of the design,
-including the flag that arms the RTL assertions after the first reset. With
-the flag drawn high, the assertions in ``u_member2`` failed at the first
-``clk`` edge of ``lom_reset``, before reset had reached the partition, while
-the bench itself passed. The make include therefore tells the simulator to
-drop the design's own assertions in its random-start run. They are still
-evaluated in that run by Verilator, whose random start keeps the flag's
-initial value, and in every other run of both simulators.
+four-state simulator at both widths, ``largest_group`` included. No run is
+listed as a miss.
 
 Weaknesses of the bench:
 
-- The RTL assertions are not evaluated in the four-state simulator's
-  random-start run.
-- The alignment scan race of review row 15 is left to chance. The bench
-  cannot see the scan, so it cannot place a word inside it on purpose.
-- The first word after an alignment is accepted at any chunk in a window of
-  about 2R words, so t is not checked to be exactly one past the newest word.
-  A t that is too early shows only through a stale byte.
+- The read time of an alignment is checked exactly only in ``alignment``,
+  and only where the run holds the leader. Elsewhere the first word after an
+  alignment is accepted at any chunk in a window of about 2R words, and a t
+  that is too early shows only through a stale byte.
+- A word in the cycle that sets ``ALIGNED`` is left to chance, since the
+  bench cannot see that cycle.
+- The read margin is counted in words, and the bench compresses time until a
+  member's word takes as little as 25 cycles. The unit's own path from a
+  word's arrival to its chunk read then costs about two words. A trial of
+  ``workload`` with one member on each tributary at a width of 32, where the
+  26-word member has a margin of four such words, overran in the steady
+  window with ``egr_ready`` at 90%. ``workload`` keeps two members on each
+  tributary, which doubles the word time, and the trial is not in the set.
+- The scheduler spends several cycles on each chunk check, so with one
+  member on each tributary at a width of 32 it could not keep up with three
+  flowing groups and a fourth switched on and off. ``alignment`` gives every
+  tributary an idle turn at 32 bits for that reason. At real member rates a
+  member completes a word only every few thousand cycles.
 - Overruns are checked as at least one, not as an exact count.
 - ``IRQ_STATUS`` and ``GROUP_COUNT`` are compared only at quiet points, and
   ``GROUP_CTRL.ALIGNED`` only where it must be zero.
 - The throughput figure is the ingress rate that the bench offers, since the
   interface cannot hold ingress back. The check that the unit keeps up is the
   egress payload count and the absence of any jump in the window.
-- The largest real group has eight members, not 63.
+- The largest group, 64 members, runs only in ``largest_group``, outside the
+  sign-off set. The largest group of the sign-off set has eight members.
+- The scheduler's round robin between groups is not checked.
 - Scan, the partition's ``cfg_`` and ``wr_`` ports, and the first-send timing
   of each member are not checked.
-- In the four-state simulator, ``lom_reset`` starts from unknown values
-  rather than random ones until the make include gives ``SIM_RANDOM_START``.
 - ``half_range`` sees a chunk check that passes only through egress words. A
   scheduler that passed a check but then read nothing would go unseen.
 - ``stalled_chunk`` places the scheduler inside a chunk from the egress FIFO

@@ -725,12 +725,19 @@ module quinoa_vcat
 
   // a read in the request register in cycle 0 reaches the bank output
   // register in cycle 4 and the reassembly register in cycle 7
-  // checks start after the first reset, because a random start runs the
-  // domain for up to two cycles before the synchronized reset arrives
+  // checks start once the synchronized reset was low at four edges in a
+  // row: a random start draws the synchronizer stages too, up to four in
+  // the partition, and can make a false reset pulse before the pin's
+  // reset arrives
+  bit [1:0] reset_edges = 2'd0;
   bit checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (!clk_rst_n)
+    if (clk_rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges != 2'd3)
+      reset_edges <= reset_edges + 2'd1;
+    if (!clk_rst_n && reset_edges == 2'd3)
       checks_armed <= 1'b1;
   end
 

@@ -223,12 +223,19 @@ module vcat_member_access
 
   assign busy = request || provision_pending || (provision_step != 2'd0) || context_pending || (context_step != 3'd0);
 
-  // checks start after the first reset, because a random start runs the
-  // partition for up to two cycles before the synchronized reset arrives
+  // checks start once the synchronized reset was low at four edges in a
+  // row: a random start draws the synchronizer stages too, up to four in
+  // the partition, and can make a false reset pulse before the pin's
+  // reset arrives
+  bit [1:0] reset_edges = 2'd0;
   bit checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (!reset_n)
+    if (reset_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges != 2'd3)
+      reset_edges <= reset_edges + 2'd1;
+    if (!reset_n && reset_edges == 2'd3)
       checks_armed <= 1'b1;
   end
 

@@ -600,6 +600,8 @@ module quinoa_vcat_tb;
       "resets": test_resets();
       "half_range": test_half_range();
       "stalled_chunk": test_stalled_chunk();
+      "alignment": test_alignment();
+      "largest_group": test_largest_group();
       default: error($sformatf("no test named %s", name));
     endcase
     finish_run();

@@ -23,6 +23,9 @@ import json, sys
 for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(entry)
 EOF
+# runs too long for the sign-off set
+cat tests/cases/long_runs.txt >> $root/runs.txt
+
 models=(
   "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
@@ -57,7 +60,7 @@ report() {
 build_verilator() {
   local width=$1 folder=$root/verilator_$width
   local defines=()
-  [ "$width" = 64 ] && defines=(-DVCAT_DESKEW_64)
+  [ "$width" = 32 ] && defines=(-DVCAT_DESKEW_32)
   mkdir -p "$folder"
   if [ -x "$folder/obj/bench" ] && [ -z "$(find tb rtl $design -newer "$folder/obj/bench" -name "*.sv*" -o -newer "$folder/obj/bench" -name "*.json" | head -n 1)" ]; then
     return 0
@@ -99,7 +102,7 @@ run_simulator() {
   read -r -a flags <<< "${SIM_FLAGS:-$(tool_variable SIM_FLAGS)}"
   random_start=${SIM_RANDOM_START:-$(tool_variable SIM_RANDOM_START)}
   local defines=()
-  [ "$width" = 64 ] && defines=(+define+VCAT_DESKEW_64)
+  [ "$width" = 32 ] && defines=(+define+VCAT_DESKEW_32)
   mkdir -p "$folder"
   printf '%s\n' "${models[@]}" $(cat $root/files.f) > "$folder/files.f"
   while read -r entry; do

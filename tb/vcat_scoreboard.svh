@@ -19,6 +19,9 @@ class vcat_scoreboard;
   int resyncs;
   longint jumped_from;
 
+  // the chunk that the next alignment must start at, where the run knows it
+  longint exact_chunk;
+
   function new(int group);
     this.group = group;
     open = 0;
@@ -29,6 +32,7 @@ class vcat_scoreboard;
     words = 0;
     resyncs = 0;
     jumped_from = -1;
+    exact_chunk = -1;
     size = 1;
     seed = 0;
     vc11 = 0;
@@ -184,6 +188,10 @@ class vcat_scoreboard;
       return;
     end
     if (candidates.size() == 1) begin
+      if (exact_chunk >= 0 && candidates[0] / chunk_bytes() != exact_chunk)
+        error($sformatf("group %0d aligned at chunk %0d, expected chunk %0d one past the newest word", group,
+                        candidates[0] / chunk_bytes(), exact_chunk));
+      exact_chunk = -1;
       position = candidates[0] + 4;
       candidates.delete();
       synced = 1;

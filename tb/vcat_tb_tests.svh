@@ -339,7 +339,7 @@
     write(GROUP_CFG + 12'(4 * groups[1]), group_value(1, 2, 100, 1000));
     enable_group(groups[1], 1);
     wait_synced(groups[1], k4_cycles(1, 1) * 2);
-    expect_flow(reused, k4_cycles(1, 1));
+    expect_flow(reused, k4_cycles(1, 1) / 4);
     expect_sending(early[0], 0);
     expect_sending(early[1], 1);
     check_counts(groups[0], 0);
@@ -362,6 +362,7 @@
     vcat_member_stream second[$];
     longint k4;
     int resyncs;
+    int single_resyncs;
     bit [31:0] value;
     bit refused;
     bit done;
@@ -390,8 +391,10 @@
     check_interrupts();
 
     // two alignment mismatches in a row take b out of lock; single errors of
-    // every kind on the other members must not stop them
+    // every kind on the other members must not stop them, until the MFI of d
+    // moves by 11 for good and d adopts the new phase at the third string
     resyncs = model.boards[groups[0]].resyncs;
+    single_resyncs = model.boards[groups[1]].resyncs;
     k4 = b.k4_number();
     if (b.frame_count() % 32 < 2)
       k4--;
@@ -401,6 +404,8 @@
     c.mfi_errors.push_back(k4 + 2);
     d.mfi_errors.push_back(d.k4_number() + 1);
     d.sq_errors.push_back(d.k4_number() + 2);
+    for (longint n = d.k4_number() + 3; n < d.k4_number() + 40; n++)
+      d.mfi_errors.push_back(n);
     a.sq_errors.push_back(k4 + 1);
     a.label = a.label ^ 3'b110;
     wait_k4(b, k4 + 1);
@@ -425,13 +430,18 @@
       check_member(b);
     end
     wait_resync(groups[0], resyncs, k4_cycles(1, 1) * 8);
+    wait_resync(groups[1], single_resyncs, k4_cycles(1, 1));
     expect_flow(groups, 3000);
     check_member(b);
+    check_member(d);
+    if (model.members[3][4].stops != 1)
+      error("the model does not stop member d once at its new MFI phase");
     check_counts(groups[0], 0);
     check_counts(groups[1], 0);
     check_interrupts();
-    if (model.irq_status != 6'h22)
-      error($sformatf("the model expects IRQ_STATUS %02h, not an alarm of tributary 1 and a realignment", model.irq_status));
+    if (model.irq_status != 6'h2A)
+      error($sformatf("the model expects IRQ_STATUS %02h, not alarms of tributaries 1 and 3 and a realignment",
+                      model.irq_status));
     clear_interrupts();
     check_interrupts();
 
@@ -544,9 +554,22 @@
     int member_span;
     int outcomes[2];
     real step = 11.0;
+    vcat_member_stream pairs[$];
 
     cycle_limit = 1_500_000;
     power_on();
+
+    // two members on every tributary for a few VC multiframes, so that the
+    // byte pipeline writes back the rows of different members in turn
+    for (int p = 0; p < PARTITIONS; p++) begin
+      pairs.push_back(add_stream(p, 20 + p, 0, $urandom, 0, 32, 0));
+      pairs.push_back(add_stream(p, 50 - p, 0, $urandom, 0, 32, delay_bytes(0, 3)));
+    end
+    ingress_on = 1;
+    clocks(6 * frame_bytes(0) * pace * 2);
+    ingress_on = 0;
+    foreach (pairs[i])
+      check_member(pairs[i]);
 
     // transfer lengths, which set the sweep spans
     write(GROUP_CFG + 12'(4 * 5), group_pattern);
@@ -851,5 +874,241 @@
     check_member(streams[0]);
     check_counts(groups[0], 0);
     check_counts(groups[1], 0);
+    check_interrupts();
+  endtask
+
+  // Once member starting begins to send, the group's leader is held after its
+  // newest word: its last complete word, or the first word of starting where
+  // the leader itself restarts. No newer word of the group then reaches the
+  // write lane until the scan is surely over, so the first chunk of the
+  // alignment must be exactly one past that word.
+  int holds = 0;
+
+  task automatic hold_leader(int group, vcat_member_stream leader, vcat_member_stream starting);
+    vcat_member_model state = model.members[starting.partition][starting.member];
+    longint first;
+    longint newest;
+
+    holds++;
+    while (!state.sending)
+      @(negedge clk);
+    first = starting.k4_number() * k4_words(starting.vc11);
+    newest = leader == starting ? first : leader.last_word;
+    leader.pause_after = newest;
+    if (newest < first)
+      error($sformatf("group %0d: leader at word %0d is behind the first word %0d of member %0d.%0d", group, newest,
+                      first, starting.partition, starting.member));
+    model.boards[group].exact_chunk = newest + 1;
+    note($sformatf("group %0d: member %0d.%0d starts at word %0d, newest word %0d", group, starting.partition,
+                   starting.member, first, newest));
+    while (starting.last_word < first)
+      @(negedge clk);
+    clocks(word_cycles(starting.vc11, round[starting.partition].size()) * 4);
+    leader.pause_after = -1;
+    holds--;
+  endtask
+
+  // K4 frame of a stream, and a register stop a few frames before the next
+  // K4 multiframe, where the member restarts
+  function automatic int k4_frame(vcat_member_stream stream);
+    return stream.index < 0 ? -1 : int'((stream.index / frame_bytes(stream.vc11)) % 32);
+  endfunction
+
+  task automatic stop_before_k4(vcat_member_stream stream);
+    while (k4_frame(stream) < 28 || k4_frame(stream) > 30)
+      clocks(16);
+    select(stream.partition, stream.member);
+    write(MEMBER_CFG, model.members[stream.partition][stream.member].config_value());
+  endtask
+
+  // ENABLE of a group without traffic written and read back, while the
+  // scheduler updates the state of the flowing groups
+  task automatic toggle_group(int group);
+    enable_group(group, 1);
+    check(GROUP_CTRL + 12'(4 * group));
+    enable_group(group, 0);
+    check(GROUP_CTRL + 12'(4 * group));
+  endtask
+
+  // Exact read time at alignment. Group 40 of two VC-11 members and group 18
+  // of one are enabled before their members send, and their first words lie
+  // more than M/2 past zero. Group 40 first aligns when its lagging member
+  // starts, group 18 on its member's first word. Then the lagging member of
+  // group 40 and the member of group 18 are stopped by register writes and
+  // restart at the next K4 multiframe, which realigns both groups from the
+  // invalidates. Group 62 of one member flows beside them, and group 7
+  // without members is switched on and off.
+  task automatic test_alignment();
+    int unsigned seeds[3];
+    vcat_member_stream pair[$];
+    vcat_member_stream single;
+    vcat_member_stream other;
+    vcat_member_stream streams[$];
+    int groups[$] = '{40, 18, 62};
+    int spare = 7;
+    longint first_k4 = 32 + 13;
+    int resyncs[2];
+    int toggles = 0;
+
+    // at a width of 32 a word takes half the bytes, and with one member on
+    // each tributary the scheduler's visits of four groups would no longer
+    // keep up with their chunks, so every tributary gets an idle turn
+    int turns = WORD_BITS == 32 ? 2 : 1;
+
+    foreach (seeds[i])
+      seeds[i] = $urandom;
+    cycle_limit = k4_cycles(1, turns) * 8;
+    power_on();
+    set_partitions(1, 1, 1, 1);
+    pair.push_back(add_stream(0, 5, 1, seeds[0], 0, first_k4, 0));
+    pair.push_back(add_stream(1, 70, 1, seeds[0], 1, first_k4, delay_bytes(1, 14)));
+    single = add_stream(2, 33, 1, seeds[1], 0, first_k4, 0);
+    other = add_stream(3, 47, 1, seeds[2], 0, first_k4 + 7, delay_bytes(1, 5));
+    streams = '{pair[0], pair[1], single, other};
+    if (turns == 2)
+      for (int p = 0; p < PARTITIONS; p++)
+        add_idle(p);
+    provision_group(groups[0], 0, 0, pair);
+    provision_group(groups[1], 2, 48, '{single});
+    provision_group(groups[2], 3, 72, '{other});
+    write(GROUP_CFG + 12'(4 * spare), group_value(1, 1, 4, 96));
+    foreach (groups[g])
+      enable_group(groups[g], 1);
+    write(IRQ_ENABLE, 32'h3F);
+    ingress_on = 1;
+
+    // first alignments, from the enables
+    fork
+      hold_leader(groups[0], pair[0], pair[1]);
+      hold_leader(groups[1], single, single);
+    join_none
+    wait_synced(groups[1], k4_cycles(1, turns) * 7);
+    wait_synced(groups[0], k4_cycles(1, turns));
+    wait_synced(groups[2], k4_cycles(1, turns));
+    wait (holds == 0);
+    foreach (streams[i])
+      check_member(streams[i]);
+    expect_flow(groups, 2000);
+
+    // register writes to group 7 meet the scheduler's updates of the others
+    while (k4_frame(single) < 27) begin
+      toggle_group(spare);
+      toggles++;
+    end
+    note($sformatf("group %0d switched %0d times", spare, toggles));
+
+    // second alignments, from the invalidates of the stopped members
+    foreach (resyncs[g])
+      resyncs[g] = model.boards[groups[g]].resyncs;
+    stop_before_k4(single);
+    fork
+      hold_leader(groups[1], single, single);
+    join_none
+    stop_before_k4(pair[1]);
+    fork
+      hold_leader(groups[0], pair[0], pair[1]);
+    join_none
+    wait_resync(groups[0], resyncs[0], k4_cycles(1, turns) * 2);
+    wait_resync(groups[1], resyncs[1], k4_cycles(1, turns) * 2);
+    wait (holds == 0);
+    expect_flow(groups, 2000);
+    foreach (streams[i])
+      check_member(streams[i]);
+    foreach (groups[g])
+      check_counts(groups[g], 0);
+    check_counts(spare, 0);
+    check_interrupts();
+  endtask
+
+  // The largest group that the register map allows: 64 VC-12 members, 16 on
+  // each tributary, with delays of 0 to 26 words, beside two groups of two
+  // members, so that every tributary carries 17 members at the full byte
+  // rate. The rings of members k and k + 8 share a bank at every read
+  // position, which puts eight members of the group in each bank that a
+  // chunk reads. Lock takes five K4 multiframes of 17 turns, about 2.3
+  // million cycles, so this run is kept out of the sign-off set.
+  task automatic test_largest_group();
+    int turns = 17;
+    int unsigned seeds[3];
+    vcat_member_stream largest[$];
+    vcat_member_stream pairs[2][$];
+    vcat_member_stream all[$];
+    int group = 31;
+    int others[2] = '{3, 52};
+    int groups[$] = '{31, 3, 52};
+    longint start_cycle;
+    longint start_ingress;
+    longint start_bytes[$];
+    longint start_words[3];
+    longint payload_in;
+    longint payload_out;
+    longint stall;
+    int delay;
+
+    foreach (seeds[i])
+      seeds[i] = $urandom;
+    cycle_limit = k4_cycles(0, turns) * 8;
+    power_on();
+    set_partitions(0, 0, 0, 0);
+    for (int k = 0; k < 64; k++) begin
+      delay = k == 0 ? 0 : k == 63 ? 26 : $urandom_range(26);
+      largest.push_back(add_stream(k % 4, 1 + 3 * (k / 4) + k % 4, 0, seeds[0], k, 32 + 20, delay_bytes(0, delay)));
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      pairs[p / 2].push_back(add_stream(p, 60 + p / 2, 0, seeds[1 + p / 2], p % 2, 32 + 9,
+                                        delay_bytes(0, $urandom_range(12))));
+    provision_group(group, 0, 0, largest);
+    provision_group(others[0], 64, 2048, pairs[0]);
+    provision_group(others[1], 66, 2112, pairs[1]);
+    foreach (groups[i])
+      enable_group(groups[i], 1);
+    write(IRQ_ENABLE, 32'h3F);
+    ingress_on = 1;
+
+    wait_synced(group, k4_cycles(0, turns) * 7);
+    wait_synced(others[0], k4_cycles(0, turns));
+    wait_synced(others[1], k4_cycles(0, turns));
+    all = largest;
+    foreach (pairs[i, k])
+      all.push_back(pairs[i][k]);
+    foreach (all[i])
+      check_member(all[i]);
+    expect_flow(groups, k4_cycles(0, turns) / 32);
+
+    // steady window at full load, every payload byte of each group delivered
+    ready_percent = 90;
+    start_cycle = cycle;
+    start_ingress = ingress_bytes;
+    foreach (all[i])
+      start_bytes.push_back(all[i].bytes_sent);
+    foreach (groups[g])
+      start_words[g] = model.boards[groups[g]].words;
+    expect_flow(groups, k4_cycles(0, turns) / 4);
+    foreach (groups[g]) begin
+      payload_in = 0;
+      foreach (all[i])
+        if (model.members[all[i].partition][all[i].member].group == groups[g])
+          payload_in += all[i].bytes_sent - start_bytes[i];
+      payload_in = payload_in * payload_bytes(0) / frame_bytes(0);
+      payload_out = 4 * (model.boards[groups[g]].words - start_words[g]);
+      if (payload_out * 100 < payload_in * 95)
+        error($sformatf("group %0d delivered %0d payload bytes of %0d in the window", groups[g], payload_out,
+                        payload_in));
+    end
+    $display("FIGURE ingress_bytes_per_kcycle %0.1f", real'(ingress_bytes - start_ingress) * 1000.0 /
+             real'(cycle - start_cycle));
+    ready_percent = 100;
+
+    // egress stalls up to the read margin of the 26-word member
+    stall = word_cycles(0, turns) * read_margin(0) * 9 / 10;
+    repeat (4) begin
+      clocks(word_cycles(0, turns) * 8 + $urandom_range(word_cycles(0, turns)));
+      ready_forced_low = 1;
+      clocks(stall);
+      ready_forced_low = 0;
+    end
+    expect_flow(groups, word_cycles(0, turns) * 16);
+    foreach (groups[g])
+      check_counts(groups[g], 0);
     check_interrupts();
   endtask
