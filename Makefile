@@ -206,6 +206,7 @@ ci:
 	$(MAKE) LEVEL=vcat_member views gate check_floorplan early eqcheck
 	$(MAKE) LEVEL=quinoa_vcat gate check_floorplan early eqcheck
 	$(MAKE) xcheck scan-shift
+	tb/run.sh verilator 64 largest_group
 
 xcheck:
 	$(MAKE) LEVEL=vcat_member synth

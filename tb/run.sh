@@ -140,4 +140,8 @@ for width in 32 64; do
 done
 
 echo "$passed passed, $failed failed"
+if [ "$passed" -eq 0 ] && [ "$failed" -eq 0 ]; then
+  echo "no run matches ${only_tool} ${only_width} ${only_test}"
+  exit 1
+fi
 [ "$failed" -eq 0 ]
