@@ -2,8 +2,8 @@ source /opt/signoff/sdc.tcl
 
 set period 40.0
 # every port is registered inside, so the top takes most of the period
-set input_budget [expr {0.75 * $period}]
-set output_budget [expr {0.7 * $period}]
+set input_budget [expr {0.775 * $period}]
+set output_budget [expr {0.75 * $period}]
 # outputs stay put for 0.1 ns past the mean clock arrival, because the top's
 # shortest path from a partition output to its capture register is 0.04 ns
 # short of hold on its own

@@ -156,7 +156,9 @@ flow runs in ``runs/``.
      - The newest time counts every word of the group that the write lane
        takes during the scan, up to the cycle that sets ``ALIGNED``.
      - Bench run ``bringup`` (seven realignments at random phases against
-       the members' words); both protocol models.
+       the members' words) and run ``alignment`` (four alignments checked
+       against the exact first chunk, with leader words written during the
+       scan); both protocol models.
    * - 16
      - One corrupted MFI string stops an aligned member and realigns its
        whole group, twice, because the plan checked only that the MFI

@@ -440,10 +440,14 @@ Requests that meet
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition, at its pins. The
-partition's ``rst_n`` is the top's ``rst_n`` pin; the partition passes it
-through a reset synchronizer of its own, which asserts and releases on the
-same ``clk`` edge as the top's.
+Every partition port is registered inside the partition, at its pins. Each
+partition's ``rst_n`` comes from a reset synchronizer of its own in the top
+(``g_member_reset``), which releases on the same ``clk`` edge as the top's
+``clk`` domain, and the partition passes it through a second synchronizer.
+A partition therefore leaves reset two ``clk`` cycles after the top. Nothing
+reaches it in those cycles: its register accesses are refused until the
+memories are cleared, hundreds of cycles later, and the write lane takes
+words only from a partition that sends them.
 
 .. list-table::
    :header-rows: 1

@@ -46,12 +46,12 @@ Sizes
    * - Payload bytes per K4 multiframe (32 VC multiframes, 16 ms)
      - 3200
      - 4352
-   * - Words per K4 multiframe at 32 bits, K
-     - 800
-     - 1088
-   * - Time index modulus at 32 bits, M = 32 K
-     - 25,600
-     - 34,816
+   * - Words per K4 multiframe at 64 bits, K
+     - 400
+     - 544
+   * - Time index modulus at 64 bits, M = 32 K
+     - 12,800
+     - 17,408
    * - Ring length R (words)
      - 24
      - 32
@@ -59,9 +59,9 @@ Sizes
      - 3
      - 4
 
-``DESKEW_WIDTH`` is 32 in this implementation; the reason is given in the
-floorplan chapter. At 64 the word counts halve and M becomes 12,800 and
-17,408. T is 16 bits at both widths. Every comparison of time indices is made
+``DESKEW_WIDTH`` is 64 in this implementation, the planned width; the
+floorplan chapter derives the layout for it. At 32 the word counts double
+and M becomes 25,600 and 34,816. T is 16 bits at both widths. Every comparison of time indices is made
 modulo M, and a difference of more than M/2 counts as negative.
 
 Partition
@@ -333,9 +333,10 @@ eight bits wide. An assertion in the RTL holds the latency at seven cycles.
 Throughput
 ~~~~~~~~~~
 
-Every payload byte costs one bank write (as a quarter of a word at 32 bits)
+Every payload byte costs one bank write (as an eighth of a word at 64 bits)
 and one bank read. At full STM-4 load the reads are 4 x 1/6 x 136/140 = 0.648
-per cycle against one read port, and writes average 0.16 per cycle at 32 bits.
+per cycle against one read port, and writes average 0.08 per cycle at 64 bits
+(0.16 at 32).
 The sustained figure that the testbench measures is the ingress rate in bytes
 per thousand cycles, whose bound at full load is 666.
 

@@ -19,16 +19,16 @@ sdc = ["constraints/vcat_member.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [-0.1, 5.6]
+input_ns = [0.0, 6.2]
+output_ns = [-0.1, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 30.0]
-output_ns = [-0.1, 28.0]
+input_ns = [0.0, 31.0]
+output_ns = [-0.1, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 

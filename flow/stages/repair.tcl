@@ -21,7 +21,7 @@ global_route -start_incremental
 # limits and the slack keep a margin for it
 repair_design -max_wire_length $max_wire_length -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $setup_margin_routed
-repair_timing -hold -hold_margin $hold_margin_last
+repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
 check_placement
