@@ -103,7 +103,7 @@ route: cts
 
 repair: route
 	@$(RUN) $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/logs/5_repair.log \
-	    "$(BUILD_DIR)/5_route.odb $(SETTINGS) flow/stages/repair.tcl $(STAGE_SCRIPTS)" \
+	    "$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SETTINGS) flow/stages/repair.tcl flow/scale_spef.py $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/repair.tcl
 
 finish: repair

@@ -425,19 +425,22 @@ its sign-off configuration as the bounds that those delays must cover:
      - Outputs, time left outside
      - Outputs, held after the clock
    * - ``func`` (8 ns)
+     - 6.2 ns (77.5%)
      - 6.0 ns (75%)
-     - 5.6 ns (70%)
      - 0.1 ns
    * - ``shift`` (40 ns)
+     - 31.0 ns (77.5%)
      - 30.0 ns (75%)
-     - 28.0 ns (70%)
      - 0.1 ns
 
 Inputs may arrive as early as the clock edge. ``rst_n`` is bounded to the
-partition's share, 2.0 ns in ``func``, from the pin to its synchronizer. The
+partition's share, 1.8 ns in ``func``, from the pin to its synchronizer. The
 first budgets, 30% of the period on each side, did not hold at the top:
 ingress and scan inputs arrive at the top's own ports 3.6 ns and 12 ns after
-the clock, before any wire, and ``cfg_wdata`` crosses most of the die.
+the clock, before any wire, and ``cfg_wdata`` crosses most of the die. At 64
+bits the budgets of 75% and 70% missed in three copies by up to 0.19 ns,
+since ``cfg_`` now runs from the hub under the notch to the west column and
+the chains of the east column come round through the strip, about 3 mm.
 ``make flat-timing`` measures each copy's use of the budgets in its own
 placement (see Flat timing in the verification of the layout, below).
 

@@ -137,6 +137,29 @@ dict for {port synchronizers} $pin_synchronizers {
   puts "region ${port}_synchronizers: [llength $cells] cells"
 }
 
+# the APB slave beside its pins
+# Its registers are the pclk domain's port registers, whose mean clock arrival
+# starts the presetn budget. Left to the placer they sat by the pocket, 2 mm
+# from the pclk pin, and the tree's 1.58 ns left presetn 0.08 ns to reach its
+# synchronizers. The slave's registers are held at the west end of the strip.
+set slave_cells [lmap inst [$block getInsts] {
+  if {![string match "$apb_slave.*" [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+  set inst
+}]
+if {![llength $slave_cells]} {
+  error "no cells of $apb_slave for its region"
+}
+set x0 [expr {round(($core_margin_x + $synchronizer_width) * $dbu)}]
+set x1 [expr {$x0 + round($apb_slave_width * $dbu)}]
+set region [odb::dbRegion_create $block apb_slave]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x0 [expr {round($hub_floor * $dbu)}] $x1 [expr {round($partitions_y0 * $dbu)}]
+set group [odb::dbGroup_create $region apb_slave]
+foreach inst $slave_cells {
+  $group addInst $inst
+}
+puts "region apb_slave: [llength $slave_cells] cells"
+
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

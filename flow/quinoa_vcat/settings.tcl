@@ -24,7 +24,7 @@ set pocket_min_width 240.0
 
 # floorplan: deskew banks in facing pairs
 set bank_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
-set bank_channel_height 94.50
+set bank_channel_height 109.62
 set macro_row_clearance 0.60
 set bank_pair_gap 5.0
 set bank_column_gap 20.16
@@ -43,6 +43,8 @@ set pin_rail_clearance 2.0
 set pin_synchronizers {presetn {u_pclk_reset u_bridge_reset}}
 set synchronizer_width 30.0
 set synchronizer_rows 4
+set apb_slave u_apb_slave
+set apb_slave_width 150.0
 
 # floorplan: hub memories
 set order_table_master RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -93,6 +95,7 @@ set cts_max_skew 0.15
 set setup_margin 0.2
 set setup_margin_routed 0.35
 set routed_limit_margin 30
+set routed_capacitance_spread 0.12
 set hold_margin 0.1
 set hold_margin_last 0.05
 

@@ -7,7 +7,14 @@ set clock_tree_built 1
 open_stage 5_route
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-read_spef $build_dir/5_route.spef
+# sign-off takes the extraction's capacitance 12% higher at the slow corner
+# and 12% lower at the fast one; with the nominal figures a path that the flow
+# met by 0.43 ns missed sign-off by 0.13 ns on weak gates and their slews
+foreach {corner factor} [list slow [expr {1 + $routed_capacitance_spread}] fast [expr {1 - $routed_capacitance_spread}]] {
+    exec python3 [file dirname [info script]]/../scale_spef.py \
+        $build_dir/5_route.spef $build_dir/5_route.$corner.spef $factor
+    read_spef -corner $corner $build_dir/5_route.$corner.spef
+}
 
 set block [ord::get_db_block]
 set placed {}
@@ -17,8 +24,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# sign-off's slow corner takes the extracted capacitance 12% higher, so the
-# limits and the slack keep a margin for it
+# slew and load keep a margin beyond the capacitance above
 repair_design -max_wire_length $max_wire_length -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $setup_margin_routed
 repair_timing -hold -hold_margin $hold_margin

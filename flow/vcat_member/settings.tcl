@@ -44,6 +44,7 @@ set cts_max_skew 0.15
 set setup_margin 0.2
 set setup_margin_routed 0.35
 set routed_limit_margin 30
+set routed_capacitance_spread 0.12
 set hold_margin 0.1
 set hold_margin_last 0.05
 
