@@ -58,8 +58,8 @@ Deskew word width
 -----------------
 
 ``DESKEW_WIDTH`` is 64, the width that the specification plans, with sixteen
-512x64 banks of 784.48 x 191.34 um. A facing pair with its 94.50 um pin
-channel and 0.60 um rail clearances is 784.48 x 478.38 um.
+512x64 banks of 784.48 x 191.34 um. A facing pair with its 109.62 um pin
+channel and 0.60 um rail clearances is 784.48 x 493.50 um.
 
 The first layouts were built at 32 bits. That width was chosen from a trial
 with the macros alone and partitions of the planned 0.8 mm\ :sup:`2`, in
@@ -76,19 +76,19 @@ out at 0.46 mm\ :sup:`2`, and the routed top at 32 bits placed its cells at
    * - Core of the L
      - 6.872
    * - Eight pairs of 512x64 banks with their pin channels
-     - 3.002
+     - 3.097
    * - Four partitions of 908.16 x 517.86 um
      - 1.881
    * - Order table and group context
      - 0.096
    * - Left for the top's cells, channels and pins
-     - 1.893
+     - 1.798
    * - The top's cells: 0.607 from synthesis, 0.130 for the scan swap
        (8,951 flops at 14.5 um\ :sup:`2` each), 0.09 for the clock tree and
        repair
      - 0.83
 
-The cells take 44% of what is left. The routed top holds its cells at 67%
+The cells take 46% of what is left. The routed top holds its cells at 67%
 of the core with the macros counted (run top-7).
 
 Partitions
@@ -126,7 +126,7 @@ The partition is 908.16 x 517.86 um. Its memories span the west part of its
 north and south edges, and the strip of logic beside them is 103.68 um wide,
 which makes the partition wider and lower than the 844.80 x 555.66 um that a
 narrower strip gives at the same utilization. The 38 um it saves in each row
-raise the hub strip to 304 um.
+raise the hub strip by 76 um.
 
 The channel between the columns is 29.28 um wide and the one between the
 rows 29.82 um. Both carry wires only: the first has no rows and the second
@@ -141,7 +141,7 @@ Deskew banks and hub
 --------------------
 
 Bank 2k of pair k is mirrored (MX) below and bank 2k+1 stands in R0 above, so
-that both face the shared pin channel of 94.50 um (25 rows), each 0.60 um
+that both face the shared pin channel of 109.62 um (29 rows), each 0.60 um
 clear of the channel's row edge. Pairs 0 to 3 form the lower row, in columns
 A to D from the west, and pairs 4 to 7 the upper row.
 
@@ -164,8 +164,8 @@ A to D from the west, and pairs 4 to 7 the upper row.
      - 2601.12 to 3385.60
      - 3 (6, 7) and 7 (14, 15)
 
-The lower row runs from 8.40 to 486.78 um and the upper row from 492.24 to
-970.62 um, with the pin channels at 200.34 to 294.84 and 684.18 to 778.68 um.
+The lower row runs from 8.40 to 501.90 um and the upper row from 507.36 to
+1000.86 um, with the pin channels at 200.34 to 309.96 and 699.30 to 808.92 um.
 Columns A, B and C are 20.16 um apart, so that nets between the two rows of
 pairs find vertical tracks between them. The spine, 191.84 um wide from
 2409.28 to 2601.12 um, lies under the notch between columns C and D.
@@ -175,11 +175,11 @@ needs the widest free area next to it. With the spine between B and C and a
 strip 228 um high, the first layout put the write lane and the scheduler in
 the pocket and the group state under the partitions, and 1,451 nets had to
 cross the strip beside the pocket on 966 tracks (run top-4). Under the notch
-the strip widens to 438 um and meets the pocket, so the hub's logic, the
+the strip widens to 408 um and meets the pocket, so the hub's logic, the
 head of the spine and the mouth of the pocket lie together.
 
-The hub strip lies between the banks (970.62 um) and the partitions' floor
-(1274.28 um), 303.66 um high, and east of the pocket it reaches the notch's
+The hub strip lies between the banks (1000.86 um) and the partitions' floor
+(1274.28 um), 273.42 um high, and east of the pocket it reaches the notch's
 keep-out at 1408.72 um. The order table (236.80 x 191.34 um) stands on the
 strip's floor 20 um east of the spine, at x = 2620.80 um, mirrored so that
 its pins face up. The scheduler takes the order table's output straight into
@@ -196,7 +196,10 @@ Every row with a rail nearer than 2 um to a memory's pin edge is therefore
 cut back along the memory, which leaves the pins 4.38 um of free Metal2 and
 Metal3 to escape through.
 
-A pair's channel then has 23 rows. Each bank's input and output registers,
+A pair's channel then has 27 rows. The first layouts had 25 rows, 23 usable,
+and a hold buffer for a bank's enable found no room there: it was placed in
+the strip above the bank and drove the pin round the bank with 1.16 ns of
+slew at sign-off, against the memory's 0.60 ns (run top-7). Each bank's input and output registers,
 its spine and return registers (``g_bank[i].u_channel``), and the unnamed
 logic between them, such as the byte lane select, are held by a placement
 region to the nine rows (34.02 um) next to the cut row at its own pins.
@@ -208,7 +211,7 @@ to the spine, more than its 450 Metal3 and Metal5 tracks. Held by their
 bank, the stations take only the broadcast request (85 signals), the two
 selects of each bank and one returned byte of each bank through that cut.
 The legalizer keeps every cell that is not in a region's group out of it, so
-the middle five rows stay free for the 414 ties of the memories' test and
+the middle nine rows stay free for the 414 ties of the memories' test and
 mask pins and for the hold buffers. Cells that the repairs add inside a
 region join its group before each legalization, so that they are not carried
 away from their nets.
@@ -228,7 +231,7 @@ partition's ``wr_`` bus is 110 signals, its ``cfg_`` outputs 34, the shared
 partition, the bank request 85 (write row and data, read row and lane) with
 two selects for each bank, the return one byte for each bank, and the egress
 40. The routed nets are those whose detailed route crosses the cut, counted
-from the routed DEF of run top-7.
+from the routed DEF of run top-8.
 
 .. list-table::
    :header-rows: 1
@@ -245,90 +248,91 @@ from the routed DEF of run top-7.
      - 710
      - 85 request, 32 selects, 128 return, 40 egress, 10 clock and scan
      - 42%
-     - 226
-     - 32%
+     - 350
+     - 49%
    * - Spine, between the bank rows
      - 191.84
      - 710
      - 85, 16 selects, 64 return, 40, 10
      - 30%
-     - 321
-     - 45%
+     - 125
+     - 18%
    * - West channel, beside ``u_member2``
      - 160.32
      - 600
      - 220 ``wr_``, 68 ``cfg_`` outputs, 44 ``cfg_`` inputs, 6 clock,
        resets and scan enables
      - 56%
-     - 351
-     - 59%
+     - 435
+     - 73%
    * - West channel, beside ``u_member0``
      - 160.32
      - 600
      - 110 ``wr_``, 34, 44, 6, 18 ingress of ``u_member2``
      - 35%
-     - 167
-     - 28%
+     - 177
+     - 30%
    * - Pocket, beside ``u_member3``
      - 247.96
      - 924
      - 220 ``wr_``, 68, 44, 18 ingress of ``u_member3``, 16 scan of
        ``u_member1`` and ``u_member3``, 6
      - 40%
-     - 416
-     - 45%
+     - 762
+     - 82%
    * - Hub strip, under ``u_member3``
-     - 303.66 high
-     - 1,446
+     - 273.42 high
+     - 1,302
      - 288 from the west column, 82 APB, 44 ``cfg_``, 24 scan, 10
-     - 31%
-     - 713
-     - 49%
+     - 34%
+     - 838
+     - 64%
    * - Pair channel in column C at the spine, upper row
-     - 94.50 high
-     - 450
+     - 109.62 high
+     - 522
      - 85, 12 selects, 48 return
-     - 32%
+     - 28%
      - 250
-     - 56%
+     - 48%
    * - Pair channel in column C at the spine, lower row
-     - 94.50 high
-     - 450
+     - 109.62 high
+     - 522
      - 85, 12, 48
-     - 32%
-     - 222
-     - 49%
+     - 28%
+     - 140
+     - 27%
    * - Between bank columns A and B
      - 20.16
      - 74
      - none planned
      - 0%
-     - 72
-     - 97%
+     - 68
+     - 92%
    * - Between bank columns B and C
      - 20.16
      - 74
      - none planned
      - 0%
-     - 58
-     - 78%
+     - 64
+     - 86%
    * - Between the partition columns
      - 29.28
-     - 112
+     - 0 (obstructed)
      - none
      - 0%
-     - 17
-     - 15%
+     - 0
+     - 0%
 
-The strip and the pair channels carry more than planned: the strip takes the
-hub's own nets between the logic under the partitions and the logic under
-the notch, and the channels take the buffered copies of the broadcast
-request, the hold buffers' nets and the ties' nets. The gaps between bank
-columns, planned for nets between the two rows only, take nets of the bank
-request that the router brings down from the strip; they are the fullest
-cuts, over the 70% budget, and routed without violation. The global route
-of run top-7, with 30% of every layer held back, exceeded that reserve on
-6,700 gcell edges and kept free tracks on all of them.
+The routed cuts carry more than planned. The strip takes the hub's own nets
+between the logic under the partitions and the logic under the notch. The
+pocket and the west channel take, beside the partition buses, the repeaters'
+copies of them, and the nets that the closed channels between the partitions
+no longer carry; the pocket and the west channel beside ``u_member2`` end at
+82% and 73%, over the 70% budget. The gaps between bank columns, planned for
+nets between the two rows only, take nets of the bank request that the
+router brings down from the strip, at 92% and 86%. All of them routed
+without violation. The global route of run top-8, with 30% of every layer
+held back, ended without overflow.
 
 Read path
 ---------
