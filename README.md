@@ -6,13 +6,18 @@ or VC-12 members of four STM-1 tributaries, aligns the members of each group
 to the group's most delayed member in sixteen deskew banks, and delivers each
 group's payload in sequence order to the GFP decapsulator as 32-bit words.
 It is built as four copies of the hardened member partition `vcat_member`
-and the top `quinoa_vcat`, with a deskew word width of 32 bits.
+and the top `quinoa_vcat`, with a deskew word width of 64 bits.
 
 ![Top, routed, with the four partitions and sixteen banks (run top-3)](doc/images/quinoa_vcat.png)
 
-**Status: signed off. `make signoff` from a clean checkout of commit
-60b33ba gave SIGNOFF PASS at both levels, and flat timing and the project's
-own checks passed (run signoff-4).** The RTL is frozen.
+**Status: both levels give SIGNOFF PASS at `DESKEW_WIDTH` = 64 (sixteen
+512x64 banks) on the layouts of commit f95a716 (sign-off run signoff-5,
+figures in `runs/signoff.csv`). Open: flat timing misses the partition's
+output budget in one copy (`u_member1` `wr_valid`, 6.076 ns outside against
+6.0 ns, last measured before this run); `make signoff` from a clean checkout
+was not run at 64 bits; the hand-off views, integration notes and release
+1.0 are not yet built or landed. The figures in the table below are still
+those of the 32-bit layouts (run signoff-4) unless marked.**
 
 ## Targets
 
