@@ -185,11 +185,13 @@ test:
 model:
 	$(MAKE) -C model
 
+# SIGNOFF_FLAGS=--release for a release
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=vcat_member views images check_floorplan gate eqcheck
-	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS)
+	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate eqcheck
-	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS)
+	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing xcheck scan-shift
 	$(MAKE) handoff
 

@@ -97,6 +97,15 @@ set setup_margin_routed 0.35
 set routed_limit_margin 30
 set routed_capacitance_spread 0.12
 set hold_margin 0.1
+# a partition promises its outputs 1.76 ns after its mean clock arrival
+# (period, less setup uncertainty and its output budget), and the routed
+# repair holds the top to that; the timer derates the figure once more
+set partition_output_settle 1.76
+set late_derate 1.05
+# flat timing takes the top's output reference at the mean clock arrival of
+# every register, the partitions' included, which lies 0.14 ns before that
+# of the top's registers alone
+set partition_output_margin 0.15
 set hold_margin_last 0.05
 
 # routing

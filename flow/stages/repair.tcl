@@ -16,6 +16,45 @@ foreach {corner factor} [list slow [expr {1 + $routed_capacitance_spread}] fast 
     read_spef -corner $corner $build_dir/5_route.$corner.spef
 }
 
+# partition outputs at their budget
+# a partition's timing view gives its outputs as early as this layout makes
+# them, so the top is repaired as if each settled as late as the partition's
+# budget allows; the clock's insertion inside comes from the view
+if {[info exists partition_output_settle]} {
+    set view [lsearch -inline $env(SLOW_LIBS) "*/${partition_master}_slow.lib"]
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    set clock_tree {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}
+    if {![regexp $clock_tree $text -> template values]} {
+        error "repair: no clock insertion in $view"
+    }
+    set table [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"\)} $template]
+    if {![regexp $table $text -> index]} {
+        error "repair: no table $template in $view"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    foreach inst [get_cells -filter "ref_name == $partition_master"] {
+        set clock [get_pins -of_objects $inst -filter "direction == input && is_clock == 1"]
+        set slew [get_property $clock slew_max]
+        set insertion [lindex $values end]
+        for {set i 1} {$i < [llength $index]} {incr i} {
+            if {$slew <= [lindex $index $i]} {
+                set low [lindex $index $i-1]
+                set share [expr {($slew - $low) / ([lindex $index $i] - $low)}]
+                set insertion [expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}]
+                break
+            }
+        }
+        set settle [expr {$insertion + ($partition_output_settle + $partition_output_margin) / $late_derate}]
+        puts [format "repair: %s outputs at %.3f ns after its clock pin" [get_full_name $inst] $settle]
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            set_assigned_delay -cell -corner slow -max -from $clock -to $pin $settle
+        }
+    }
+}
+
 set block [ord::get_db_block]
 set placed {}
 foreach inst [$block getInsts] {
