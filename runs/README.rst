@@ -122,6 +122,26 @@ macro area over the core.
      - 6,973 edges over adjusted capacity, free tracks left
      - 0
      - 5,321,574 (67%)
+   * - top-8
+     - f95a716
+     - ``quinoa_vcat``
+     - final, GDS with the partitions merged; repair against sign-off's capacitance, 29-row pair channels
+     - +0.368
+     - 0
+     - +0.099
+     - 13,088 edges over adjusted capacity, 4 without free tracks
+     - 0
+     - 5,371,984 (68%)
+   * - top-9
+     - 4ab335b
+     - ``quinoa_vcat``
+     - final, GDS with the partitions merged; repair with the partition's outputs at their budget
+     - +0.367
+     - 0
+     - +0.100
+     - as top-8 (same route)
+     - 0
+     - 5,371,989 (68%)
 
 Records
 -------
@@ -140,3 +160,7 @@ Records
 - ``top-5.rst``: the spine under the notch and wider partitions; the top routes.
 - ``top-6.rst``: holding the hub's logic in place, four trials dropped.
 - ``top-7.rst``: the top at 64 bits with the post-route repair.
+- ``top-8.rst``: the repair against sign-off's capacitance, the APB slave at its pins.
+- ``signoff-5.rst``: both levels signed off at 64 bits.
+- ``flat-3.rst``: flat timing at 64 bits, one output budget missed.
+- ``top-9.rst``: the top held to its share of the partition's outputs.
