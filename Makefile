@@ -66,7 +66,7 @@ STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/scan.tcl
 # every stage times the design, so the timing views are among its inputs
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS)
 
-.PHONY: all synth floorplan place cts route repair finish views images eco gate eqcheck early test model \
+.PHONY: all synth floorplan place cts route repair finish views images eco gate equivalence early test model \
     signoff handoff check_floorplan ci xcheck scan-shift doc-images clean versions
 
 all: repair
@@ -171,7 +171,7 @@ CLOCKS_quinoa_vcat := clk pclk
 RESETS_vcat_member := rst_n
 RESETS_quinoa_vcat := rst_n presetn
 EQ_NETLIST ?= $(firstword $(foreach stage,6_final 5_repair 5_route 4_cts 3_place,$(wildcard $(BUILD_DIR)/$(stage).v)))
-eqcheck:
+equivalence:
 	@test -n "$(EQ_NETLIST)" || { echo "no netlist from the layout of $(LEVEL)"; exit 1; }
 	$(EQUIV) $(LEVEL) $(BUILD_DIR) "$(RTL)" "$(PARTITIONS)" "$(CLOCKS_$(LEVEL))" "$(RESETS_$(LEVEL))" $(EQ_NETLIST)
 
@@ -188,9 +188,9 @@ model:
 # SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) LEVEL=vcat_member views images check_floorplan gate eqcheck
+	$(MAKE) LEVEL=vcat_member views images check_floorplan gate equivalence
 	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate eqcheck
+	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate equivalence
 	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing xcheck scan-shift
 	$(MAKE) handoff
@@ -205,8 +205,8 @@ ci:
 	    $(SIGNOFF) run signoff/$$level.toml -j $(NUM_THREADS) --only $(SIGNOFF_CI_CHECKS) \
 	        --out build/signoff_ci_$$level || exit 1; \
 	done
-	$(MAKE) LEVEL=vcat_member views gate check_floorplan early eqcheck
-	$(MAKE) LEVEL=quinoa_vcat gate check_floorplan early eqcheck
+	$(MAKE) LEVEL=vcat_member views gate check_floorplan early equivalence
+	$(MAKE) LEVEL=quinoa_vcat gate check_floorplan early equivalence
 	$(MAKE) xcheck scan-shift
 	tb/run.sh verilator 64 largest_group
 
