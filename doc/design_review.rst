@@ -252,8 +252,8 @@ found the faults of rows 24 and 25.
      - Minor
      - The order table stands on the strip's floor 20 um east of the spine
        and faces the scheduler.
-     - Sign-off setup at the slow corner and flat timing (runs signoff-5
-       and flat-3).
+     - Sign-off setup at the slow corner and flat timing, every read cycle
+       of all sixteen banks (run signoff-6).
    * - 24
      - With the spine between the second and third columns and the strip
        228 um high, the first layout put the write lane and scheduler in

@@ -332,7 +332,9 @@ no longer carry; the pocket and the west channel beside ``u_member2`` end at
 nets between the two rows only, take nets of the bank request that the
 router brings down from the strip, at 92% and 86%. All of them routed
 without violation. The global route of run top-8, with 30% of every layer
-held back, ended without overflow.
+held back, used part of that reserve on 13,088 gcell edges and had more wires
+than free tracks on 4 of them, at the notch's inner corner, which the
+detailed router resolved.
 
 Read path
 ---------
@@ -448,6 +450,15 @@ the chains of the east column come round through the strip, about 3 mm.
 ``make flat-timing`` measures each copy's use of the budgets in its own
 placement (see Flat timing in the verification of the layout, below).
 
+The partition's timing views give its outputs as early as its layout makes
+them, about 0.5 ns after its mean clock arrival, where the budget allows
+1.76 ns. The top's repair after routing therefore times each partition
+output at the latest settling time that the budget allows, the view's
+clock insertion at the copy's clock slew plus 1.76 ns, and 0.15 ns more,
+because flat timing takes the output reference of the top's ports at the
+mean arrival of all registers, 0.14 ns earlier than the top's alone. Without
+that, the top used 6.076 ns after one copy's ``wr_valid`` (run flat-3).
+
 Power grid
 ----------
 
@@ -544,19 +555,21 @@ partition's routed netlist, with the extracted parasitics of both levels, in
 both modes at the slow corner (setup) and the fast corner (hold). It fails
 on negative slack, on a partition port budget that a copy misses in its
 placement, and on a net without parasitics, and it reports each read cycle
-of every bank. The farthest bank is 15, 2.0 mm from the request register;
-its worst cycle is the memory access (+0.535 ns at the slow corner), and its
-longest wire, the channel return to the hub, keeps +3.0 ns. The script and
-its reports are described beside it in ``scripts/flat_timing``.
+of every bank. The farthest bank is bank 0 in column A, 2,498 um in a
+straight line from the request register to its memory. Its worst cycle is
+the memory access (+0.738 ns at the slow corner), the request to the spine
+keeps +2.356 ns and the channel return to the hub +2.498 ns (run signoff-6).
+The script and its reports are described beside it in
+``scripts/flat_timing``.
 
 What was run
 ------------
 
 The figures in this chapter come from synthesis of the top at both widths
-and from the layouts of runs member-2 and top-3, which went through every
-stage to GDS with the partition's abstract and timing views of
-844.80 x 532.98 um. Both levels then went through the whole sign-off run
-(signoff-4) and flat timing (flat-2). The track budgets and the station
-distances were computed from the placed top, and the drop figures above
-from the flow's own analysis at default activity; sign-off's drop for the
-workload is in the run record.
+and from the layouts at 64 bits of runs member-3 and top-9, which went
+through every stage to GDS with the partition's abstract and timing views
+of 908.16 x 517.86 um. Both levels then went through the whole sign-off run
+and flat timing from a clean checkout (signoff-6). The track budgets and
+the routed cuts were computed from the placed and routed top, and the drop
+figures above from the flow's own analysis at default activity; sign-off's
+drop for the workload is in the run record.

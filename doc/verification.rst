@@ -689,8 +689,16 @@ These survivors are left, with the reason:
        which the interface leaves free. The bench cannot check the round
        robin at egress (see Decisions of the bench).
    * - Multiframe search, the lock condition stuck at true (partition)
-     - Not caught, and not traced further. A status read of a member in
-       frame before its first alignment signal did not show it.
+     - In the netlist that the check mutates, this condition drives only
+       the clearing of the miss flag in the search branch. The lock, the
+       search flag and the frame number still take the true condition.
+       The miss flag is set only while locked, and every loss of lock and
+       the memory clearing reset it, so it is already zero wherever the
+       mutant acts and no output changes. The proof that would replace the
+       mutant cannot see this, because the flag is held in the context
+       memory, which the proof cuts out. Stuck at true in every use, as
+       the source reads, the condition locks a member at its first K4 byte,
+       and every run fails on it.
 
 Misses and weaknesses
 ---------------------
@@ -749,6 +757,6 @@ Coverage
 
 Sign-off measures line and branch coverage over all runs together, with
 each module's instances counted once. CI runs it on every landing. In run
-signoff-4 the partition's bench reached 98.2% of lines and 98.2% of
-branches, and the top's 98.6% and 97.9%, against the bar of 90%. No
+signoff-6 the partition's bench reached 99.4% of lines and 98.8% of
+branches, and the top's 98.5% and 98.0%, against the bar of 90%. No
 exclusion is used.

@@ -1,0 +1,181 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of Quinoa-VCAT to chip integration. It is
+built in IHP SG13G2 as two levels: the member
+partition ``vcat_member``, hardened once and placed four times as
+``u_member0`` to ``u_member3``, and the top ``quinoa_vcat``. The deskew word
+width ``DESKEW_WIDTH`` is 64 bits, the specification's planned width, which
+gives 750 us of differential delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+   * - Deskew banks
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 16
+   * - Group order table
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 1
+   * - Group context
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+   * - Member context and pack words
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2 per partition, 8 in all
+
+The outline is the die plan's L: a bounding box of 3400.32 x 2358.72 um
+less the framer's notch of 1131.84 x 945.00 um at the north-east corner,
+6.951 mm\ :sup:`2`, with the pin sides of the die plan. The partition is
+908.16 x 517.86 um. The timing modes are ``func`` (``clk`` at 125 MHz,
+``pclk`` at 50 MHz) and ``shift`` (both clocks at 25 MHz).
+
+The RTL is frozen at commit 955171f. Its logic is that of commit 3b38355
+with ``DESKEW_WIDTH`` set to 64 (commit 6331e3b). Commit 955171f changed
+only the simulation checks, which now start after four cycles of
+synchronized reset.
+
+The hand-off views, the outline, the pins and the rules for connecting the
+block are given in the integration notes.
+
+Results
+-------
+
+All figures come from ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit 4ab335b (run signoff-6), which rebuilt both levels from
+the RTL. The release adds documents to that commit and changes no source of
+the build.
+
+The sign-off command gave SIGNOFF PASS at both levels with the release
+bars, and flat timing, the four-state reset check and the scan shift
+simulation passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.0
+   * - ``clk`` setup at slow (1.08 V, 125 C)
+     - 8.0 ns, 240 ps uncertainty
+     - partition +0.281 ns, top +0.122 ns, flat +0.123 ns
+   * - Hold at fast (1.32 V, -40 C)
+     - 50 ps uncertainty
+     - partition +0.132 ns, top +0.054 ns, flat +0.054 ns
+   * - Scan shift
+     - 25 MHz on both clocks
+     - setup +7.566 ns (partition), +2.808 ns (top); all 24 chains
+       shifted in simulation
+   * - Read latency
+     - 7 cycles from every bank
+     - every cycle of all 16 banks met; farthest bank 0, 2,498 um from the
+       request register, worst cycle +0.738 ns (memory access)
+   * - Partition port budgets
+     - hold in all four placements
+     - met in all four, both modes and corners; tightest output 5.970 ns
+       against 6.0 ns
+   * - Sustained ingress
+     - at least 666 bytes per 1000 cycles
+     - 666.7 in, 649.0 out (bench run ``workload``)
+   * - Static IR drop
+     - 1.5% at each level
+     - partition 0.027%, top 0.125%
+   * - Partition utilization
+     - 63%
+     - 62.2% placed (floorplan check), 64.0% with the clock tree and repairs
+       (sign-off)
+   * - Channels between partitions
+     - at most 30 um
+     - 29.28 and 29.82 um
+   * - Outline
+     - the die plan's L, 8,020,403 um\ :sup:`2` bounding box at most
+     - 8,020,403 um\ :sup:`2` bounding box, 6.951 mm\ :sup:`2` L
+   * - Cells after synthesis
+     - 21,000 per partition, 26,000 top (estimates)
+     - 3,687 per partition, 27,249 top
+   * - Coverage
+     - 90% of lines and branches
+     - partition 99.4% and 98.8%, top 98.5% and 98.0%
+   * - Mutants caught
+     - 85% of all, 70% of control
+     - partition 86.7% and 95%, top 93.3% and 95%
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 violations and clean at both levels, the kit's memories as black
+       boxes
+
+Changes since the first sign-off
+--------------------------------
+
+The first layouts were signed off at a deskew word width of 32 bits (commit
+60b33ba, run signoff-4). Since then:
+
+- ``DESKEW_WIDTH`` is 64. At 32 bits the banks were half the planned size
+  and the top placed at 49% in the L. The bench runs at both widths in both
+  simulators.
+- The top has a new floorplan for sixteen 512x64 banks: eight facing pairs
+  along the south edge in four columns, the hub strip above them, the spine
+  under the notch, and the partitions in two rows above the strip, the west
+  column mirrored. It was reviewed before its first run (rows 19 to 25 of
+  the review table). The floorplan chapter derives it.
+- The partition is 908.16 x 517.86 um, sized for 63% placed with the 64-bit
+  ``wr_`` port, and gives the top 77.5% of the period at its inputs and 75%
+  at its outputs.
+- The layout flow times every stage against the timing views it reads,
+  bars the weakest buffer and inverter at the top, and repairs the routed
+  top once more against the extracted wires with sign-off's capacitance
+  spread. That repair also holds the top to its share of each partition
+  output (run top-9).
+- Synthesis names the bits of unpacked arrays as the sign-off comparison
+  reads them, so that every register is paired and the earlier list of
+  registers taken as retimed is gone.
+- The bench has the runs ``alignment`` (the exact first chunk after an
+  alignment) and ``largest_group`` (64 VC-12 members at full differential
+  delay, run by ``make test`` and CI), catches the named mutants that
+  survived at 32 bits, and evaluates the design's assertions in every run,
+  the four-state simulator's random start included.
+- ``make handoff`` builds the views of both levels from the routed layouts,
+  and the integration notes and these notes were added.
+
+Open items
+----------
+
+- Metal density is not checked and no metal fill is placed. The chip places
+  fill over the block.
+- The kit's memories are black boxes in sign-off's DRC and LVS.
+- Static IR drop was analysed for each level fed over its own straps, not
+  with the chip's supply pads. The 3% limit is taken entirely by the two
+  levels' shares, which leaves none of it to the chip's grid.
+- No test patterns were generated for the tester. Every chain was shifted
+  in simulation, and capture was not simulated.
+- The top's setup margin at sign-off is small (+0.122 ns), on the enables
+  of the group state's clock gates, and flat timing leaves 0.030 ns of the
+  partition's output budget in the tightest copy.
+- The global route of the top exceeded its reserve on 13,088 gcell edges,
+  4 of them with more wires than free tracks near the notch's inner corner.
+  The detailed router left no violation. The cuts beside the pocket and the
+  west channel are routed at 82% and 73%, over the 70% track budget.
+
+Weaknesses of the verification
+------------------------------
+
+The weaknesses of the bench and the mutants that survive, each with its
+reason, are listed in the verification chapter. The main ones:
+
+- The read time of an alignment is checked exactly only in ``alignment``.
+  Elsewhere the first word after an alignment is accepted at any chunk in a
+  window of about 2R words.
+- The bench compresses member time, so a word can take as little as 25
+  cycles, and the read margin is then smaller than at real member rates.
+- Overruns are checked as at least one, ``IRQ_STATUS`` and ``GROUP_COUNT``
+  only at quiet points, and the scheduler's round robin not at all.
+- The partition's ``cfg_`` and ``wr_`` ports and the first-send timing of
+  each member are not checked by the bench.
+- The largest group runs only in ``largest_group``, outside the sign-off
+  set.
