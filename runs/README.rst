@@ -164,3 +164,5 @@ Records
 - ``signoff-5.rst``: both levels signed off at 64 bits.
 - ``flat-3.rst``: flat timing at 64 bits, one output budget missed.
 - ``top-9.rst``: the top held to its share of the partition's outputs.
+- ``signoff-6.rst``: make signoff from a clean checkout at 64 bits, with the release bars.
+- ``signoff-7.rst``: release 1.0, make signoff from a clean checkout of the release commit.

@@ -11,17 +11,21 @@ deskew word width of 64 bits.
 
 ![Top at 64 bits, routed: four partitions above the hub strip, sixteen banks in four columns along the south edge (run signoff-6)](doc/images/quinoa_vcat.png)
 
-**Status: release 1.0. Both levels give SIGNOFF PASS with the release bars,
-and flat timing, the four-state reset check and the scan shift simulation
-pass, in `make signoff` from a clean checkout (run signoff-6, commit
-4ab335b). The open items are listed below.**
+**Status: release 1.0 is commit f6d8fdc. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit (run
+signoff-7) gave SIGNOFF PASS at both levels with the release bars, and flat
+timing, the four-state reset check and the scan shift simulation passed.
+The open items are listed below, and the release notes are in
+`doc/release_notes.rst`.**
 
 ## Targets
 
 All figures come from run signoff-6: `make signoff NUM_THREADS=8
 SIGNOFF_FLAGS=--release` in a clean checkout of commit 4ab335b, which built
-the layouts of runs member-3 and top-9. The runs are recorded in `runs/`,
-and the sign-off figures in `runs/signoff.csv`.
+the layouts of runs member-3 and top-9. Run signoff-7, from the release
+commit f6d8fdc, which changed only documents, run records and the name of
+a make target, gave the same figures. The runs are recorded in `runs/`, and
+the sign-off figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
