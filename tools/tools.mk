@@ -27,3 +27,7 @@ SIM_NETLIST_FLAGS = -nospecify
 
 # a start from random state for the bench's random-start run, SEED filled in per run
 SIM_RANDOM_START = --two-state=random:SEED --two-state-module quinoa_vcat
+
+# sourced by the ECO stages ahead of their repairs
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
+export ECO_REPAIR_HOOK
