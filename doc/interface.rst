@@ -234,8 +234,9 @@ write. Every register below is in the ``clk`` domain except ``IRQ_STATUS`` and
    * - 0x000
      - ``ID``
      - RO
-     - 0x51560001
-     - Design identifier and revision.
+     - 0x51560002
+     - Design identifier and revision. Bits 15:0 are the revision: 2 from
+       release 1.1, 1 in release 1.0.
    * - 0x004
      - ``STATUS``
      - RO
@@ -261,6 +262,19 @@ write. Every register below is in the ``clk`` domain except ``IRQ_STATUS`` and
      - 0
      - Bits 6:0 ``MEMBER``, bits 9:8 ``PARTITION``: the member reached through
        the member window.
+   * - 0x018
+     - ``GROUP_EVENT_LO``
+     - W1C
+     - 0
+     - Bit G is set for group G (0 to 31) in the cycle in which the group's
+       ``OVERRUNS`` or ``REALIGNS`` count rises. Writing 1 clears a bit. From
+       release 1.1.
+   * - 0x01C
+     - ``GROUP_EVENT_HI``
+     - W1C
+     - 0
+     - As ``GROUP_EVENT_LO``, bit G - 32 for groups 32 to 63. From release
+       1.1.
    * - 0x020
      - ``MEMBER_CFG``
      - RW
@@ -307,6 +321,27 @@ write. Every register below is in the ``clk`` domain except ``IRQ_STATUS`` and
      - 0
      - Bits 15:0 ``OVERRUNS`` and bits 31:16 ``REALIGNS``, counting modulo
        2\ :sup:`16`.
+
+The counts rise, and the ``GROUP_EVENT`` bits are set, when the alarm
+counter writes a group's counts back to the group context. That follows the
+event that sets ``IRQ_STATUS.OVERRUN`` or ``IRQ_STATUS.REALIGN`` by at least
+five cycles, and by up to 64 write-backs of five cycles each plus the waits
+for the scheduler's priority on the group context when every group has events
+pending, because the counter serves the lowest pending group first. Events of
+one group that wait together are counted in one write-back and set its bit
+once, and a rise of a bit that is already set is merged with it, so
+``GROUP_COUNT`` gives the number of events.
+
+A handler clears ``IRQ_STATUS`` first, then reads both ``GROUP_EVENT``
+registers and clears them with the values read. An event between the clear of
+``IRQ_STATUS`` and the read then raises ``irq`` again, and its bit is either
+read or left set. The bit of an event that had set ``IRQ_STATUS`` before the
+clear can still be set up to the bound above after it, without a new
+interrupt, so a handler that must find every group reads the ``GROUP_EVENT``
+registers once more after that time.
+
+Release 1.0 has no ``GROUP_EVENT`` registers, and an access to 0x018 or 0x01C
+ends with ``pslverr`` there.
 
 Member registers
 ~~~~~~~~~~~~~~~~
@@ -436,6 +471,27 @@ Requests that meet
      - The transfer in flight is abandoned. The ``clk`` domain completes or
        drops the access but suppresses its acknowledge, and the first transfer
        after the reset is not completed by it.
+   * - A count rise of group G and a write of 1 to its ``GROUP_EVENT`` bit in
+       the same cycle
+     - The bit stays set, so that the event is not lost. A count rise in any
+       later cycle sets the bit again.
+   * - Count rises of two or more groups in one cycle
+     - Cannot happen: the alarm counter writes one group's counts at a time,
+       at least five cycles apart. Each write-back sets its own group's bit.
+       An overrun and a realignment of one group that wait together set it
+       once.
+   * - An overrun or realignment while ``rst_n`` is asserted
+     - It is not counted and sets no ``GROUP_EVENT`` bit: the ``clk`` domain,
+       its alarm counter and both ``GROUP_EVENT`` registers are held in reset.
+   * - An APB access in the first ``pclk`` cycle after ``rst_n`` ends
+     - It ends with ``pslverr`` until ``STATUS.READY`` is set, as every access
+       to a ``clk`` register. After that the ``GROUP_EVENT`` registers read
+       zero until the first count rise.
+   * - An APB access in the first cycle after ``presetn`` ends
+     - It waits until the ``clk`` side's acknowledge of the abandoned transfer
+       has fallen, then proceeds. ``presetn`` leaves both ``GROUP_EVENT``
+       registers as they were, except that a clearing write that the ``clk``
+       side had already started when ``presetn`` fell may still take effect.
 
 Partition ports
 ---------------

@@ -253,6 +253,19 @@ is read was written after this alignment. An alignment that starts other than
 at the group's enable sets ``IRQ_STATUS.REALIGN`` and adds one to
 ``REALIGNS``.
 
+Group events
+~~~~~~~~~~~~
+
+Overruns and realignments are counted per group by one alarm counter. Each
+event marks its group as pending (an overrun flag and up to three
+realignments), and the counter takes the lowest pending group, reads its
+counts from the group context, adds the pending events and writes the counts
+back. From release 1.1 the write-back also sets the group's bit in
+``GROUP_EVENT_LO`` or ``GROUP_EVENT_HI``, in the same cycle in which the counts
+in the group context rise. Only one group is written back at a time. A bit is
+cleared by an APB write of 1, and when the write and a set meet in one cycle
+the bit stays set.
+
 Read scheduler
 ~~~~~~~~~~~~~~
 
@@ -388,13 +401,15 @@ synchronizers.
        request withdrawn before any new request.
 
 A reset of the ``clk`` domain alone clears the partitions, the write lane,
-the scheduler, the egress FIFO and every ``clk`` register. Ingress bytes are
+the scheduler, the egress FIFO and every ``clk`` register, ``GROUP_EVENT_LO``
+and ``GROUP_EVENT_HI`` included. Ingress bytes are
 dropped, ``egr_valid`` is low and every APB transfer ends with ``pslverr``
 until ``READY`` is set again. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their
 values.
 
 A reset of the ``pclk`` domain alone clears ``IRQ_STATUS``, ``IRQ_ENABLE`` and
-the APB slave. Traffic goes on.
+the APB slave. Traffic goes on, and the ``GROUP_EVENT`` registers keep their
+values and go on being set.
 
 APB handshake
 ~~~~~~~~~~~~~
