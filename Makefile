@@ -110,7 +110,10 @@ finish: repair
 	@$(RUN) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/logs/6_final.log \
 	    "$(BUILD_DIR)/5_repair.odb $(SETTINGS) flow/stages/finish.tcl $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/finish.tcl
-	@$(RUN) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/logs/6_final_gds.log \
+	@$(GDS_MERGE)
+
+# the final layout's GDS with the cells, memories and partitions merged in
+GDS_MERGE = $(RUN) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/logs/6_final_gds.log \
 	    "$(BUILD_DIR)/6_final.def flow/def2gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS)" \
 	    $(KLAYOUT) -zz -r flow/def2gds.py -rd def_file=$(BUILD_DIR)/6_final.def -rd out=$(BUILD_DIR)/6_final.gds \
 	        -rd tech=$(LAYER_TECH) -rd map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
@@ -229,3 +232,4 @@ clean:
 
 include scripts/flat_timing/flat_timing.mk
 include scripts/handoff/handoff.mk
+include eco/eco.mk
