@@ -16,7 +16,13 @@ if not BUILD.is_absolute():
 PARTITIONS = Path(os.environ.get("PARTITION_DIR", BUILD))
 if not PARTITIONS.is_absolute():
     PARTITIONS = ROOT / PARTITIONS
-WORK = BUILD / "checks" / "scan_shift"
+# another build of the top (an ECO) and its own work folder
+TOP = Path(os.environ.get("SCAN_TOP_DIR", BUILD / "quinoa_vcat"))
+if not TOP.is_absolute():
+    TOP = ROOT / TOP
+WORK = Path(os.environ.get("SCAN_WORK", BUILD / "checks" / "scan_shift"))
+if not WORK.is_absolute():
+    WORK = ROOT / WORK
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LEVELS = ["vcat_member", "quinoa_vcat"]
 STAGES = ["6_final", "5_repair", "5_route", "4_cts", "3_place"]
@@ -333,16 +339,20 @@ def make_variable(name):
     return result.stdout.strip() if result.returncode == 0 else ""
 
 
+def level_folder(level, folder):
+    return TOP if level == "quinoa_vcat" and folder == BUILD else folder / level
+
+
 def latest_netlist(level, folder=BUILD):
     for stage in STAGES:
-        path = folder / level / f"{stage}.v"
+        path = level_folder(level, folder) / f"{stage}.v"
         if path.exists():
             return path
     return None
 
 
 def flow_report(level, folder=BUILD):
-    path = folder / level / "reports" / "scan_chains.rpt"
+    path = level_folder(level, folder) / "reports" / "scan_chains.rpt"
     counts = {}
     if path.exists():
         for line in path.read_text().splitlines():
@@ -400,7 +410,7 @@ def shown(path):
 def check_level(level, cut):
     netlist = latest_netlist(level)
     if netlist is None:
-        print(f"FAIL scan_shift {level}: no stitched netlist in {shown(BUILD / level)} "
+        print(f"FAIL scan_shift {level}: no stitched netlist in {shown(level_folder(level, BUILD))} "
               f"({', '.join(stage + '.v' for stage in STAGES)})")
         return False
     netlists = [netlist]

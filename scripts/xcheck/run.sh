@@ -18,7 +18,10 @@ done
 levels=${LEVELS:-vcat_member quinoa_vcat}
 cycles=${XCHECK_CYCLES:-3000}
 build_root=${BUILD_ROOT:-build}
-work=$build_root/checks/xcheck
+work=${XCHECK_WORK:-$build_root/checks/xcheck}
+# another build of the top (an ECO) with the sources that it was made from
+design=${XCHECK_DESIGN:-designs/quinoa_vcat.json}
+top_dir=${XCHECK_TOP_DIR:-$build_root/quinoa_vcat}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
@@ -37,7 +40,7 @@ if [ -z "$SIM" ]; then
   exit 1
 fi
 
-rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("designs/quinoa_vcat.json"))["files"]))')
+rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 models=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 for macro in $(grep -ho 'RM_IHPSG13_1P_[0-9x]*_c2_bm_bist' rtl/vcat_sram_*.sv | sort -u); do
@@ -98,6 +101,7 @@ for level in $levels; do
       echo "$rtl_files" >> "$list"
     else
       netlist=$build_root/$level/1_synth.v
+      [ "$level" = quinoa_vcat ] && netlist=$top_dir/1_synth.v
       if [ ! -f "$netlist" ]; then
         echo "FAIL xcheck $level netlist: $netlist missing"
         failed=$((failed + 1))
@@ -105,7 +109,7 @@ for level in $levels; do
       fi
       # the top's netlist holds the partition as a black box, which runs as RTL
       if [ "$level" = quinoa_vcat ]; then
-        grep -E '^rtl/(vcat_pkg|vcat_member|vcat_sram_256x64|vcat_clock_gate|vcat_reset_sync|vcat_sync)' \
+        grep -E '(^|/)rtl/(vcat_pkg|vcat_member|vcat_sram_256x64|vcat_clock_gate|vcat_reset_sync|vcat_sync)' \
           <<< "$rtl_files" >> "$list"
       fi
       echo "$netlist" >> "$list"
