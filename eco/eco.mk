@@ -7,14 +7,17 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_quinoa_vcat))
 
 .PHONY: eco-sources eco-synth
 
-# a fresh copy each time; the stages compare contents, not dates
+# the patched copy is made aside and replaces only the files whose content
+# changed, so that a run reading the copy is never left without it
 eco-sources:
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb designs tests $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	@cp -r rtl tb designs tests $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
-	    patch -s -p1 -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	    patch -s -p1 -d $(ECO_SRC).new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
+	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new
 	@echo "eco: sources in $(ECO_SRC) with $(notdir $(ECO_PATCHES))"
 
 eco-synth: eco-sources
@@ -28,7 +31,7 @@ ECO_LIBS := $(CELL_SLOW) $(call sram_view,lib,_slow_1p08V_125C.lib)
 ECO_LEFS := $(CELL_LEF) $(KIT)/sg13g2_sram/lef/*.lef $(BUILD_ROOT)/vcat_member/views/vcat_member.lef
 
 .PHONY: eco-cones eco-route eco-stage eco-finish eco-gds eco-gate eco-equivalence eco-early eco-exceptions \
-    eco-bench eco-signoff eco-checks
+    eco-bench eco-signoff eco-checks eco-own-checks
 
 eco-cones: eco-synth
 	@$(MAKE) --no-print-directory LEVEL=quinoa_vcat finish
@@ -93,7 +96,9 @@ eco-signoff: eco-finish
 ECO_FLAT_DIR := $(BUILD_ROOT)/flat_timing_eco
 eco-checks:
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(BUILD_ROOT)/signoff/quinoa_vcat_eco FLAT_REPORT_DIR=$(ECO_FLAT_DIR)
-	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-own-checks
+
+eco-own-checks: eco-synth
 	XCHECK_DESIGN=designs/quinoa_vcat_eco.json XCHECK_TOP_DIR=$(ECO_DIR) XCHECK_WORK=$(BUILD_ROOT)/checks/xcheck_eco \
 	    LEVELS=quinoa_vcat SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_NETLIST_FLAGS="$(SIM_NETLIST_FLAGS)" \
 	    BUILD_ROOT=$(BUILD_ROOT) PDK_ROOT=$(PDK_ROOT) scripts/xcheck/run.sh
