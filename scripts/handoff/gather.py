@@ -193,6 +193,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--flat-timing", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-run", default=TOP, help="folder of the top's layout and sign-off run, such as an ECO's")
     args = parser.parse_args()
 
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
@@ -229,9 +230,9 @@ def main():
 
     # top
     top = Folder(args.out, TOP)
-    build = os.path.join(args.build_root, TOP)
-    signoff = os.path.join(args.signoff, TOP)
-    verdict = signoff_report(TOP, args.signoff, args.build_root)
+    build = os.path.join(args.build_root, args.top_run)
+    signoff = os.path.join(args.signoff, args.top_run)
+    verdict = signoff_report(args.top_run, args.signoff, args.build_root)
     top.notes.append(f"sign-off verdict {verdict} ({signoff}/report.json)")
     top.built("quinoa_vcat.lef", "abstract of the L: signal pins, VDD and VSS pins on TopMetal2, Metal1 to TopMetal1 "
               "obstructed over the L, an OVERLAP shape of the L, nothing in the framer's notch")
@@ -265,7 +266,7 @@ def main():
 
     # flat timing across both levels
     flat = Folder(args.out, "flat_timing")
-    top_signoff = os.path.abspath(os.path.join(args.signoff, TOP))
+    top_signoff = os.path.abspath(os.path.join(args.signoff, args.top_run))
     for session in FLAT_SESSIONS:
         report = os.path.join(args.flat_timing, f"{session}.rpt")
         mode, corner = session.split("_", 1)

@@ -4,6 +4,8 @@
 HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
 HANDOFF_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff
 HANDOFF_FLAT_DIR ?= $(FLAT_REPORT_DIR)
+# the folder of the top's layout and sign-off run: quinoa_vcat_eco for release 1.1
+HANDOFF_TOP_RUN ?= quinoa_vcat
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_LEVEL_DIR = $(HANDOFF_DIR)/$(LEVEL)
 HANDOFF_MODES = func shift
@@ -20,9 +22,10 @@ handoff_run = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || \
 handoff:
 	@rm -rf $(HANDOFF_DIR)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=vcat_member handoff-constraints
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=quinoa_vcat handoff-constraints handoff-top
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=quinoa_vcat \
+	    BUILD_DIR=$(BUILD_ROOT)/$(HANDOFF_TOP_RUN) handoff-constraints handoff-top
 	@python3 scripts/handoff/gather.py --build-root $(BUILD_ROOT) --signoff $(HANDOFF_SIGNOFF_DIR) \
-	    --flat-timing $(HANDOFF_FLAT_DIR) --out $(HANDOFF_DIR)
+	    --flat-timing $(HANDOFF_FLAT_DIR) --out $(HANDOFF_DIR) --top-run $(HANDOFF_TOP_RUN)
 
 # the constraints of each mode as the timer holds them on the routed level,
 # so that they no longer need the sign-off command's sdc.tcl, which the sources read
@@ -63,4 +66,4 @@ handoff-top:
 # the hand-off's timing models
 integration-tables:
 	python3 scripts/handoff/integration_tables.py --build-root $(BUILD_ROOT) --handoff $(HANDOFF_DIR) \
-	    --document doc/integration.rst
+	    --document doc/integration.rst --top-run $(HANDOFF_TOP_RUN)

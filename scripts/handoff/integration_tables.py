@@ -214,10 +214,10 @@ def clock_table(handoff):
     return lines + table(["Clock", "Slow, earliest (ns)", "Slow, latest (ns)", "Fast, earliest (ns)", "Fast, latest (ns)"], rows)
 
 
-def scan_table(build_root):
+def scan_table(build_root, top_run):
     chains = {}
-    for level in (TOP, PARTITION):
-        text = read(os.path.join(build_root, level, "reports", "scan_chains.rpt"))
+    for level, folder in ((TOP, top_run), (PARTITION, PARTITION)):
+        text = read(os.path.join(build_root, folder, "reports", "scan_chains.rpt"))
         chains[level] = {int(number_): (clock, int(count)) for number_, clock, count in
                          re.findall(r"^chain (\d+) clock (\S+) flops (\d+)", text, re.M)}
         if not chains[level]:
@@ -254,15 +254,16 @@ def main():
     parser.add_argument("--build-root", required=True)
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--document", required=True)
+    parser.add_argument("--top-run", default=TOP, help="folder of the top's layout, such as an ECO's")
     args = parser.parse_args()
 
-    die, notch, pins = parse_def(read(os.path.join(args.build_root, TOP, "6_final.def")))
+    die, notch, pins = parse_def(read(os.path.join(args.build_root, args.top_run, "6_final.def")))
     document = read(args.document)
     document = replace(document, "outline", outline(die, notch))
     document = replace(document, "pins", pin_table(die, notch, pins))
     document = replace(document, "supply", supply_table(die, notch, pins))
     document = replace(document, "clocks", clock_table(args.handoff))
-    document = replace(document, "scan", scan_table(args.build_root))
+    document = replace(document, "scan", scan_table(args.build_root, args.top_run))
     with open(args.document, "w") as handle:
         handle.write(document)
     print(f"integration tables: {args.document} from {os.path.abspath(args.build_root)} and {os.path.abspath(args.handoff)}")
