@@ -8,7 +8,7 @@ index (``u_group_state.phase[57]``) and synthesis names them by element
 (``u_group_state.phase[28][1]``), so 519 registers on each side found no
 partner and 2,207 registers that read them were reported as different. The
 equivalence tool proves the same netlist equal to the RTL register by
-register (``make eqcheck``). With the list, ``signoff run --only rtl`` on the
+register (``make equivalence``). With the list, ``signoff run --only rtl`` on the
 layout of top-2 passed; a first try without ``u_alarm_count`` left its 80
 registers unpaired.
 
