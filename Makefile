@@ -196,21 +196,26 @@ signoff:
 	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate equivalence
 	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing xcheck scan-shift
-	$(MAKE) handoff
+	$(MAKE) eco-finish eco-gate eco-equivalence
+	$(SIGNOFF) run signoff/quinoa_vcat_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks
+	$(MAKE) handoff HANDOFF_TOP_RUN=quinoa_vcat_eco HANDOFF_FLAT_DIR=$(BUILD_ROOT)/flat_timing_eco
 
 # what every landing runs: the sources against their limits, then each level
 # at full size through detailed routing with its gate, floorplan, constraint
-# and equivalence checks, and the own checks
+# and equivalence checks, and the own checks; release 1.0's top RTL is frozen
+# and superseded by the ECO's patched RTL, whose coverage and mutants run in
+# its place
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_LEVELS ?= vcat_member quinoa_vcat
+SIGNOFF_FROZEN_CHECKS ?= lock,design,bench
 ci:
-	@for level in $(CI_LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(NUM_THREADS) --only $(SIGNOFF_CI_CHECKS) \
-	        --out build/signoff_ci_$$level || exit 1; \
-	done
+	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci_vcat_member
+	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS) --only $(SIGNOFF_FROZEN_CHECKS) --out build/signoff_ci_quinoa_vcat
+	$(MAKE) eco-bench
 	$(MAKE) LEVEL=vcat_member views gate check_floorplan early equivalence
 	$(MAKE) LEVEL=quinoa_vcat gate check_floorplan early equivalence
 	$(MAKE) xcheck scan-shift
+	$(MAKE) eco-gate eco-early eco-equivalence eco-own-checks
 	tb/run.sh verilator 64 largest_group
 
 xcheck:

@@ -24,11 +24,11 @@ set eco_tree_buffer sg13g2_buf_4
 # rounds of rerouting the nets of router violations and antennas
 set eco_route_rounds 3
 
-# the repair of the routed ECO fixes what misses, with a small margin, since
-# the paths of release 1.0 that pass through it met sign-off with less than
-# the flow's routed margin
-set eco_setup_margin 0.1
 
 # target density of the placer as it spreads the new cells among the locked
 # ones, a little above the top's 68% after release 1.0's repairs
 set eco_place_density 0.75
+
+# a gate of release 1.0 on a short path is tried at a larger size only where
+# its output slew exceeds this (ns)
+set eco_sizing_slew 0.4

@@ -22,6 +22,22 @@ set start {}
 foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# and every net's wiring, to find the nets that the router moved as well
+proc wiring {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set box [$wire getBBox]
+    list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set start_wiring {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+        dict set start_wiring [$net getName] [wiring $net]
+    }
+}
+
 set touched {}
 proc touch {net} {
     if {$net ne "NULL"} {
@@ -653,6 +669,17 @@ foreach inst [$block getInsts] {
     }
 }
 puts $free "}"
+# nets whose wiring the router changed around the new cells may change too
+set moved 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $touched $name]} continue
+    if {![dict exists $start_wiring $name] || [dict get $start_wiring $name] ne [wiring $net]} {
+        dict set touched $name 1
+        incr moved
+    }
+}
+puts "eco: [dict size $touched] nets routed again, $moved of them only by the router"
 puts $free "set eco_free_nets {"
 foreach name [dict keys $touched] {
     puts $free "    [list $name]"

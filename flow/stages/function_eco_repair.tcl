@@ -3,9 +3,9 @@ source [file dirname [info script]]/../eco/route.tcl
 source $env(ECO_SETTINGS)
 source $build_dir/6_eco.free.tcl
 
-# the routed ECO repaired against its extracted wires; only the new cells and
-# the nets that the ECO routed again may change, and only the nets that
-# change are routed again
+# the routed ECO repaired against its extracted wires with release 1.0's
+# routed margin; only the new cells and the nets that the ECO or the router
+# routed again may change, and only the nets that change are routed again
 set clock_tree_built 1
 open_stage 6_eco
 set_propagated_clock [all_clocks]
@@ -51,8 +51,123 @@ if {[info exists env(ECO_REPAIR_HOOK)] && $env(ECO_REPAIR_HOOK) ne ""} {
     source $env(ECO_REPAIR_HOOK)
 }
 repair_design -max_wire_length $max_wire_length -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $setup_margin_routed
 repair_timing -hold -hold_margin $hold_margin
+
+# the router's detours around the new cells lengthened some nets of release
+# 1.0, and the repair does not size locked gates: a gate of release 1.0 on a
+# path short of the margin takes the next drive strength where it stands, if
+# that overlaps no neighbour and the worst slack does not fall; only gates
+# with a slow output are tried
+proc overlaps {inst} {
+    if {![info exists ::rows]} {
+        set ::rows [dict create]
+        foreach other [$::block getInsts] {
+            if {[[$other getMaster] getType] ne "CORE"} continue
+            dict lappend ::rows [[$other getBBox] yMin] $other
+        }
+    }
+    set box [$inst getBBox]
+    if {![dict exists $::rows [$box yMin]]} {
+        return 0
+    }
+    foreach other [dict get $::rows [$box yMin]] {
+        if {$other eq $inst} continue
+        set near [$other getBBox]
+        if {[$near xMin] < [$box xMax] && [$box xMin] < [$near xMax] &&
+            [$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc stronger {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+        return {}
+    }
+    set sizes {}
+    foreach candidate [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $candidate]
+        if {[regexp "^${family}_(\\d+)\$" $name -> size] && $size > $drive} {
+            lappend sizes [list $size $name]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $sizes] { lindex $entry 1 }]
+}
+
+set resized 0
+set tried [dict create]
+set touched_by_drive [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin_routed -corner slow] {
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || [get_property $pin direction] ne "output"} continue
+        set odb_inst [$block findInst [get_full_name $inst]]
+        if {$odb_inst eq "NULL" || [dict exists $tried [$odb_inst getName]] || [dict exists $free_cells [$odb_inst getName]]} continue
+        dict set tried [$odb_inst getName] 1
+        set master [[$odb_inst getMaster] getName]
+        if {[regexp {^sg13g2_(dlygate|sdf|df|slgcp|antenna|fill|decap|tie)} $master] || [string match clkbuf* [$odb_inst getName]]} continue
+        if {[get_property $pin slew_max] < $eco_sizing_slew} continue
+        set before [worst_slack -max -corner slow]
+        $odb_inst setDoNotTouch 0
+        foreach candidate [stronger $master] {
+            $odb_inst swapMaster [[ord::get_db] findMaster $candidate]
+            if {[overlaps $odb_inst] || [worst_slack -max -corner slow] < $before} {
+                $odb_inst swapMaster [[ord::get_db] findMaster $master]
+                continue
+            }
+            incr resized
+            puts "eco repair: [$odb_inst getName] from $master to $candidate"
+            break
+        }
+        $odb_inst setDoNotTouch 1
+    }
+}
+puts "eco repair: $resized gates of release 1.0 sized in place"
+
+# a slow gate of release 1.0 that could not be sized gets a buffer beside it
+# for its whole load, so that it drives a short wire and the buffer the long
+# one the router made; a gate is taken where its output slew exceeds this (ns)
+set eco_drive_slew 0.6
+set driven 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin_routed -corner slow] {
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || [get_property $pin direction] ne "output"} continue
+        set odb_inst [$block findInst [get_full_name $inst]]
+        if {$odb_inst eq "NULL" || [dict exists $free_cells [$odb_inst getName]] || [string match clkbuf* [$odb_inst getName]]} continue
+        if {[regexp {^sg13g2_(buf|inv|dlygate|sdf|df|slgcp|antenna|fill|decap|tie)} [[$odb_inst getMaster] getName]]} continue
+        if {[get_property $pin slew_max] < $eco_drive_slew} continue
+        set iterm [$odb_inst findITerm [lindex [split [get_full_name $pin] /] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $touched_by_drive [$net getName]]} continue
+        dict set touched_by_drive [$net getName] 1
+        incr driven
+        $net setDoNotTouch 0
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_tree_buffer] "eco_drive_$driven"]
+        set branch [odb::dbNet_create $block "eco_drive_net_$driven"]
+        foreach load [$net getITerms] {
+            if {$load ne $iterm && [$load isInputSignal]} {
+                set load_inst [$load getInst]
+                set load_held [$load_inst isDoNotTouch]
+                $load_inst setDoNotTouch 0
+                $load disconnect
+                $load connect $branch
+                $load_inst setDoNotTouch $load_held
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        set box [$odb_inst getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        dict set touched [$net getName] 1
+        dict set touched [$branch getName] 1
+        puts "eco repair: [$odb_inst getName] drives its load through eco_drive_$driven"
+    }
+}
+puts "eco repair: $driven gates of release 1.0 drive their load through a buffer"
 join_regions
 detailed_placement
 check_placement
@@ -95,6 +210,8 @@ foreach inst [$block getInsts] {
 
 set summary [open $report_dir/6_final.changes.rpt w]
 puts $summary "cells added, moved or resized in the repair $changed"
+puts $summary "gates of release 1.0 sized in place $resized"
+puts $summary "gates of release 1.0 driving through a buffer $driven"
 puts $summary "nets routed again in both stages [dict size $touched]"
 close $summary
 
