@@ -449,12 +449,13 @@ foreach inst $added {
 }
 puts "eco: $leaf_buffers clock leaf buffers added"
 
-# other loads on buffered nets of release 1.0: the nearest net of the tree
-# with room within reach, else a new buffer there, fed from the nearest net
-# of the tree with room
+# other loads of the new gates and flip-flops on buffered nets of release
+# 1.0: the nearest net of the tree with room within reach, else a new buffer
+# there, fed from the nearest net of the tree with room; the buffers that the
+# ECO added keep their inputs, which could otherwise join their own outputs
 set tree_buffers 0
 set full_trees 0
-foreach inst $new_cells {
+foreach inst [concat $added $cells] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
