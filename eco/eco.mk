@@ -35,6 +35,7 @@ ECO_LEFS := $(CELL_LEF) $(KIT)/sg13g2_sram/lef/*.lef $(BUILD_ROOT)/vcat_member/v
 
 eco-cones: eco-synth
 	@$(MAKE) --no-print-directory LEVEL=quinoa_vcat finish
+	@mkdir -p $(ECO_DIR)/reports
 	@$(RUN) $(ECO_DIR)/eco_edits.tcl $(ECO_DIR)/logs/6_eco_cones.log \
 	    "$(ECO_START_DIR)/1_synth.v $(ECO_START_DIR)/6_final.v $(ECO_DIR)/1_synth.v flow/eco/cones.py" \
 	    python3 flow/eco/cones.py --old $(ECO_START_DIR)/1_synth.v --final $(ECO_START_DIR)/6_final.v \
