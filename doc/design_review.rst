@@ -275,3 +275,102 @@ found the faults of rows 24 and 25.
      - The flow gives paths from the scan enable five cycles, the 40 ns
        shift period at which the shift mode times them.
      - Sign-off timing of the shift mode (run signoff-5).
+
+Review of the release 1.1 ECO
+-----------------------------
+
+The group event registers and the ECO plan (ECO chapter) were reviewed by
+working through two groups with events in one cycle, a clear meeting a set,
+each reset alone in mid-traffic, the read path through the APB handshake,
+scan of the new flip-flops, room for the new cells and the frozen
+exceptions. The cases that held are not listed: no two count write-backs
+fall in one cycle, the read data is held across the handshake as the
+qualified crossing requires, and no chain can end on a synchronizer stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Group 5 overruns, the handler reads ``IRQ_STATUS`` and
+       ``GROUP_EVENT_LO``, group 5 overruns again before the handler clears
+       both with the values read: the second overrun is left in no flag.
+     - Medium
+     - The interface chapter has the handler clear ``IRQ_STATUS`` first, and
+       states that a rise on a bit that is already set is merged, with
+       ``GROUP_COUNT`` giving the number.
+     - Interface chapter, "Register map"; bench run ``group_events``.
+   * - 27
+     - Realignments of groups 0 to 39 at once: the alarm counter writes one
+       group back every five cycles or more, lowest first, so group 39's bit
+       is set 200 cycles or more after its event, later than a handler's
+       read. "A few cycles" and "rises in consecutive cycles" were wrong.
+     - Medium
+     - The bound (64 write-backs of five cycles plus the waits for the
+       scheduler) is stated, with a second read after it for a handler that
+       must find every group.
+     - Interface chapter; bench run ``group_events`` (its model allows 500
+       cycles).
+   * - 28
+     - ``presetn`` falls after the bridge has started a clearing write to
+       ``GROUP_EVENT_LO``: the ``clk`` side still completes it, so
+       "``presetn`` leaves both registers as they were" does not hold.
+     - Minor
+     - The row in "Requests that meet" names the exception.
+     - Not tested: no bench run asserts ``presetn`` during a clearing write.
+   * - 29
+     - The plan stitched the new flip-flops after the chain flip-flop nearest
+       to them before they were placed.
+     - Medium
+     - The stage places the new cells first and stitches them after the
+       chain flip-flop nearest to their placed centre.
+     - Scan shift simulation of the ECO's top (chain 22 of 1,323).
+   * - 30
+     - A new sink on a clock leaf, or a new leaf buffer on a parent net,
+       shifts the clock arrival of the flip-flops already there, so old
+       paths change slack while only new paths were to be repaired.
+     - Medium
+     - The ECO's sign-off times every path of both modes at both corners,
+       and flat timing repeats it with the partitions; the repair stage may
+       buffer any net that the ECO touched.
+     - Sign-off of the ECO (slack, clocks) and flat timing.
+   * - 31
+     - The 64 new reset and scan enable pins could all join one net of
+       release 1.0, whose driver may not be resized.
+     - Medium
+     - Each new load joins the nearest net of its buffer tree that has fewer
+       than eight loads, or a new buffer of the tree where none lies within
+       60 um, and the design repair runs on every touched net.
+     - Sign-off of the ECO (electrical, recovery and removal).
+   * - 32
+     - The frozen table had no bound on removed cells, and a sweep of every
+       cell that drives nothing would also remove antenna diodes.
+     - Minor
+     - The sweep starts only from the data nets that the changed registers
+       left and removes only gates whose outputs drive nothing. Each removed
+       gate is listed by name among the frozen exceptions, and a goal bounds
+       their number.
+     - Sign-off of the ECO (frozen, goals).
+   * - 33
+     - Chain 22's new length was not among the targets, so a stitch that
+       dropped or reordered the new flip-flops would pass every frozen
+       figure.
+     - Minor
+     - The stage writes the chain lengths beside the layout, and the scan
+       shift simulation compares them with the chains that it traces.
+     - Scan shift simulation of the ECO's top.
+   * - 34
+     - A clear that meets a set cannot be told at the ports from a clear one
+       cycle later, because the interface does not give the cycle in which a
+       write takes effect, so a bench without internal probes cannot show
+       that the set wins.
+     - Minor
+     - The register file carries an assertion that a set meeting a clear
+       leaves its bit set, and the run that aims clears at the write-backs
+       fails if no clear met a set.
+     - Bench run ``group_events``.

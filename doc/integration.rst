@@ -9,7 +9,11 @@ flat view merges them and the other view leaves them as references to be
 merged from the partition's own GDS. Everything else that the chip connects
 is on the top's pins: ingress on the north edge, egress on the south edge,
 and clocks, resets, APB, interrupt and scan on the west edge. Ports,
-registers and their behaviour are given in the interface chapter.
+registers and their behaviour are given in the interface chapter. Release
+1.1 adds the registers ``GROUP_EVENT_LO`` and ``GROUP_EVENT_HI`` at 0x018 and
+0x01C and reads ``ID`` revision 2; its top is the ECO of release 1.0's
+routed top, with the same outline, pins, memories and grid, and the
+hand-off of release 1.1 carries that top.
 
 Tables marked as generated below are written from the top's routed layout
 and the hand-off's timing models by ``scripts/handoff/integration_tables.py``
@@ -623,12 +627,14 @@ covers the other domain's synchronizer and the longest access in flight.
    * - ``rst_n``
      - 16 ``clk`` cycles
      - the partitions, the write lane, the scheduler, the egress FIFO and
-       every other ``clk`` register. ``IRQ_STATUS`` and ``IRQ_ENABLE``
-       keep their values.
+       every other ``clk`` register, ``GROUP_EVENT_LO`` and
+       ``GROUP_EVENT_HI`` of release 1.1 included. ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` keep their values.
    * - ``presetn``
      - 16 ``pclk`` cycles
      - ``IRQ_STATUS``, ``IRQ_ENABLE`` and the APB slave. The transfer in
-       flight is abandoned. Traffic goes on.
+       flight is abandoned. Traffic goes on, and the ``GROUP_EVENT``
+       registers keep their values.
 
 The memories are not reset. After ``rst_n`` is released the block clears its
 partition memories, order table and group context, one row a cycle, and sets

@@ -760,3 +760,64 @@ each module's instances counted once. CI runs it on every landing. In run
 signoff-6 the partition's bench reached 99.4% of lines and 98.8% of
 branches, and the top's 98.5% and 98.0%, against the bar of 90%. No
 exclusion is used.
+
+Release 1.1
+-----------
+
+Release 1.1 runs the bench from a patched copy of ``tb/`` on the patched RTL
+of the ECO. The reference model holds both ``GROUP_EVENT`` registers and
+``ID`` revision 2, and every run reads both registers where it checks
+``IRQ_STATUS``. The model predicts the registers from the ports alone. A bit
+of a group without a count rise must read exactly as predicted. A predicted
+rise must read set once the write-back bound of 500 cycles has passed,
+unless a clear came after it. A clear that may have landed inside a pending
+window leaves that bit open until the first read after the bound, and later
+reads must agree with it. A ``GROUP_COUNT`` read that differs from one taken
+after the bit's last clear proves a rise since that clear.
+
+``group_events`` (seed 10, about 643,000 cycles) overruns group 13 and
+realigns group 45 in mid-traffic while group 30 keeps flowing, and reads
+exactly those two bits. It clears half the set bits and then the rest in
+each round until every one of the 64 bits has been set and cleared. It aims
+24 clears at the count write-backs of group 13 (low register) and of group
+52 (high register), from the regular spacing of the overruns and the
+``irq`` rise that follows each write-back, and moves the aim towards the
+write-back after each read. The register file's assertion fails the run if
+a set that meets a clear is lost, and with ``+event_meeting`` the run fails
+if no clear met a set. It then asserts ``presetn`` alone for 16 ``pclk``
+cycles with a read in the first cycle after (the bits are kept and go on
+being set), ``rst_n`` alone for 16 ``clk`` cycles in mid-traffic with an
+access in the first ``pclk`` cycle after (``pslverr``, and both registers
+read zero once ``READY`` is set), and both resets together at their minimum
+lengths.
+
+Two broken copies of the patched RTL were tried: with the clear winning over
+the set, the register file's assertion failed the run ("a group event set in
+the cycle of its clearing write was lost"); with the neighbouring group's bit
+set, the bench failed on the first read after the overrun.
+
+In the ECO's sign-off runs of the sources, all 13 bench items passed, lines
+and branches were covered to 98.6% and 98.0%, and 28 of 30 mutants over all
+modules and 19 of 20 in control logic were caught. None of the 50 mutants
+drawn fell in the new logic, so the two broken copies above stand in for
+it. The new register logic is covered in full.
+
+Weaknesses of the release 1.1 bench:
+
+- A clear that meets the set cannot be seen at the ports, since the
+  interface does not give the cycle in which a write takes effect. Only the
+  register file's assertion and the ``+event_meeting`` check see it.
+- While a group may still be overrunning, its bit is checked only where a
+  count rise proves it set; a bit set without a rise goes unseen until the
+  group stops.
+- A rise counts as late only after 500 cycles, which is looser than the
+  interface's bound when few groups are pending.
+- The first read after a clear that may have met a pending rise is accepted
+  either way, so one lost rise there would pass.
+- ``rst_n`` or ``presetn`` during a clearing write to the ``GROUP_EVENT``
+  registers is not tested.
+- The aim of the clears relies on ``irq`` following each write-back after a
+  fixed delay and on the overruns coming at a regular spacing.
+- The runs of the sign-off set take about 66 s together in Verilator, over
+  the 40 s at which the sign-off command warns that the netlist simulations
+  and mutants become slow; ``group_events`` is the longest at about 28 s.

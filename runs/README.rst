@@ -143,6 +143,47 @@ macro area over the core.
      - 0
      - 5,371,989 (68%)
 
+   * - eco-1
+     - uncommitted
+     - ``quinoa_vcat`` ECO
+     - ECO stages, routed
+     - +0.041
+     - 0
+     - +0.100
+     - n/a
+     - 3
+     - 5,380,912 (68%)
+   * - eco-3
+     - uncommitted
+     - ``quinoa_vcat`` ECO
+     - ECO stages, routed
+     - +0.096
+     - 0
+     - +0.100
+     - n/a
+     - 0
+     - as eco-5
+   * - eco-4
+     - uncommitted
+     - ``quinoa_vcat`` ECO
+     - ECO stages, routed
+     - +0.105
+     - 0
+     - +0.100
+     - n/a
+     - 0
+     - as eco-5
+   * - eco-5
+     - 08557e8
+     - ``quinoa_vcat`` ECO
+     - ECO stages, routed, GDS
+     - +0.354
+     - 0
+     - +0.097
+     - n/a
+     - 0
+     - 5,381,988 (68%)
+
 Records
 -------
 
@@ -166,3 +207,9 @@ Records
 - ``top-9.rst``: the top held to its share of the partition's outputs.
 - ``signoff-6.rst``: make signoff from a clean checkout at 64 bits, with the release bars.
 - ``signoff-7.rst``: release 1.0, make signoff from a clean checkout of the release commit.
+- ``eco-1.rst``: release 1.1's first ECO, new cones placed at their neighbours' mean.
+- ``eco-2.rst``: the placer spreads the new cells, stopped after the first stage.
+- ``eco-3.rst``: buffers beside reused gates; a path of release 1.0 lengthened by the router.
+- ``eco-4.rst``: the router's moved nets join the repair.
+- ``eco-5.rst``: gates of release 1.0 sized in place or given a driving buffer; sign-off timing met, loops through the ECO's buffers.
+- ``eco-6.rst``: the ECO without the loops, signed off.
