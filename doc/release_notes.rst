@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds two registers that name the groups behind an ``OVERRUN``
+or ``REALIGN`` interrupt, so that a handler no longer reads all 64
+``GROUP_COUNT`` registers through the clock-domain handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Change
+   * - 0x000
+     - ``ID``
+     - Revision 2 (0x51560002).
+   * - 0x018
+     - ``GROUP_EVENT_LO``
+     - New, W1C: bit G is set when group G's ``OVERRUNS`` or ``REALIGNS``
+       count rises, for groups 0 to 31.
+   * - 0x01C
+     - ``GROUP_EVENT_HI``
+     - New, W1C: the same for groups 32 to 63.
+
+Both registers are in the ``clk`` domain, are cleared by ``rst_n`` and
+kept through ``presetn``. ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` behave
+as in release 1.0. The handler's order and the write-back bound are given in
+the interface chapter. Scan chain 22 grows from 1,259 to 1,323 flip-flops,
+so one scan load takes 1,323 shift cycles.
+
+The change is a functional ECO on the routed top of release 1.0 (ECO
+chapter). The partition, the outline, the pins and their order, the
+memories, the power grid and the place of every cell of release 1.0 are
+unchanged; 168 gates that the change left dead were removed, 42 gates of
+release 1.0 were given a larger size in place, and the new logic, its
+buffers and the repairs added 766 cells.
+
+Release 1.1 is not signed off yet. In run eco-6 (commit 5f05ad1) the
+sign-off command on the ECO's configuration, without the release bars,
+passed 29 checks: the top's setup slack is +0.106 ns and its hold slack
++0.051 ns, power 68.5 mW, and DRC, LVS, equivalence with the patched RTL,
+netlist simulation, coverage and mutants passed. It failed the frozen
+placement item and the goal on moved cells, since 14 mirrored gates of
+release 1.0 that the repair sized in place moved their corner by up to
+0.96 um. Flat timing with the ECO's top met setup (+0.108 ns) and hold and
+every read cycle of all sixteen banks, and missed the partition's 6.0 ns
+output budget in three copies, by up to 0.188 ns. Both misses stand in the
+open list with their fixes, and the release runs are still to be made.
+
+The partition's constraints load every ``wr_`` output with 0.4 pF, with a
+comment that the west column's buses cross the east column on Metal5 with no
+place for a buffer. The 64-bit floorplan routes them through the west channel
+and the pocket with repeaters instead (floorplan chapter, "Partitions"), so
+that reason no longer holds. In release 1.0's routed top (extracted
+parasitics of run signoff-7's layout) the wire from a partition pin to its
+first repeater carries up to 0.346 pF (``u_member3/wr_data[45]``), and half
+of the 440 ``wr_`` nets carry less than 0.056 pF. The load is therefore
+right for the worst pins and sizes most drivers beyond need. The partition
+is frozen and is not rebuilt in this release; the load and its comment are
+to be brought to the routed figures in a later release.
+
 Release 1.0
 -----------
 

@@ -15,6 +15,22 @@ quinoa_vcat,setup_slack_ns,0.05154
 quinoa_vcat,synth_cells,27249
 quinoa_vcat,timed_endpoints,41075
 quinoa_vcat,wire_length_um,6.17377e+06
+quinoa_vcat_eco,bench_cycles,312747
+quinoa_vcat_eco,bench_egress_bytes_per_kcycle,649
+quinoa_vcat_eco,bench_ingress_bytes_per_kcycle,666.7
+quinoa_vcat_eco,cell_area_um2,1.00294e+06
+quinoa_vcat_eco,core_area_um2,7.92399e+06
+quinoa_vcat_eco,die_area_um2,8.0204e+06
+quinoa_vcat_eco,excepted_endpoints,438
+quinoa_vcat_eco,exceptions,15
+quinoa_vcat_eco,hold_slack_ns,0.051067
+quinoa_vcat_eco,max_delays_ns,8
+quinoa_vcat_eco,period_ns,8
+quinoa_vcat_eco,power_mw,68.4715
+quinoa_vcat_eco,setup_slack_ns,0.106498
+quinoa_vcat_eco,synth_cells,27865
+quinoa_vcat_eco,timed_endpoints,41395
+quinoa_vcat_eco,wire_length_um,6.23961e+06
 vcat_member,bench_cycles,312750
 vcat_member,bench_egress_bytes_per_kcycle,649
 vcat_member,bench_ingress_bytes_per_kcycle,666.7

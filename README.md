@@ -15,6 +15,8 @@ deskew word width of 64 bits.
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit (run
 signoff-7) gave SIGNOFF PASS at both levels with the release bars, and flat
 timing, the four-state reset check and the scan shift simulation passed.
+Release 1.1, which adds the group event registers as a functional ECO on the
+routed top of release 1.0, is not signed off yet: see "Release 1.1" below.
 The open items are listed below, and the release notes are in
 `doc/release_notes.rst`.**
 
@@ -52,6 +54,49 @@ framer's notch of 1131.84 x 945.00 um at the north-east corner, an L of
 6.951 mm2, and the partition is 908.16 x 517.86 um, 62.2% placed. From here
 on an RTL change needs a reason from a report, a review or a failing test.
 
+## Release 1.1
+
+Release 1.1 adds the registers `GROUP_EVENT_LO` and `GROUP_EVENT_HI`,
+which name the groups whose overrun or realignment counts rose, and raises
+`ID` to revision 2 (interface chapter). It is made as a functional ECO on
+the routed top of release 1.0; the partition is unchanged. The RTL and bench
+changes are patches in `eco/` that `make` applies to a copy in `build/eco`,
+so the frozen RTL, constraints and layout scripts of release 1.0 stay as they
+are, and `make LEVEL=... finish` still rebuilds release 1.0 exactly. The ECO
+plan, its stages and its frozen table are in `doc/eco.rst`; its sign-off
+configuration is `signoff/quinoa_vcat_eco.toml`.
+
+`make eco-route` synthesizes the patched RTL, finds the 33 changed and 64
+new registers by comparing next-state functions with release 1.0, copies
+their fan-in cones into release 1.0's routed database by name, removes the
+168 gates left dead, places the new cells with every old cell locked, joins
+the clock, reset and scan enable trees, stitches the new flip-flops into
+chain 22, routes incrementally, and repairs from the extracted wires
+(run eco-5). `make eco-finish` writes the GDS.
+
+| Target | Specification | Release 1.1 (ECO) | Release 1.0 | Run |
+|---|---|---|---|---|
+| `clk` setup at slow | 8.0 ns, 240 ps uncertainty | top +0.106 ns; flat +0.108 ns | top +0.122 ns; flat +0.123 ns | eco-6 |
+| Hold at fast | 50 ps uncertainty | top +0.051 ns | top +0.054 ns | eco-6 |
+| Frozen items | outline, pins, pin order, placement | outline, pins and pin order kept; 0 cells moved by the stages, but 14 mirrored gates sized in place shifted their corner by up to 0.96 um (open) | | eco-6 |
+| Cells added, removed | within the plan's bounds (1,000, 200) | 766 added, 168 removed, 47 resized | | eco-6 |
+| Nets routed again | at most 6,000 | 4,444 | | eco-6 |
+| Scan chains | every flip-flop on a chain | chain 22 of 1,323, 12,715 scan flops | 1,259 and 12,651 | eco-5 |
+| Partition port budgets | hold in all four placements | missed in three copies: up to 6.188 ns against 6.0 ns (open) | tightest 5.970 ns | eco-6 |
+| Read latency | 7 cycles from every bank | every cycle met, farthest bank +0.738 ns | +0.738 ns | eco-6 |
+| Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 13 items; 98.6% / 98.0%; 28/30 and 19/20 | 12 items; 98.5% / 98.0%; 28/30, 19/20 | `make eco-bench` at a648e74; signoff-6 |
+
+Release 1.1 is not signed off and not released. The sign-off command on
+the ECO's configuration (run eco-6 at commit 5f05ad1, recording its figures
+in `runs/signoff.csv`, without the release bars) passed 29 checks, among
+them timing, electrical, clocks, equivalence, the RTL comparison, netlist
+simulation, coverage, mutants, routing, power, IR drop, LVS and DRC. It
+failed the frozen comparison's placement item and the goal on moved cells
+(see below). Flat timing with the ECO's top met setup and hold and every
+read cycle, and missed the partition's output budget in three copies. The
+misses stand in `signoff/pending`. No `make signoff` from a clean checkout
+of a release commit has been run for 1.1 yet.
+
 ## Use
 
 Tools the project needs: the synthesis, layout, simulation and equivalence
@@ -63,20 +108,27 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, both levels through detailed routing (and the partition's views)
-with the routed gate, the floorplan and scan check, the early sign-off run
-and the equivalence proof at both levels, the four-state reset check, the
-scan shift simulation, and the bench run `largest_group` (64 members, about
-100 s).
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the
+partition and on the ECO's patched sources, and `lock,design,bench` on
+release 1.0's top; both levels of release 1.0 through detailed routing (and
+the partition's views) with the routed gate, the floorplan and scan check,
+the early sign-off run and the equivalence proof; the four-state reset
+check and the scan shift simulation; the ECO's stages through routing and
+repair with its routed gate, early sign-off run, equivalence proof,
+four-state check and scan shift; and the bench run `largest_group` (64
+members, about 100 s). `.ci/run` gives it up to eight threads.
 
-`make signoff` builds both levels to GDS, runs the sign-off command on each
-(partition first; `SIGNOFF_FLAGS=--release` for a release), then flat
-timing (`make flat-timing`), the four-state and scan shift checks, and
-gathers the hand-off views (`make handoff`) in `build/handoff`. Other
-targets: `make LEVEL=... synth floorplan place cts route repair finish views
-images`, `make test` (every bench run in both simulators at both widths),
-`make integration-tables` and `make model` (protocol models, outside CI).
+`make signoff` builds both levels of release 1.0 to GDS, runs the sign-off
+command on each (partition first; `SIGNOFF_FLAGS=--release` for a release),
+then flat timing, the four-state and scan shift checks, then the ECO
+(`make eco-finish`), its routed gate and equivalence proof, the sign-off
+command on the ECO, flat timing, the four-state and scan shift checks with
+the ECO's top, and gathers the hand-off views with the ECO's top (`make
+handoff`) in `build/handoff`. Other targets: `make LEVEL=... synth floorplan
+place cts route repair finish views images`, `make eco-sources eco-synth
+eco-route eco-finish eco-exceptions eco-bench eco-checks`, `make test`
+(every bench run of release 1.0 in both simulators at both widths), `make
+integration-tables` and `make model` (protocol models, outside CI).
 
 ## Documents
 
@@ -84,7 +136,8 @@ images`, `make test` (every bench run in both simulators at both widths),
 - `doc/interface.rst`: ports, registers and the outcome where requests meet.
 - `doc/floorplan.rst`: outline, width, macro placement, track budgets, partition budgets, grid.
 - `doc/integration.rst`: what chip integration receives and must provide.
-- `doc/release_notes.rst`: release 1.0.
+- `doc/release_notes.rst`: releases 1.0 and 1.1.
+- `doc/eco.rst`: the release 1.1 ECO, its stages and its frozen table.
 - `doc/verification.rst`: the bench runs and what they cover; `doc/models.rst`: the protocol models.
 - `doc/design_review.rst`: the review table.
 - `scripts/flat_timing/README.rst`, `scripts/xcheck/README.rst`, `scripts/scan_shift/README.rst`, `scripts/handoff/README.rst`: the project's own checks and the hand-off.
@@ -100,9 +153,25 @@ PASS with the release bars) from a clean checkout with `make signoff`; flat
 timing across both levels with the partition's budgets met in all four
 placements and every read cycle of all sixteen banks met; four-state reset
 check and scan shift through all 24 chains; coverage and mutants in CI;
-hand-off views, integration notes and release notes.
+hand-off views, integration notes and release notes. For release 1.1:
+specification of the group event registers, their review (design review,
+rows 26 to 34), RTL and bench patches, the ECO stages through routing and
+repair, and the ECO's own sign-off configuration with its frozen table.
 
 Open:
+- Release 1.1: the frozen placement item fails, because 14 mirrored gates
+  of release 1.0 that the repair stage sized in place moved their corner by
+  up to 0.96 um; flat timing misses the partition's output budget in three
+  copies (up to 6.188 ns against 6.0 ns), because the router moved those
+  nets around the new cells and the ECO's repair does not hold the
+  partition outputs at their budget. Both are in `signoff/pending` with
+  their fixes; the sign-off run with the release bars, `make signoff` from a
+  clean checkout of a release commit and the hand-off of the ECO's top are
+  still to be run.
+- The release 1.1 repair sizes 47 gates of release 1.0 in place and gives 14
+  a driving buffer, so some paths of release 1.0 differ from release 1.0.
+- None of the mutants drawn for the ECO fell in the new register logic;
+  two broken copies of it were tried instead (verification chapter).
 - Metal density is not checked and no metal fill is placed; sign-off notes
   that density was not checked. The chip places fill.
 - The kit's memories are black boxes in sign-off's DRC and LVS.
