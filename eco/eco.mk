@@ -63,7 +63,7 @@ eco-stage:
 	@env ECO_SETTINGS=flow/eco/settings.tcl \
 	    $(RUN) $(ECO_DIR)/6_final.odb $(ECO_DIR)/logs/6_final.log \
 	    "$(ECO_DIR)/6_eco.odb $(ECO_DIR)/6_eco.spef $(ECO_DIR)/6_eco.free.tcl flow/eco/settings.tcl \
-	     flow/eco/route.tcl flow/stages/function_eco_repair.tcl flow/scale_spef.py $(ECO_REPAIR_HOOK) $(SETTINGS) $(STAGE_SCRIPTS)" \
+	     flow/eco/route.tcl flow/eco/settle.tcl flow/stages/function_eco_repair.tcl flow/scale_spef.py $(ECO_REPAIR_HOOK) $(SETTINGS) $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/function_eco_repair.tcl
 	@cat $(ECO_DIR)/reports/6_final.changes.rpt $(ECO_DIR)/reports/6_final.gates.rpt
 

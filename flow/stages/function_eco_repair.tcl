@@ -17,6 +17,7 @@ foreach {corner factor} [list slow [expr {1 + $routed_capacitance_spread}] fast 
         $build_dir/6_eco.spef $build_dir/6_eco.$corner.spef $factor
     read_spef -corner $corner $build_dir/6_eco.$corner.spef
 }
+source [file dirname [info script]]/../eco/settle.tcl
 
 set block [ord::get_db_block]
 set free_cells [dict create]
@@ -57,7 +58,7 @@ repair_timing -hold -hold_margin $hold_margin
 # the router's detours around the new cells lengthened some nets of release
 # 1.0, and the repair does not size locked gates: a gate of release 1.0 on a
 # path short of the margin takes the next drive strength where it stands, if
-# that overlaps no neighbour and the worst slack does not fall; only gates
+# that stays in its row, overlaps no neighbour and the worst slack does not fall; only gates
 # with a slow output are tried
 proc overlaps {inst} {
     if {![info exists ::rows]} {
@@ -67,7 +68,26 @@ proc overlaps {inst} {
             dict lappend ::rows [[$other getBBox] yMin] $other
         }
     }
+    if {![info exists ::row_spans]} {
+        set ::row_spans [dict create]
+        foreach row [$::block getRows] {
+            set span [$row getBBox]
+            dict lappend ::row_spans [$span yMin] [list [$span xMin] [$span xMax]]
+        }
+    }
     set box [$inst getBBox]
+    # the cell stays inside a row
+    set inside 0
+    if {[dict exists $::row_spans [$box yMin]]} {
+        foreach span [dict get $::row_spans [$box yMin]] {
+            if {[lindex $span 0] <= [$box xMin] && [$box xMax] <= [lindex $span 1]} {
+                set inside 1
+            }
+        }
+    }
+    if {!$inside} {
+        return 1
+    }
     if {![dict exists $::rows [$box yMin]]} {
         return 0
     }
@@ -96,6 +116,20 @@ proc stronger {master} {
     return [lmap entry [lsort -integer -index 0 -unique $sizes] { lindex $entry 1 }]
 }
 
+# a new master keeps the cell's origin, which for a mirrored cell (MY, R180)
+# lies on its right edge, so the cell would grow to the left and its corner
+# move; the lower-left corner is put back, so that every size grows to the
+# right, where overlaps looks for a neighbour
+proc resize_in_place {inst master corner} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[$inst getLocation] ne $corner} {
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation {*}$corner
+        $inst setPlacementStatus $status
+    }
+}
+
 set resized 0
 set tried [dict create]
 set touched_by_drive [dict create]
@@ -110,11 +144,12 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack
         if {[regexp {^sg13g2_(dlygate|sdf|df|slgcp|antenna|fill|decap|tie)} $master] || [string match clkbuf* [$odb_inst getName]]} continue
         if {[get_property $pin slew_max] < $eco_sizing_slew} continue
         set before [worst_slack -max -corner slow]
+        set corner [$odb_inst getLocation]
         $odb_inst setDoNotTouch 0
         foreach candidate [stronger $master] {
-            $odb_inst swapMaster [[ord::get_db] findMaster $candidate]
+            resize_in_place $odb_inst $candidate $corner
             if {[overlaps $odb_inst] || [worst_slack -max -corner slow] < $before} {
-                $odb_inst swapMaster [[ord::get_db] findMaster $master]
+                resize_in_place $odb_inst $master $corner
                 continue
             }
             incr resized
