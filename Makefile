@@ -208,14 +208,30 @@ signoff:
 # its place
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_FROZEN_CHECKS ?= lock,design,bench
+# the syntheses and the ECO's patched sources come first; then the layouts
+# with their checks, at NUM_THREADS, and the simulations, at CI_SIM_THREADS,
+# run side by side, each with its output kept together and its own steps
+# one at a time
+CI_SIM_THREADS ?= $(NUM_THREADS)
+.PHONY: ci-layout ci-sim
 ci:
-	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci_vcat_member
-	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS) --only $(SIGNOFF_FROZEN_CHECKS) --out build/signoff_ci_quinoa_vcat
-	$(MAKE) eco-bench
-	$(MAKE) LEVEL=vcat_member views gate check_floorplan early equivalence
-	$(MAKE) LEVEL=quinoa_vcat gate check_floorplan early equivalence
-	$(MAKE) xcheck scan-shift
-	$(MAKE) eco-gate eco-early eco-equivalence eco-own-checks
+	$(MAKE) LEVEL=vcat_member synth
+	$(MAKE) LEVEL=quinoa_vcat synth
+	$(MAKE) eco-synth
+	$(MAKE) -j 2 --output-sync=recurse ci-layout ci-sim
+
+ci-layout:
+	$(MAKE) -j 1 LEVEL=vcat_member views gate check_floorplan early equivalence
+	$(MAKE) -j 1 LEVEL=quinoa_vcat gate check_floorplan early equivalence
+	$(MAKE) -j 1 scan-shift
+	$(MAKE) -j 1 eco-gate eco-early eco-equivalence eco-own-checks
+
+ci-sim:
+	$(SIGNOFF) run signoff/vcat_member.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci_vcat_member
+	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_FROZEN_CHECKS) --out build/signoff_ci_quinoa_vcat
+	$(SIGNOFF) run signoff/quinoa_vcat_eco.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) \
+	    --out $(BUILD_ROOT)/signoff_ci_quinoa_vcat_eco
+	$(MAKE) -j 1 xcheck
 	tb/run.sh verilator 64 largest_group
 
 xcheck:
