@@ -83,15 +83,25 @@ The first stage edits the database.
 The second stage repairs setup and hold from the extracted wires of the first,
 with release 1.0's routed margin of 0.35 ns, on the new cells and on every net
 whose wiring the first stage changed, the neighbours that the router moved
-included (3,888 nets). The layout tool's repair does not size a locked cell,
+included (3,957 nets in both stages, run eco-7). As in release 1.0's repair
+stage, each partition output is timed as if it settled as late as the
+partition's output budget allows, since a partition's timing view gives its
+outputs as early as its own layout makes them; without that, run eco-6 left
+the top's share of three partition outputs over the budget that flat timing
+holds. The block is a copy of release 1.0's, because release 1.0's layout
+scripts stay frozen. The layout tool's repair does not size a locked cell,
 and the router's detours had lengthened some nets of release 1.0 driven by
 weak gates. On the paths still short of the margin, a gate of release 1.0
 whose output slew exceeds 0.4 ns therefore takes the next drive strength
-where the larger cell overlaps no neighbour and the worst slack does not
-fall (42 gates), and one whose output slew still exceeds 0.6 ns drives its
-whole load through a new buffer beside it (12 gates). Only the nets that
-change are routed again. ``make eco-finish`` then writes the GDS with the
-partitions merged.
+where the larger cell stays in its row, overlaps no neighbour and the worst
+slack does not fall (71 gates in run eco-7), and one whose output slew still
+exceeds 0.6 ns drives its whole load through a new buffer beside it (13
+gates). A larger master keeps the cell's origin, which for a mirrored cell
+(MY, R180) is on its right edge, so the stage puts the lower-left corner back
+after the swap and every sized gate grows to the right; in run eco-6 the 14
+mirrored gates among those sized had moved their corner by 0.48 to 0.96 um.
+Only the nets that change are routed again. ``make eco-finish`` then writes
+the GDS with the partitions merged.
 
 In run eco-3 the first stage gave identical layouts at six and eight threads.
 
@@ -100,8 +110,8 @@ Frozen items and targets
 
 The ECO's sign-off configuration compares its layout with release 1.0's routed
 top. It keeps the outline, the pins, the pin order and the placement, so no
-cell of release 1.0 may move; the 42 gates sized in place keep their place
-and count as resized. The
+cell of release 1.0 may move; the 71 gates sized in place (run eco-7) keep
+their lower-left corner and count as resized. The
 exceptions are the gates removed as dead logic, each by name, in a list that
 ``make eco-exceptions`` writes from the first stage's report. Fill is not
 compared. The goals bound the frozen comparison's figures with a margin over
@@ -120,8 +130,8 @@ the counts of the stages.
      - 168 dead gates
      - 200
    * - Cells added
-     - 469 gates, 64 flip-flops, 87 buffers in the first stage, 12 driving
-       buffers and the repairs' cells
+     - 469 gates, 64 flip-flops, 87 buffers in the first stage, 13 driving
+       buffers and the repairs' cells (765 in run eco-7)
      - 1,000
    * - Nets routed again
      - nets of the new cells and of the changed pins, and the neighbours that

@@ -19,7 +19,10 @@ Tables marked as generated below are written from the top's routed layout
 and the hand-off's timing models by ``scripts/handoff/integration_tables.py``
 (``make integration-tables``), and are rewritten in place whenever the
 layout changes. They are not edited by hand. The tables of this checkout
-were generated from the layouts and views of run signoff-6.
+were generated from release 1.1's layouts and views (run eco-7, with
+``make integration-tables HANDOFF_TOP_RUN=quinoa_vcat_eco``); against release
+1.0 (run signoff-6) only the top's clock latencies, by up to 0.014 ns, and
+chain 22 changed.
 
 Hand-off views
 --------------
@@ -598,14 +601,14 @@ ns at the pin, as the top's timing models give it:
      - Fast, earliest (ns)
      - Fast, latest (ns)
    * - ``clk``
-     - 2.365
-     - 2.871
-     - 1.042
+     - 2.368
+     - 2.885
+     - 1.043
      - 1.328
    * - ``pclk``
      - 0.768
      - 0.800
-     - 0.348
+     - 0.349
      - 0.362
 
 .. end generated: clocks
@@ -657,8 +660,8 @@ low. ``scan_out`` is not held low while ``scan_en`` is low.
 
 .. generated: scan
 
-The block has 24 chains with 12651 scan flops. The longest holds 1263 flops,
-so one load takes 1263 shift cycles, 50.5 us at 25 MHz.
+The block has 24 chains with 12715 scan flops. The longest holds 1323 flops,
+so one load takes 1323 shift cycles, 52.9 us at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -758,7 +761,7 @@ so one load takes 1263 shift cycles, 50.5 us at 25 MHz.
      - the top's own flops
    * - 22
      - clk
-     - 1259
+     - 1323
      - the top's own flops
    * - 23
      - pclk

@@ -212,4 +212,5 @@ Records
 - ``eco-3.rst``: buffers beside reused gates; a path of release 1.0 lengthened by the router.
 - ``eco-4.rst``: the router's moved nets join the repair.
 - ``eco-5.rst``: gates of release 1.0 sized in place or given a driving buffer; sign-off timing met, loops through the ECO's buffers.
-- ``eco-6.rst``: the ECO without the loops, signed off.
+- ``eco-6.rst``: the ECO without the loops; frozen placement and flat timing missed.
+- ``eco-7.rst``: sized gates keep their corner, partition outputs held to their budget; release 1.1's layout.
