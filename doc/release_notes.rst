@@ -34,21 +34,25 @@ so one scan load takes 1,323 shift cycles.
 The change is a functional ECO on the routed top of release 1.0 (ECO
 chapter). The partition, the outline, the pins and their order, the
 memories, the power grid and the place of every cell of release 1.0 are
-unchanged; 168 gates that the change left dead were removed, 42 gates of
-release 1.0 were given a larger size in place, and the new logic, its
-buffers and the repairs added 766 cells.
+unchanged; 168 gates that the change left dead were removed, 71 gates of
+release 1.0 were given a larger size where they stand, and the new logic,
+its buffers and the repairs added 765 cells (run eco-7).
 
-Release 1.1 is not signed off yet. In run eco-6 (commit 5f05ad1) the
-sign-off command on the ECO's configuration, without the release bars,
-passed 29 checks: the top's setup slack is +0.106 ns and its hold slack
-+0.051 ns, power 68.5 mW, and DRC, LVS, equivalence with the patched RTL,
-netlist simulation, coverage and mutants passed. It failed the frozen
-placement item and the goal on moved cells, since 14 mirrored gates of
-release 1.0 that the repair sized in place moved their corner by up to
-0.96 um. Flat timing with the ECO's top met setup (+0.108 ns) and hold and
-every read cycle of all sixteen banks, and missed the partition's 6.0 ns
-output budget in three copies, by up to 0.188 ns. Both misses stand in the
-open list with their fixes, and the release runs are still to be made.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout (run
+signoff-8, commit 380d97a) gave SIGNOFF PASS with the release bars at the
+ECO'd top's own configuration, with its frozen comparison (outline, pins,
+pin order and placement unchanged) and its goals (0 cells moved, 765 added,
+168 removed, 4,575 nets routed again), and again at both levels of release
+1.0, which the same run rebuilt. The ECO'd top's setup slack at sign-off is
++0.017 ns and its hold slack +0.051 ns, power 68.5 mW. Flat timing with the
+ECO'd top met setup (+0.009 ns) and hold (+0.051 ns) in both modes, the
+partition's port budgets in all four placements (tightest output 5.892 ns
+against 6.0 ns) and every read cycle of all sixteen banks.
+
+The setup margin is smaller than release 1.0's (+0.122 ns at sign-off,
++0.123 ns flat). The worst path is new: the group context memory's read
+data through the patched read multiplexer of the register file. It is met at
+every corner that sign-off times.
 
 The partition's constraints load every ``wr_`` output with 0.4 pF, with a
 comment that the west column's buses cross the east column on Metal5 with no

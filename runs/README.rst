@@ -214,3 +214,4 @@ Records
 - ``eco-5.rst``: gates of release 1.0 sized in place or given a driving buffer; sign-off timing met, loops through the ECO's buffers.
 - ``eco-6.rst``: the ECO without the loops; frozen placement and flat timing missed.
 - ``eco-7.rst``: sized gates keep their corner, partition outputs held to their budget; release 1.1's layout.
+- ``signoff-8.rst``: release 1.1, make signoff from a clean checkout, with the release bars.

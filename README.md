@@ -11,22 +11,26 @@ deskew word width of 64 bits.
 
 ![Top at 64 bits, routed: four partitions above the hub strip, sixteen banks in four columns along the south edge (run signoff-6)](doc/images/quinoa_vcat.png)
 
-**Status: release 1.0 is commit f6d8fdc. `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit (run
-signoff-7) gave SIGNOFF PASS at both levels with the release bars, and flat
-timing, the four-state reset check and the scan shift simulation passed.
-Release 1.1, which adds the group event registers as a functional ECO on the
-routed top of release 1.0, is not signed off yet: see "Release 1.1" below.
-The open items are listed below, and the release notes are in
-`doc/release_notes.rst`.**
+**Status: release 1.1 is signed off. It adds the group event registers as a
+functional ECO on the routed top of release 1.0. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 380d97a (run
+signoff-8; the commits after it change only documents, run records, CI's
+package list and a make target for a picture) gave SIGNOFF PASS with the release
+bars at `vcat_member` and `quinoa_vcat` (release 1.0, rebuilt unchanged) and
+at `quinoa_vcat_eco` (the ECO'd top, with its frozen check and goals), and
+flat timing with the ECO's top, the four-state reset check and the scan
+shift simulation passed: see "Release 1.1" below. Release 1.0 is commit
+f6d8fdc (run signoff-7). The open items are listed below, and the release
+notes are in `doc/release_notes.rst`.**
 
 ## Targets
 
-All figures come from run signoff-6: `make signoff NUM_THREADS=8
-SIGNOFF_FLAGS=--release` in a clean checkout of commit 4ab335b, which built
-the layouts of runs member-3 and top-9. Run signoff-7, from the release
-commit f6d8fdc, which changed only documents, run records and the name of
-a make target, gave the same figures. The runs are recorded in `runs/`, and
+The figures of this section are release 1.0's; those of release 1.1's top
+are under "Release 1.1". All figures here come from run signoff-6: `make
+signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` in a clean checkout of
+commit 4ab335b, which built the layouts of runs member-3 and top-9. Run
+signoff-7, from the release commit f6d8fdc, which changed only documents,
+run records and the name of a make target, gave the same figures. The runs are recorded in `runs/`, and
 the sign-off figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
@@ -71,52 +75,68 @@ new registers by comparing next-state functions with release 1.0, copies
 their fan-in cones into release 1.0's routed database by name, removes the
 168 gates left dead, places the new cells with every old cell locked, joins
 the clock, reset and scan enable trees, stitches the new flip-flops into
-chain 22, routes incrementally, and repairs from the extracted wires
-(run eco-5). `make eco-finish` writes the GDS.
+chain 22, routes incrementally, and repairs from the extracted wires with
+the partition outputs held to their budget (run eco-7). `make eco-finish`
+writes the GDS.
+
+![Release 1.1's top, routed: release 1.0's layout with the ECO's cells added (run eco-7)](doc/images/quinoa_vcat_eco.png)
+
+All release 1.1 figures come from run signoff-8 (`make signoff
+SIGNOFF_FLAGS=--release NUM_THREADS=8` in a clean checkout of commit
+380d97a), which built the layout of run eco-7; release 1.0's from run
+signoff-6.
 
 | Target | Specification | Release 1.1 (ECO) | Release 1.0 | Run |
 |---|---|---|---|---|
-| `clk` setup at slow | 8.0 ns, 240 ps uncertainty | top +0.106 ns; flat +0.108 ns | top +0.122 ns; flat +0.123 ns | eco-6 |
-| Hold at fast | 50 ps uncertainty | top +0.051 ns | top +0.054 ns | eco-6 |
-| Frozen items | outline, pins, pin order, placement | outline, pins and pin order kept; 0 cells moved by the stages, but 14 mirrored gates sized in place shifted their corner by up to 0.96 um (open) | | eco-6 |
-| Cells added, removed | within the plan's bounds (1,000, 200) | 766 added, 168 removed, 47 resized | | eco-6 |
-| Nets routed again | at most 6,000 | 4,444 | | eco-6 |
-| Scan chains | every flip-flop on a chain | chain 22 of 1,323, 12,715 scan flops | 1,259 and 12,651 | eco-5 |
-| Partition port budgets | hold in all four placements | missed in three copies: up to 6.188 ns against 6.0 ns (open) | tightest 5.970 ns | eco-6 |
-| Read latency | 7 cycles from every bank | every cycle met, farthest bank +0.738 ns | +0.738 ns | eco-6 |
-| Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 13 items; 98.6% / 98.0%; 28/30 and 19/20 | 12 items; 98.5% / 98.0%; 28/30, 19/20 | `make eco-bench` at a648e74; signoff-6 |
+| `clk` setup at slow | 8.0 ns, 240 ps uncertainty | top +0.017 ns; flat +0.009 ns | top +0.122 ns; flat +0.123 ns | signoff-8 |
+| Hold at fast | 50 ps uncertainty | top +0.051 ns; flat +0.051 ns | top +0.054 ns; flat +0.054 ns | signoff-8 |
+| Frozen items | outline, pins, pin order, placement | all kept: 0 changes; 168 removed dead gates excepted by name | | signoff-8 |
+| Cells moved, added, removed | 0 moved; within the plan's bounds (1,000, 200) | 0 moved, 765 added, 168 removed, 71 resized in place | | signoff-8 |
+| Nets routed again | at most 6,000 | 4,575 | | signoff-8 |
+| Scan chains | every flip-flop on a chain | chain 22 of 1,323, 12,715 scan flops, all 24 shifted | 1,259 and 12,651 | signoff-8 |
+| Partition port budgets | hold in all four placements | met in all four; tightest output 5.892 ns against 6.0 ns | tightest 5.970 ns | signoff-8 |
+| Read latency | 7 cycles from every bank | every cycle met, farthest bank +0.738 ns | +0.738 ns | signoff-8 |
+| Power | | 68.5 mW (workload activity) | | signoff-8 |
+| Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 13 items; 98.6% / 98.0%; 28/30 and 19/20 | 12 items; 98.5% / 98.0%; 28/30, 19/20 | signoff-8 |
 
-Release 1.1 is not signed off and not released. The sign-off command on
-the ECO's configuration (run eco-6 at commit 5f05ad1, recording its figures
-in `runs/signoff.csv`, without the release bars) passed 29 checks, among
-them timing, electrical, clocks, equivalence, the RTL comparison, netlist
-simulation, coverage, mutants, routing, power, IR drop, LVS and DRC. It
-failed the frozen comparison's placement item and the goal on moved cells
-(see below). Flat timing with the ECO's top met setup and hold and every
-read cycle, and missed the partition's output budget in three copies. The
-misses stand in `signoff/pending`. No `make signoff` from a clean checkout
-of a release commit has been run for 1.1 yet.
+Against release 1.0, the top's setup margin fell from +0.122 to +0.017 ns
+at sign-off and from +0.123 to +0.009 ns in flat timing, on a path that the
+ECO made: the group context memory's read data through the patched read
+multiplexer to `u_registers.access_read_data`. The layout tool's timer puts
+the clock's arrival at that memory 0.21 ns earlier than sign-off, so the
+repair stage read the path at +0.18 ns and left it (run eco-7). Hold fell by
+0.003 ns; the tightest partition output gained 0.078 ns.
+
+Release 1.0 itself is still built from this checkout: `make LEVEL=vcat_member
+views` and `make LEVEL=quinoa_vcat finish` rebuild its two levels exactly,
+and `signoff run signoff/vcat_member.toml` and `signoff/quinoa_vcat.toml`
+sign them off; `make signoff` does both before it builds the ECO on release
+1.0's routed top. A checkout of commit f6d8fdc builds release 1.0 alone.
 
 ## Use
 
 Tools the project needs: the synthesis, layout, simulation and equivalence
 tools named with their versions and steps in [tools/README.rst](tools/README.rst),
-OpenROAD, KLayout, Verilator, Rumur (for `make model`), ImageMagick (for
-`make doc-images`) and the sign-off command `signoff`.
+OpenROAD, KLayout, Verilator, the z3 solver (for the ECO's cone
+extraction), Rumur (for `make model`), ImageMagick (for `make doc-images`
+and `make eco-doc-image`) and the sign-off command `signoff`.
 
 The test command, which CI runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the
-partition and on the ECO's patched sources, and `lock,design,bench` on
-release 1.0's top; both levels of release 1.0 through detailed routing (and
+It first synthesizes both levels and patches the ECO's sources, then runs
+two chains side by side. The simulation chain runs `signoff run --only
+lock,design,bench,coverage,mutants` on the partition and on the ECO's patched
+sources, `lock,design,bench` on release 1.0's top, the four-state reset check
+and the bench run `largest_group` (64 members, about 100 s). The layout
+chain builds both levels of release 1.0 through detailed routing (and
 the partition's views) with the routed gate, the floorplan and scan check,
-the early sign-off run and the equivalence proof; the four-state reset
-check and the scan shift simulation; the ECO's stages through routing and
-repair with its routed gate, early sign-off run, equivalence proof,
-four-state check and scan shift; and the bench run `largest_group` (64
-members, about 100 s). `.ci/run` gives it up to eight threads.
+the early sign-off run and the equivalence proof; the scan shift
+simulation; and the ECO's stages through routing and repair with its routed
+gate, early sign-off run, equivalence proof, four-state check and scan
+shift. `.ci/run` gives the layout chain up to eight threads and the
+simulation chain the cores left over (at least two).
 
 `make signoff` builds both levels of release 1.0 to GDS, runs the sign-off
 command on each (partition first; `SIGNOFF_FLAGS=--release` for a release),
@@ -126,7 +146,7 @@ command on the ECO, flat timing, the four-state and scan shift checks with
 the ECO's top, and gathers the hand-off views with the ECO's top (`make
 handoff`) in `build/handoff`. Other targets: `make LEVEL=... synth floorplan
 place cts route repair finish views images`, `make eco-sources eco-synth
-eco-route eco-finish eco-exceptions eco-bench eco-checks`, `make test`
+eco-route eco-finish eco-exceptions eco-bench eco-checks eco-doc-image`, `make test`
 (every bench run of release 1.0 in both simulators at both widths), `make
 integration-tables` and `make model` (protocol models, outside CI).
 
@@ -153,23 +173,33 @@ PASS with the release bars) from a clean checkout with `make signoff`; flat
 timing across both levels with the partition's budgets met in all four
 placements and every read cycle of all sixteen banks met; four-state reset
 check and scan shift through all 24 chains; coverage and mutants in CI;
-hand-off views, integration notes and release notes. For release 1.1:
+hand-off views, integration notes and release notes. Release 1.1:
 specification of the group event registers, their review (design review,
-rows 26 to 34), RTL and bench patches, the ECO stages through routing and
-repair, and the ECO's own sign-off configuration with its frozen table.
+rows 26 to 34), RTL and bench patches, the ECO stages through routing,
+repair and GDS, the ECO's own sign-off configuration with its frozen table
+and goals, SIGNOFF PASS of the ECO'd top with the release bars from a clean
+checkout with `make signoff` (with release 1.0's levels rebuilt and signed
+off unchanged), flat timing with the ECO's top, the four-state and scan
+shift checks on it, and its hand-off and integration tables.
 
 Open:
-- Release 1.1: the frozen placement item fails, because 14 mirrored gates
-  of release 1.0 that the repair stage sized in place moved their corner by
-  up to 0.96 um; flat timing misses the partition's output budget in three
-  copies (up to 6.188 ns against 6.0 ns), because the router moved those
-  nets around the new cells and the ECO's repair does not hold the
-  partition outputs at their budget. Both are in `signoff/pending` with
-  their fixes; the sign-off run with the release bars, `make signoff` from a
-  clean checkout of a release commit and the hand-off of the ECO's top are
-  still to be run.
-- The release 1.1 repair sizes 47 gates of release 1.0 in place and gives 14
-  a driving buffer, so some paths of release 1.0 differ from release 1.0.
+- Release 1.1's setup margin is small: +0.017 ns at sign-off and +0.009 ns
+  in flat timing, on the ECO's new read path from the group context memory
+  (see "Release 1.1"). The layout tool's timer reads the clock arrival at
+  that memory 0.21 ns earlier than sign-off, so the ECO's repair does not
+  see such a path as short.
+- The release 1.1 repair sizes 71 gates of release 1.0 in place, each
+  keeping its lower-left corner, and gives 13 a driving buffer, so some
+  paths of release 1.0 differ from release 1.0. The stage's own log counts
+  72, taking in one buffer that its repair had added and then sized.
+- CI takes longer than its 30 minute aim: `.ci/run` on a clean clone of
+  commit 380d97a passed in 40.7 minutes on 15 cores, with the release run
+  signoff-8 going at the same time (61.5 minutes at commit 5f05ad1, before
+  the simulations ran beside the layouts). The ECO's two stages take about
+  30 minutes of it, most of that in three detailed routes of the whole top.
+- The ECO's repair stage holds the partition outputs to their budget with
+  a copy of release 1.0's block (flow/eco/settle.tcl), since release 1.0's
+  layout scripts stay frozen.
 - None of the mutants drawn for the ECO fell in the new register logic;
   two broken copies of it were tried instead (verification chapter).
 - Metal density is not checked and no metal fill is placed; sign-off notes
@@ -177,8 +207,9 @@ Open:
 - The kit's memories are black boxes in sign-off's DRC and LVS.
 - IR drop was analysed for each level over its own straps, not with the
   chip's supply pads.
-- The top's setup margin at sign-off is small (+0.122 ns) and flat timing
-  leaves 0.030 ns of the partition's output budget in the tightest copy.
+- Release 1.0's top has a small setup margin at sign-off (+0.122 ns), and
+  flat timing leaves 0.030 ns of the partition's output budget in its
+  tightest copy (0.108 ns with release 1.1's top).
 - The top's global route had more wires than free tracks on 4 gcell edges
   at the notch's inner corner, and some routed cuts exceed the 70% track
   budget (floorplan chapter); the detailed router left no violation.
