@@ -796,6 +796,14 @@ the set, the register file's assertion failed the run ("a group event set in
 the cycle of its clearing write was lost"); with the neighbouring group's bit
 set, the bench failed on the first read after the overrun.
 
+The patched bench's ten runs at 64 bits, ``largest_group`` included, also
+passed in the team's four-state simulator (``tb/run.sh simulator 64`` in the
+patched copy), with ``lom_reset`` started from a random state by the
+simulator's random-start option (run eco-7); the patched bench was not run at 32 bits,
+since release 1.1 is built at 64 only. The four-state reset check
+(``make eco-own-checks``) started the patched RTL and its synthesis from an
+all-unknown state and found no control output unknown (run signoff-8).
+
 In the ECO's sign-off runs of the sources, all 13 bench items passed, lines
 and branches were covered to 98.6% and 98.0%, and 28 of 30 mutants over all
 modules and 19 of 20 in control logic were caught. None of the 50 mutants

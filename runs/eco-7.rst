@@ -54,3 +54,14 @@ layout) passed in all four sessions::
 Against release 1.0 (run signoff-6: flat setup +0.123 ns, hold +0.054 ns,
 tightest output 5.970 ns) setup lost 0.114 ns on the new read path above,
 hold lost 0.003 ns, and the tightest partition output gained 0.078 ns.
+
+The patched bench was also run in the team's four-state simulator at 64
+bits, from the patched copy that ``make eco-sources`` writes (``tb/run.sh
+simulator 64`` there, with the simulator and its random-start option from
+the make include)::
+
+    PASS simulator 64 workload                              15.1 s
+    PASS simulator 64 lom_reset                             97.4 s   (random start)
+    PASS simulator 64 group_events                          18.3 s
+    PASS simulator 64 largest_group                         66.0 s
+    10 passed, 0 failed
