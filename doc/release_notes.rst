@@ -38,8 +38,9 @@ unchanged; 168 gates that the change left dead were removed, 71 gates of
 release 1.0 were given a larger size where they stand, and the new logic,
 its buffers and the repairs added 765 cells (run eco-7).
 
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout (run
-signoff-8, commit 380d97a) gave SIGNOFF PASS with the release bars at the
+Release 1.1 is commit 87f8f82. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 380d97a (run signoff-8), and again of the
+release commit (run signoff-9, the same figures), gave SIGNOFF PASS with the release bars at the
 ECO'd top's own configuration, with its frozen comparison (outline, pins,
 pin order and placement unchanged) and its goals (0 cells moved, 765 added,
 168 removed, 4,575 nets routed again), and again at both levels of release

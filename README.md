@@ -11,15 +11,17 @@ deskew word width of 64 bits.
 
 ![Top at 64 bits, routed: four partitions above the hub strip, sixteen banks in four columns along the south edge (run signoff-6)](doc/images/quinoa_vcat.png)
 
-**Status: release 1.1 is signed off. It adds the group event registers as a
-functional ECO on the routed top of release 1.0. `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 380d97a (run
-signoff-8; the commits after it change only documents, run records, CI's
-package list and a make target for a picture) gave SIGNOFF PASS with the release
-bars at `vcat_member` and `quinoa_vcat` (release 1.0, rebuilt unchanged) and
-at `quinoa_vcat_eco` (the ECO'd top, with its frozen check and goals), and
-flat timing with the ECO's top, the four-state reset check and the scan
-shift simulation passed: see "Release 1.1" below. Release 1.0 is commit
+**Status: release 1.1 is commit 87f8f82. It adds the group event registers
+as a functional ECO on the routed top of release 1.0. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit (run
+signoff-9) gave SIGNOFF PASS with the release bars at `vcat_member` and
+`quinoa_vcat` (release 1.0, rebuilt unchanged) and at `quinoa_vcat_eco` (the
+ECO'd top, with its frozen check and goals), and flat timing with the ECO's
+top, the four-state reset check and the scan shift simulation passed. Its
+figures equal those of run signoff-8, from a clean checkout of commit
+380d97a, whose tables the README gives; the commits between change only
+documents, run records, CI's package list and a make target for a picture:
+see "Release 1.1" below. Release 1.0 is commit
 f6d8fdc (run signoff-7). The open items are listed below, and the release
 notes are in `doc/release_notes.rst`.**
 
@@ -83,8 +85,9 @@ writes the GDS.
 
 All release 1.1 figures come from run signoff-8 (`make signoff
 SIGNOFF_FLAGS=--release NUM_THREADS=8` in a clean checkout of commit
-380d97a), which built the layout of run eco-7; release 1.0's from run
-signoff-6.
+380d97a), which built the layout of run eco-7; run signoff-9, from the
+release commit 87f8f82, gave the same figures and the same layout. Release
+1.0's figures come from run signoff-6.
 
 | Target | Specification | Release 1.1 (ECO) | Release 1.0 | Run |
 |---|---|---|---|---|
@@ -193,9 +196,10 @@ Open:
   paths of release 1.0 differ from release 1.0. The stage's own log counts
   72, taking in one buffer that its repair had added and then sized.
 - CI takes longer than its 30 minute aim: `.ci/run` on a clean clone of
-  commit 380d97a passed in 40.7 minutes on 15 cores, with the release run
-  signoff-8 going at the same time (61.5 minutes at commit 5f05ad1, before
-  the simulations ran beside the layouts). The ECO's two stages take about
+  commit 380d97a passed in 40.7 minutes on 15 cores, and of the release
+  commit 87f8f82 in 41.1 minutes, each with a release run going at the same
+  time (61.5 minutes at commit 5f05ad1, before the simulations ran beside
+  the layouts). The ECO's two stages take about
   30 minutes of it, most of that in three detailed routes of the whole top.
 - The ECO's repair stage holds the partition outputs to their budget with
   a copy of release 1.0's block (flow/eco/settle.tcl), since release 1.0's
