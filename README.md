@@ -193,17 +193,20 @@ Open:
   see such a path as short.
 - The release 1.1 repair sizes 71 gates of release 1.0 in place, each
   keeping its lower-left corner, and gives 13 a driving buffer, so some
-  paths of release 1.0 differ from release 1.0. The stage's own log counts
-  72, taking in one buffer that its repair had added and then sized.
+  paths of release 1.0 run through other cells in release 1.1. The stage's
+  own log counts 72, taking in one buffer that its repair had added and
+  then sized.
 - CI takes longer than its 30 minute aim: `.ci/run` on a clean clone of
   commit 380d97a passed in 40.7 minutes on 15 cores, and of the release
   commit 87f8f82 in 41.1 minutes, each with a release run going at the same
   time (61.5 minutes at commit 5f05ad1, before the simulations ran beside
-  the layouts). The ECO's two stages take about
-  30 minutes of it, most of that in three detailed routes of the whole top.
+  the layouts). The ECO's two stages take about 30 minutes of it, most of
+  that in three detailed routes of the whole top.
 - The ECO's repair stage holds the partition outputs to their budget with
   a copy of release 1.0's block (flow/eco/settle.tcl), since release 1.0's
   layout scripts stay frozen.
+- The patched bench was run at 64 bits only, in both simulators; release
+  1.1 is built at 64 bits.
 - None of the mutants drawn for the ECO fell in the new register logic;
   two broken copies of it were tried instead (verification chapter).
 - Metal density is not checked and no metal fill is placed; sign-off notes
