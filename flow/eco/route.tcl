@@ -5,7 +5,7 @@
 proc eco_nets_of_violations {report} {
     set names {}
     if {![file exists $report]} {
-        return $names
+        error "eco: the router wrote no violation report $report"
     }
     set file [open $report]
     foreach line [split [read $file] \n] {
@@ -24,7 +24,7 @@ proc eco_nets_of_violations {report} {
 proc eco_nets_of_antennas {report} {
     set names {}
     if {![file exists $report]} {
-        return $names
+        error "eco: the antenna check wrote no report $report"
     }
     set file [open $report]
     foreach line [split [read $file] \n] {
@@ -53,8 +53,15 @@ proc eco_destroy_wires {names} {
 proc eco_detailed_route {name} {
     set bottom [lindex [split $::signal_layers -] 0]
     set top [lindex [split $::signal_layers -] 1]
+    # a report left from an earlier round must not stand in for this one's
+    file delete -force $::report_dir/$name.drc.rpt $::report_dir/$name.antenna.rpt
     detailed_route -output_drc $::report_dir/$name.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
     check_antennas -report_file $::report_dir/$name.antenna.rpt
+    foreach report [list $::report_dir/$name.drc.rpt $::report_dir/$name.antenna.rpt] {
+        if {![file exists $report]} {
+            error "eco: no report $report after routing"
+        }
+    }
 }
 
 # the routed nets that change in a round are kept for the record
