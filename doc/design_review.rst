@@ -374,3 +374,123 @@ qualified crossing requires, and no chain can end on a synchronizer stage.
        leaves its bit set, and the run that aims clears at the write-backs
        fails if no clear met a set.
      - Bench run ``group_events``.
+
+Review of the release 1.2 timing ECO
+------------------------------------
+
+The correlation and the plan of the timing ECO (ECO chapter, release 1.2)
+were reviewed against the requirements and the specification, by working
+through hold at the fast corner on paths through sized gates and new buffers
+in both modes, a changed clock leaf, the partition outputs in all four
+placements, scan shift through sized cells, room for larger cells, the
+frozen exceptions, the margins, the corners and the stage's reports. The
+cases that held are not listed: the margin sums, the gains that the three
+short paths need against the drivers' slews, mirrored gates that keep their
+corner, and equivalence against release 1.1's patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - A flip-flop sized from ``sdfrbpq_1`` to ``sdfrbpq_2`` changes the
+       load and the wiring of its clock leaf, so the clock arrival moves at
+       every flip-flop on the leaf, and hold and setup of paths to and from
+       them change without passing through a changed cell.
+     - Serious
+     - Flip-flops are not sized.
+     - Stage settings of run teco-1; sign-off timing and clocks.
+   * - 36
+     - Nothing was checked after routing: the router moves neighbours and
+       clock trunks, and a target missed after the reroute had no next step.
+     - Serious
+     - The routed result is extracted and timed again on every endpoint
+       against the targets less the correlation's difference, the routed
+       gate fails on a miss, and another round of the moves starts from the
+       routed result, up to three attempts before a pending row.
+     - Routed gate of run teco-1; sign-off of release 1.2.
+   * - 37
+     - A buffer that takes a driver's far loads speeds its near loads, whose
+       hold paths do not pass through the buffer.
+     - Moderate
+     - A buffer is kept under the sizing rule, with hold checked through the
+       driver as well as through the buffer.
+     - Stage of run teco-1 (no buffer was needed there).
+   * - 38
+     - The hold margin had no measurement behind it, and the correlation
+       compared only setup endpoints at the slow corner. The claim that the
+       old set-up read hold on the safe side was unproven.
+     - Moderate
+     - Run corr-1 compares the 20 worst hold endpoints at the fast corner as
+       well: the old set-up read them up to 121 ps better than sign-off, so
+       the claim was wrong and is withdrawn; the new set-up reads them within
+       1 ps.
+     - Run corr-1.
+   * - 39
+     - The partition's timing views come from the flow's extraction with the
+       low via resistance, so top sign-off reads partition outputs and clock
+       insertion early.
+     - Moderate
+     - Flat timing, which reads sign-off's extraction of every copy, is the
+       check of the partition ports; release 1.1's flat run finds their
+       tightest setup slack at 0.564 ns and hold at 0.168 ns, so no port path
+       joins the stage's list. The partition is not rebuilt.
+     - Flat timing of release 1.2, all four placements.
+   * - 40
+     - An SDC that asks for arrivals keeps the nets' models that it saw, so
+       a port's load read after the SPEF is timed wrongly.
+     - Moderate
+     - The stage reads the SPEF before the SDC and again after it, as
+       sign-off does. Run corr-1 adds the five worst output ports: their
+       budgets still differ by up to 0.23 ns, because the SDC's reference
+       register is picked over the corners that a session loads, so the
+       stage's targets apply to register, memory and partition endpoints,
+       and port paths are left to sign-off, where the worst has 0.617 ns.
+     - Run corr-1; sign-off timing of release 1.2.
+   * - 41
+     - Antenna diodes placed after the last detailed route need routing
+       themselves and may move cells.
+     - Moderate
+     - Every cell of the start is locked while the stage places anything,
+       and up to three rounds of rerouting and antenna repair come before
+       fill; the routed gate fails on any violation or antenna left, and the
+       diodes count against the added-cell bound.
+     - Routed gate of run teco-1; sign-off drc and antenna.
+   * - 42
+     - The frozen set-up left fill out of the plan, and removals had no
+       bound.
+     - Moderate
+     - Fill is not compared, as in release 1.1, and a goal allows no
+       removed cell.
+     - Sign-off of release 1.2 (frozen, goals).
+   * - 43
+     - Paths that exist only with ``scan_mode`` high, such as the reset
+       synchronizer bypass, are not in the stage's func timing.
+     - Minor
+     - Shift mode is left to sign-off and flat timing, which time it at both
+       corners.
+     - Sign-off of release 1.2, shift mode.
+   * - 44
+     - Only setup at the slow corner and hold at the fast one were checked.
+     - Minor
+     - The routed report gives setup at the fast corner and hold at the
+       slow one as well; sign-off checks every corner.
+     - Run teco-1 summary; sign-off of release 1.2.
+   * - 45
+     - Power and the banks' read cycles were missing from the checks.
+     - Minor
+     - Both are listed: sign-off's power against 69.2 mW as a goal, and the
+       flat read report of all 16 banks.
+     - Sign-off and flat timing of release 1.2.
+   * - 46
+     - Two counts of release 1.1's rerouted nets disagreed (3,957 and 4,575),
+       and the via resistance was said to be restored only for changed nets.
+     - Minor
+     - The counts are named as the stage's and sign-off's; the text says
+       that the cut layers' resistance is restored.
+     - ECO chapter.

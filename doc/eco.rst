@@ -1,5 +1,12 @@
-Release 1.1 ECO
-===============
+ECOs
+====
+
+Two releases change the routed top of release 1.0 by scripted stages on its
+database: release 1.1, a functional ECO, and release 1.2, a timing ECO on the
+routed top of release 1.1.
+
+Release 1.1: group event registers
+----------------------------------
 
 Release 1.1 adds the group event registers ``GROUP_EVENT_LO`` and
 ``GROUP_EVENT_HI`` (interface chapter, "Register map") to the routed top of
@@ -7,7 +14,7 @@ release 1.0 as a functional ECO. The partition, the outline, the pins, the
 macros, the power grid and every placed cell of release 1.0 stay as they are.
 
 Logic change
-------------
+~~~~~~~~~~~~
 
 The change lies in the register file of the top (``u_registers``) and is kept
 as a patch of its RTL in the ECO folder, which the build applies to a copy of
@@ -40,7 +47,7 @@ every register elsewhere has the same next state on 1,024 random assignments;
 the equivalence checks of the sign-off run cover both over the whole design.
 
 ECO stages
-----------
+~~~~~~~~~~
 
 The ECO is two scripted stages on the routed top database of release 1.0, as
 ``make`` rebuilds it (``make eco-route``).
@@ -83,7 +90,7 @@ The first stage edits the database.
 The second stage repairs setup and hold from the extracted wires of the first,
 with release 1.0's routed margin of 0.35 ns, on the new cells and on every net
 whose wiring the first stage changed, the neighbours that the router moved
-included (3,957 nets in both stages, run eco-7). As in release 1.0's repair
+included (3,957 nets in both stages by the stage's own count, run eco-7; sign-off counts 4,575 nets routed again). As in release 1.0's repair
 stage, each partition output is timed as if it settled as late as the
 partition's output budget allows, since a partition's timing view gives its
 outputs as early as its own layout makes them; without that, run eco-6 left
@@ -106,7 +113,7 @@ the GDS with the partitions merged.
 In run eco-3 the first stage gave identical layouts at six and eight threads.
 
 Frozen items and targets
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO's sign-off configuration compares its layout with release 1.0's routed
 top. It keeps the outline, the pins, the pin order and the placement, so no
@@ -140,3 +147,158 @@ the counts of the stages.
 
 Chain 22's length is checked by the scan shift simulation of the ECO's top,
 against the chain lengths that the first stage writes beside the layout.
+
+Release 1.2: timing ECO
+-----------------------
+
+Release 1.2 recovers the setup margin of release 1.1's top with a timing ECO
+on its routed database. Function does not change: the RTL and the bench are
+release 1.1's, and the partition is not rebuilt.
+
+Correlation of the layout flow's timer with sign-off's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run corr-1 times release 1.1's routed top in the layout tool's timer in
+several set-ups and compares each with sign-off's run on the same layout
+(``make teco-correlate``; the table is in ``runs/corr-1.rst``). With sign-off's
+own SPEF read into the flow's session, the 20 worst setup endpoints agree with
+sign-off's run within 12 ps and every clock arrival agrees exactly, so the
+whole difference lies in the parasitics. It has two causes:
+
+* Via resistance. The platform's RC script, which every stage of the flow
+  sources for its wire estimates, sets the via resistances with
+  ``set_layer_rc -via``, and that writes them into the database's cut layers:
+  2 ohm for Via1 to Via4, 0.4 for TopVia1 and 0.22 for TopVia2, a tenth of
+  the technology LEF's 20, 4 and 2.2 ohm. The extractor reads a via's
+  resistance from the database, so every extraction of releases 1.0 and 1.1
+  had a tenth of the kit's via resistance. Sign-off's extraction puts the
+  LEF's values back first. On the leaf net of the group context memory's
+  clock the flow's extraction gave 199 ohm, sign-off's 399 ohm, with the same
+  capacitance.
+* The extractor. Sign-off extracts with the open extractor for which the
+  kit's rules are written, once, and takes capacitance 12% high at the slow
+  corner and 12% low at the fast one, resistance as extracted; the flow scaled
+  capacitance the same way. With the via resistances put back, the layout
+  tool's own extractor still reads the load of the clock tree's nets 8 to 9%
+  below sign-off's (0.268 against 0.292 pF on ``clkbuf_2_0_0_clk``), and the
+  20 endpoints differ by up to 90 ps.
+
+At the memory of the worst path (``u_group_context.u_macro``) the flow put the
+clock at 2.61 ns and sign-off at 2.82 ns; the largest difference at any memory
+was 0.22 ns and at any flip-flop 0.24 ns, every one of them early. Because the
+capture flip-flops were read early too, most paths lost less than that, but
+the repairs of releases 1.0 and 1.1 worked on a clock tree that sign-off reads
+0.1 to 0.25 ns later and on data nets with too little via resistance: release
+1.0's routed setup margin of 0.35 ns covered it, and release 1.1's repair read
+its new read path at +0.180 ns where sign-off finds +0.017 ns. Hold at the
+fast corner was misread too, and not on the safe side: the old set-up read the
+20 worst hold endpoints up to 121 ps better than sign-off (the worst at
++0.098 ns where sign-off finds +0.051 ns), because the capture clocks of those
+scan data paths were read early. The top's output ports are not compared
+closely: their budgets count from a reference register that the SDC picks over
+the corners that a session loads, one at sign-off and two in the flow, and
+they differ by up to 0.23 ns; the worst of them has 0.617 ns at sign-off.
+
+The timing ECO's stage therefore times the layout as sign-off does: the routed
+DEF is extracted by the open extractor with the technology LEF's cut
+resistances (``flow/eco/rcx.tcl``), the layout tool's timer reads it with
+capacitance scaled for each corner, the SDC is read after the SPEF with the
+clock tree built and the SPEF read once more after it, as sign-off does, and
+the via resistances of the database's cut layers and of the wire estimates
+are put back to the LEF's values (``flow/eco/timing.tcl``). In that set-up (view ``rcx`` of run corr-1)
+the 20 worst setup endpoints agree with sign-off within 12 ps, the 20 worst
+hold endpoints within 1 ps and the clock arrival at every memory and
+flip-flop within 0.5 ps. Releases 1.0's and 1.1's scripts
+stay frozen, so their stages keep the old set-up.
+
+Plan
+~~~~
+
+Start: release 1.1's routed top as ``make`` rebuilds it (the ECO's
+``6_final`` database and DEF), after its GDS stage.
+
+Paths. At sign-off (run signoff-9) three setup endpoints lie under 0.15 ns:
+
+* ``u_registers.access_read_data[31]`` at +0.017 ns, from the group context
+  memory's ``A_DOUT[63]`` through ``max_cap34789`` (buf_2), ``max_length35002``
+  (buf_2, 0.22 pF, 0.69 ns output slew, 0.58 ns), ``remap34956`` (a21oi_2,
+  0.78 ns with that input slew) and the ECO's ``eco_cell_194`` (o21ai_1);
+* the clock gate enables of groups 10 and 59 (``u_time_gate.u_cell/GATE``) at
+  +0.102 and +0.134 ns, 29 and 30 gates from ``u_group_state.commit_group[0]``,
+  with buffers of drive 2 and 4 on 0.11 to 0.19 pF (``max_length32141``,
+  ``max_length32159``, ``rebuffer27390``, ``max_length32161``,
+  ``rebuffer27359``, ``rebuffer31931``) and ``remap27459`` (and2_2, 0.47 ns).
+
+None needs a logic change: each has weak drivers on long wires. Flat timing of
+release 1.1 (run signoff-9) finds no partition port near a target: the
+tightest input and output setup slacks are 0.564 and 0.809 ns, the tightest
+hold slacks 0.168 and 0.177 ns, in all four placements. Its worst hold path,
++0.051 ns at the fast corner, is a scan data input in bank 5
+(``g_bank[5].u_bank.sram_address[1]/SCD``), which no planned move touches.
+
+Targets in the flow's timer: setup slack of at least 0.150 ns at the slow
+corner on every endpoint (the 0.100 ns target, the correlation's 12 ps, the
+8 ps by which flat timing read the worst path below the top's sign-off in run
+signoff-9, and 30 ps for the rerouting of the changed nets), and hold slack of
+at least 0.060 ns at the fast corner on every path through a changed cell
+(the 0.040 ns target and 20 ps). The flow times func with ``scan_en`` free, so
+these hold paths include the scan shift paths; shift mode's own setup, hold
+with ``scan_mode`` high, and hold at the slow corner are left to sign-off.
+The 30 ps for rerouting is an allowance, not a measurement; run teco-1 gives
+the figure.
+
+Moves, in this order, on each path under the target:
+
+1. A gate is sized where it stands: the next drive strengths of its function
+   are tried, the lower-left corner is kept, and the larger cell must lie in
+   its row and overlap no cell but fill, which the stage removes first and
+   places again at the end. A size is kept only if the path's endpoint gains,
+   the worst setup slack of the design does not fall and every hold path
+   through the gate keeps the hold target. Flip-flops are not sized, because
+   a larger master changes the load and wiring of its clock leaf and so the
+   clock arrival of every flip-flop on the leaf. Clock buffers, clock gates,
+   delay cells, memories and partitions are not sized either.
+2. Where sizing leaves a path short, a driver gets a buffer of drive 4 or 8
+   for its far loads, in a free place of a row within 20 um, found among the
+   fill, without moving a cell. It is kept under the same rule as a size,
+   with hold checked on every path through the driver as well as through the
+   buffer, since the near loads become faster.
+3. A delay on a clock leaf is not planned. It would change every path from
+   and to the leaf's flip-flops, and the three paths gain enough by sizing.
+
+Routing: every cell of the start is locked, so that antenna diodes and new
+buffers cannot push one aside. The nets of every changed pin lose their wires
+and are routed again by an incremental global route and detailed routing,
+which keeps every other wire and may move neighbours to make way; then up to
+three rounds in which the nets of router violations and antennas lose their
+wires, antenna diodes are placed and the nets routed again, ahead of fill.
+The stage fails on a router or antenna report that is missing, and the
+routed gate fails on any violation or antenna left.
+
+After routing, the result is extracted and timed again in the same set-up, on
+every endpoint of a register, memory or partition, with the partitions as
+their timing views give them, as at sign-off: setup at the slow corner must
+be at least 0.112 ns and hold at the fast corner at least 0.041 ns (the
+release targets and the correlation's 12 ps on setup and 1 ps on hold). A miss is met by another round of the same moves on
+the failing paths, started from the routed result; after three such
+attempts a target still missed is listed in ``signoff/pending`` with its best
+figure. ``make`` then writes the GDS with the partitions merged.
+
+Frozen and goals: a configuration of its own compares the layout with release
+1.1's routed top and keeps the outline, the pins, the pin order and the
+placement; sized gates keep their lower-left corner and count as resized, so
+no exception is planned. Fill is not compared. Goals: no cell moved and none
+removed; at most 20 cells added (plan: 0 to 6 buffers, and antenna diodes);
+at most 60 cells resized (plan: about 15); at most 1,500 nets routed again
+(the changed nets and the neighbours that the router moves; release 1.1
+routed 4,575 nets again by sign-off's count for 765 added cells).
+
+Checks: equivalence of the routed netlist with release 1.1's patched RTL;
+the patched bench, coverage and mutants as in release 1.1; sign-off's power
+with the workload's activity (at most 69.2 mW); flat timing with the new top
+in both modes at both corners, with the partition ports in all four
+placements and every read cycle of the 16 banks; the four-state check and the
+scan shift simulation of all 24 chains. The partition outputs are held to
+their budget in the stage as in release 1.1 (``flow/eco/settle.tcl``), which
+moves only their late arrival, so hold keeps the partition view's fast
+figures.

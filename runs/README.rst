@@ -216,3 +216,4 @@ Records
 - ``eco-7.rst``: sized gates keep their corner, partition outputs held to their budget; release 1.1's layout.
 - ``signoff-8.rst``: release 1.1, make signoff from a clean checkout, with the release bars.
 - ``signoff-9.rst``: release 1.1, make signoff from a clean checkout of the release commit.
+- ``corr-1.rst``: the layout flow's timer against sign-off's on release 1.1's top.
