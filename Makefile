@@ -254,3 +254,4 @@ clean:
 include scripts/flat_timing/flat_timing.mk
 include scripts/handoff/handoff.mk
 include eco/eco.mk
+include eco/timing.mk
