@@ -67,7 +67,7 @@ STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/scan.tcl
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS)
 
 .PHONY: all synth floorplan place cts route repair finish views images eco gate equivalence early test model \
-    signoff handoff check_floorplan ci xcheck scan-shift doc-images clean versions
+    signoff handoff check_floorplan ci xcheck scan-shift doc-images clean versions record
 
 all: repair
 
@@ -199,7 +199,10 @@ signoff:
 	$(MAKE) eco-finish eco-gate eco-equivalence
 	$(SIGNOFF) run signoff/quinoa_vcat_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
-	$(MAKE) handoff HANDOFF_TOP_RUN=quinoa_vcat_eco HANDOFF_FLAT_DIR=$(BUILD_ROOT)/flat_timing_eco
+	$(MAKE) teco-finish teco-gate teco-equivalence teco-doc-image
+	$(SIGNOFF) run signoff/quinoa_vcat_timing_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) teco-checks
+	$(MAKE) handoff HANDOFF_TOP_RUN=quinoa_vcat_timing_eco HANDOFF_FLAT_DIR=$(BUILD_ROOT)/flat_timing_timing_eco
 
 # what every landing runs: the sources against their limits, then each level
 # at full size through detailed routing with its gate, floorplan, constraint
@@ -213,7 +216,7 @@ SIGNOFF_FROZEN_CHECKS ?= lock,design,bench
 # run side by side, each with its output kept together and its own steps
 # one at a time
 CI_SIM_THREADS ?= $(NUM_THREADS)
-.PHONY: ci-layout ci-sim
+.PHONY: ci-layout ci-sim ci-eco ci-timing-eco
 ci:
 	$(MAKE) LEVEL=vcat_member synth
 	$(MAKE) LEVEL=quinoa_vcat synth
@@ -223,8 +226,17 @@ ci:
 ci-layout:
 	$(MAKE) -j 1 LEVEL=vcat_member views gate check_floorplan early equivalence
 	$(MAKE) -j 1 LEVEL=quinoa_vcat gate check_floorplan early equivalence
+	$(MAKE) -j 1 eco-route
+	$(MAKE) -j 2 --output-sync=recurse ci-eco ci-timing-eco
+
+# release 1.1's checks beside release 1.2's stage, which starts from release
+# 1.1's routed top as the line above left it
+ci-eco:
 	$(MAKE) -j 1 scan-shift
 	$(MAKE) -j 1 eco-gate eco-early eco-equivalence eco-own-checks
+
+ci-timing-eco:
+	$(MAKE) -j 1 -o eco-finish teco-gate teco-early teco-equivalence
 
 ci-sim:
 	$(SIGNOFF) run signoff/vcat_member.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci_vcat_member
@@ -244,6 +256,12 @@ scan-shift:
 	SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_NETLIST_FLAGS="$(SIM_NETLIST_FLAGS)" \
 	    BUILD_ROOT=$(BUILD_ROOT) PARTITION_DIR=$(PARTITION_DIR) PDK_ROOT=$(PDK_ROOT) \
 	    python3 scripts/scan_shift/run.py
+
+# runs/signoff.csv from the sign-off reports of the four configurations
+RECORD_CONFIGS := vcat_member quinoa_vcat quinoa_vcat_eco quinoa_vcat_timing_eco
+record:
+	python3 scripts/record/record.py $(foreach name,$(RECORD_CONFIGS),$(BUILD_ROOT)/signoff/$(name)/report.json) > runs/signoff.csv.new
+	mv runs/signoff.csv.new runs/signoff.csv
 
 versions:
 	@$(TOOL_VERSIONS)

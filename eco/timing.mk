@@ -125,7 +125,18 @@ teco-own-checks: eco-synth
 	    BUILD_ROOT=$(BUILD_ROOT) PARTITION_DIR=$(PARTITION_DIR) PDK_ROOT=$(PDK_ROOT) \
 	    python3 scripts/scan_shift/run.py quinoa_vcat
 
-# the small picture of release 1.2's routed top for the documents
+# the small picture of release 1.2's routed top for the documents, with the
+# cells that releases 1.1 and 1.2 added or gave another master marked
 teco-doc-image: teco-finish
-	@mkdir -p doc/images
-	$(CONVERT) $(TECO_DIR)/images/6_final.png -resize 600x -colors 64 PNG8:doc/images/quinoa_vcat_timing_eco.png
+	@mkdir -p doc/images $(TECO_DIR)/images
+	python3 flow/eco/changed_cells.py $(BUILD_ROOT)/quinoa_vcat/6_final.def $(ECO_DIR)/6_final.def 1.1 > $(TECO_DIR)/images/marked.txt
+	python3 flow/eco/changed_cells.py $(ECO_DIR)/6_final.def $(TECO_DIR)/6_final.def 1.2 >> $(TECO_DIR)/images/marked.txt
+	$(MAKE) --no-print-directory LEVEL=quinoa_vcat teco-die-image
+	python3 flow/eco/mark_image.py $(TECO_DIR)/images/marked.txt $(TECO_DIR)/6_final.def \
+	    $(TECO_DIR)/images/6_final_die.png $(TECO_DIR)/images/6_final_marked.png
+	$(CONVERT) $(TECO_DIR)/images/6_final_marked.png -resize 600x -colors 64 PNG8:doc/images/quinoa_vcat_timing_eco.png
+
+.PHONY: teco-die-image
+teco-die-image:
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TECO_DIR) $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_THREADS) \
+	    flow/eco/image_marked.tcl > $(TECO_DIR)/logs/image_marked.log 2>&1 || { tail -n 20 $(TECO_DIR)/logs/image_marked.log; exit 1; }
