@@ -202,8 +202,15 @@ note "whole design, $check"
 note [format "  worst slack %.3f ns, %s to %s" [get_property $worst slack] \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 note [format "  total negative slack %.3f ns over %d endpoints" $total $violations]
-if {[get_property $worst slack] < 0} {
-    fail "whole design: $check slack [format %.3f [get_property $worst slack]] ns"
+# a release may set a floor above zero (FLAT_SETUP_MIN, FLAT_HOLD_MIN, ns)
+set floor 0.0
+set floor_name [dict get {max FLAT_SETUP_MIN min FLAT_HOLD_MIN} $side]
+if {[info exists ::env($floor_name)] && $::env($floor_name) ne ""} {
+    set floor $::env($floor_name)
+    note [format "  floor %.3f ns" $floor]
+}
+if {[get_property $worst slack] < $floor} {
+    fail "whole design: $check slack [format %.3f [get_property $worst slack]] ns, under [format %.3f $floor] ns"
 }
 report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $paths_report
 
