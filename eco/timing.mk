@@ -113,7 +113,8 @@ teco-signoff: teco-finish
 # flat timing, the four-state check and the scan shift with release 1.2's top
 TECO_FLAT_DIR := $(BUILD_ROOT)/flat_timing_timing_eco
 teco-checks:
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(BUILD_ROOT)/signoff/quinoa_vcat_timing_eco FLAT_REPORT_DIR=$(TECO_FLAT_DIR)
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(BUILD_ROOT)/signoff/quinoa_vcat_timing_eco FLAT_REPORT_DIR=$(TECO_FLAT_DIR) \
+	    FLAT_SETUP_MIN=0.100 FLAT_HOLD_MIN=0.040
 	$(MAKE) --no-print-directory teco-own-checks
 
 teco-own-checks: eco-synth
