@@ -117,8 +117,10 @@ teco-checks:
 	    FLAT_SETUP_MIN=0.100 FLAT_HOLD_MIN=0.040
 	$(MAKE) --no-print-directory teco-own-checks
 
+# the four-state check reads the synthesized netlist, which release 1.2 shares
+# with release 1.1; the scan shift reads release 1.2's routed netlist
 teco-own-checks: eco-synth
-	XCHECK_DESIGN=designs/quinoa_vcat_eco.json XCHECK_TOP_DIR=$(TECO_DIR) XCHECK_WORK=$(BUILD_ROOT)/checks/xcheck_timing_eco \
+	XCHECK_DESIGN=designs/quinoa_vcat_eco.json XCHECK_TOP_DIR=$(ECO_DIR) XCHECK_WORK=$(BUILD_ROOT)/checks/xcheck_timing_eco \
 	    LEVELS=quinoa_vcat SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_NETLIST_FLAGS="$(SIM_NETLIST_FLAGS)" \
 	    BUILD_ROOT=$(BUILD_ROOT) PDK_ROOT=$(PDK_ROOT) scripts/xcheck/run.sh
 	SCAN_TOP_DIR=$(TECO_DIR) SCAN_WORK=$(BUILD_ROOT)/checks/scan_shift_timing_eco \
