@@ -302,3 +302,50 @@ scan shift simulation of all 24 chains. The partition outputs are held to
 their budget in the stage as in release 1.1 (``flow/eco/settle.tcl``), which
 moves only their late arrival, so hold keeps the partition view's fast
 figures.
+
+Result
+~~~~~~
+
+Run teco-1 found the three paths of the plan and nothing else under the
+target among register, memory and partition endpoints. One round sized one
+gate on each, where it stands: ``max_cap34789`` from buf_2 to buf_16,
+``rebuffer27390`` from buf_2 to buf_4 and ``rebuffer23400`` from inv_4 to
+inv_8. No buffer, no flip-flop and no clock leaf was changed, no cell was
+added, moved or removed, and the router routed 6 nets again and moved 10
+neighbours (16 by sign-off's count), with no violation and no antenna. The
+routed result reads +0.173 ns of setup and +0.051 ns of hold in the stage's
+timer and +0.174 and +0.051 ns at sign-off; the rerouting cost nothing
+measurable against the 30 ps allowance.
+
+The stage counts its changes against the start database by name, master,
+place and orientation, as sign-off's frozen comparison does, and both give 3
+resized and 0 moved, added or removed. Release 1.1's stage counted 72 gates
+sized in place where sign-off counts 71; its script stays frozen, so that
+count stays as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen figure
+     - Stage (run teco-1)
+     - Bound
+   * - Cells of release 1.1 moved
+     - 0
+     - 0
+   * - Cells removed
+     - 0
+     - 0
+   * - Cells added
+     - 0
+     - 20
+   * - Cells resized
+     - 3
+     - 60
+   * - Nets routed again
+     - 6 by the stage, 16 by sign-off
+     - 1,500
+
+The picture of release 1.2's top marks the cells that release 1.1 added or
+sized (orange) and the three that release 1.2 sized (red rings):
+
+.. image:: images/quinoa_vcat_timing_eco.png

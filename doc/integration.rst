@@ -12,17 +12,19 @@ and clocks, resets, APB, interrupt and scan on the west edge. Ports,
 registers and their behaviour are given in the interface chapter. Release
 1.1 adds the registers ``GROUP_EVENT_LO`` and ``GROUP_EVENT_HI`` at 0x018 and
 0x01C and reads ``ID`` revision 2; its top is the ECO of release 1.0's
-routed top, with the same outline, pins, memories and grid, and the
-hand-off of release 1.1 carries that top.
+routed top, with the same outline, pins, memories and grid. Release 1.2 is a
+timing ECO on release 1.1's routed top that sizes three gates where they
+stand, with no change of function, pins or placement, and its hand-off
+carries that top.
 
 Tables marked as generated below are written from the top's routed layout
 and the hand-off's timing models by ``scripts/handoff/integration_tables.py``
 (``make integration-tables``), and are rewritten in place whenever the
 layout changes. They are not edited by hand. The tables of this checkout
-were generated from release 1.1's layouts and views (run eco-7, with
-``make integration-tables HANDOFF_TOP_RUN=quinoa_vcat_eco``); against release
-1.0 (run signoff-6) only the top's clock latencies, by up to 0.014 ns, and
-chain 22 changed.
+were generated from release 1.2's layouts and views (run teco-1, with
+``make integration-tables HANDOFF_TOP_RUN=quinoa_vcat_timing_eco``), and are
+the same as release 1.1's (run eco-7); against release 1.0 (run signoff-6)
+only the top's clock latencies, by up to 0.014 ns, and chain 22 changed.
 
 Hand-off views
 --------------

@@ -217,3 +217,4 @@ Records
 - ``signoff-8.rst``: release 1.1, make signoff from a clean checkout, with the release bars.
 - ``signoff-9.rst``: release 1.1, make signoff from a clean checkout of the release commit.
 - ``corr-1.rst``: the layout flow's timer against sign-off's on release 1.1's top.
+- ``teco-1.rst``: release 1.2's timing ECO, three gates sized; release 1.2's layout.
