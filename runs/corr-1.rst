@@ -24,7 +24,13 @@ The set-ups:
   enable and partition output settings.
 
 With sign-off's own SPEF the flow's timer agrees with sign-off, so the whole
-difference lies in the parasitics. The flow's extraction put the clock at the
+difference lies in the parasitics. Stage by stage (last table), 0.178 ns of
+the 0.208 ns by which the flow put the group context memory's clock early
+lies in one stage, ``clkbuf_3_1_0_clk``, whose input hangs on the trunk net
+``clknet_2_0_0_clk``: both extractions give that net 0.24 pF, but the flow's
+gives it 971 ohm in 25 resistors and sign-off's 2,449 ohm in 83, the vias
+making the difference. Cell delays, slews, derates and the memory's clock
+pin agree within a few picoseconds. The flow's extraction put the clock at the
 group context memory at 2.61 ns, sign-off at 2.82 ns, and read the leaf net of
 that memory's clock at 199 ohm against sign-off's 399 ohm: the platform's RC
 script writes 2 ohm into the database's cut layers for Via1 to Via4 (LEF: 20
@@ -122,6 +128,30 @@ rcx        12           0           1170        +0                          -   
 spef       12           0           882         +0                          -                                              +0                  -                                               
 signoff    12           0           227         +0                          -                                              +0                  -                                               
 =========  ===========  ==========  ==========  ==========================  =============================================  ==================  ================================================
+
+Launch clock path of u_group_context.u_macro/A_CLK, stage by stage (ns, pF), flow view against signoff view:
+
+=============================  ========  ===========  ==========  =============  ============  ===============
+point                          cap flow  cap signoff  delay flow  delay signoff  arrival flow  arrival signoff
+=============================  ========  ===========  ==========  =============  ============  ===============
+clk                            0.0339    0.0334       0.0442      0.0415         0.0442        0.0415         
+clkbuf_0_clk/X                 0.1126    0.1102       0.1509      0.1533         0.1951        0.1948         
+clkbuf_1_0_0_clk/X             0.1205    0.1174       0.2059      0.2085         0.4011        0.4033         
+clkbuf_2_0_0_clk/X             0.2974    0.2921       0.2446      0.2333         0.6457        0.6365         
+clkbuf_3_1_0_clk/X             0.0073    0.0069       0.2775      0.4553         0.9232        1.0918         
+clkbuf_4_2_0_clk/X             0.0229    0.0224       0.1592      0.1621         1.0824        1.2539         
+clkbuf_5_3_0_clk/X             0.2317    0.2288       0.1855      0.1754         1.2679        1.4293         
+clkbuf_6_7_0_clk/X             0.0226    0.0226       0.1611      0.1781         1.4290        1.6074         
+clkbuf_7_9_0_clk/X             0.1621    0.1625       0.1450      0.1378         1.5740        1.7451         
+clkbuf_8_13_0_clk/X            0.1630    0.1593       0.1903      0.2063         1.7643        1.9514         
+clkbuf_9_19_0_clk/X            0.0431    0.0427       0.1555      0.1668         1.9198        2.1182         
+clkbuf_10_19_0_clk/X           0.1158    0.1149       0.1448      0.1448         2.0646        2.2629         
+clkbuf_11_20_0_clk/X           0.0096    0.0094       0.1561      0.1640         2.2207        2.4269         
+clkbuf_12_40_0_clk/X           0.0341    0.0332       0.1234      0.1223         2.3441        2.5492         
+clkbuf_13_36__f_clk/X          0.0097    0.0094       0.1272      0.1283         2.4713        2.6775         
+clkbuf_leaf_284_clk/X          0.0548    0.0550       0.1391      0.1375         2.6104        2.8149         
+u_group_context.u_macro/A_CLK  -         -            0.0019      0.0057         2.6122        2.8206         
+=============================  ========  ===========  ==========  =============  ============  ===============
 
 ``flow/eco/correlation.py`` exits 1 on a table with a line it cannot parse
 and on a view whose table is missing; both were tried on a copy of this run's

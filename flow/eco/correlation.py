@@ -40,6 +40,37 @@ def read_view(path):
     return ends, clocks, worst
 
 
+def read_stages(path):
+    """The launch clock path of the first detail pin: (point, cap, slew, delay, time) a stage."""
+    stages, started = [], False
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] != "stage" or len(fields) < 3:
+            continue
+        text = fields[2]
+        if "clock source latency" in text:
+            if started:
+                break
+            started = True
+            continue
+        if not started:
+            continue
+        parts = text.split()
+        numbers = []
+        for part in parts:
+            try:
+                numbers.append(float(part))
+            except ValueError:
+                break
+        if "^" in parts and len(numbers) >= 3:
+            point = parts[parts.index("^") + 1]
+            cap = numbers[0] if len(numbers) == 4 else None
+            stages.append((point, cap, numbers[-3], numbers[-2], numbers[-1]))
+            if "CLK" in point.split("/")[-1]:
+                break
+    return stages
+
+
 def read_signoff(path, side):
     if not os.path.isfile(path):
         fail(f"no sign-off table {path}")
@@ -140,6 +171,24 @@ def main():
     lines += [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
     lines += ["  ".join(c.ljust(w) for c, w in zip(r, widths)) for r in rows]
     lines += [rule, ""]
+
+    if "flow" in tables and reference:
+        before = read_stages(os.path.join(folder, "flow.tsv"))
+        after = read_stages(os.path.join(folder, "signoff.tsv"))
+        if not before or [b[0] for b in before] != [a[0] for a in after]:
+            fail("the detail pin's clock path differs between the flow and signoff views, or is missing")
+        lines.append(f"Launch clock path of {before[-1][0]}, stage by stage (ns, pF), flow view against signoff view:")
+        lines.append("")
+        header = ["point", "cap flow", "cap signoff", "delay flow", "delay signoff", "arrival flow", "arrival signoff"]
+        rows = []
+        for b, a in zip(before, after):
+            rows.append([b[0], "-" if b[1] is None else f"{b[1]:.4f}", "-" if a[1] is None else f"{a[1]:.4f}",
+                         f"{b[3]:.4f}", f"{a[3]:.4f}", f"{b[4]:.4f}", f"{a[4]:.4f}"])
+        widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
+        rule = "  ".join("=" * w for w in widths)
+        lines += [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
+        lines += ["  ".join(c.ljust(w) for c, w in zip(r, widths)) for r in rows]
+        lines += [rule, ""]
 
     text = "\n".join(lines)
     with open(os.path.join(folder, "correlation.rst"), "w") as out:

@@ -4,7 +4,8 @@
 HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
 HANDOFF_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff
 HANDOFF_FLAT_DIR ?= $(FLAT_REPORT_DIR)
-# the folder of the top's layout and sign-off run: quinoa_vcat_eco for release 1.1
+# the folder of the top's layout and sign-off run: quinoa_vcat_eco for release
+# 1.1, quinoa_vcat_timing_eco for release 1.2
 HANDOFF_TOP_RUN ?= quinoa_vcat
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_LEVEL_DIR = $(HANDOFF_DIR)/$(LEVEL)
