@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 recovers the setup margin that release 1.1 lost. Function, pins,
+registers, scan chains and the partition are release 1.1's; the
+integration tables are unchanged.
+
+The layout flow's timer had read the routed top's clocks up to 0.24 ns
+earlier than sign-off, because every extraction of releases 1.0 and 1.1
+took a tenth of the technology LEF's via resistance, and so release 1.1's
+repair read its new read path at +0.180 ns where sign-off finds +0.017 ns
+(ECO chapter, release 1.2). Release 1.2's stage times the layout as sign-off
+does, within 12 ps on the worst setup endpoints and 1 ps on the worst hold
+endpoints (run corr-1), and sizes three gates where they stand
+(``max_cap34789``, ``rebuffer27390``, ``rebuffer23400``). No cell of release
+1.1 moved, none was added or removed, and 16 nets were routed again (run
+teco-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Setup slack at sign-off, func, slow
+     - +0.174 ns
+     - +0.017 ns
+   * - Setup slack, flat timing
+     - +0.173 ns
+     - +0.009 ns
+   * - Hold slack at sign-off and flat, fast, both modes
+     - +0.051 ns
+     - +0.051 ns
+   * - Partition outputs, all four placements
+     - met, tightest 5.892 of 6.0 ns
+     - met, tightest 5.892 of 6.0 ns
+   * - Power, workload activity
+     - 68.47 mW
+     - 68.47 mW
+
+The figures above come from run teco-1 (the stage, the sign-off run of its
+layout with the frozen comparison and the goals, flat timing held to
++0.100 and +0.040 ns, the four-state and scan shift checks and the
+hand-off). Flat timing also met every read cycle of all sixteen banks
+(tightest +0.412 ns). The release run from a clean checkout of the release
+commit is recorded in the README.
+
 Release 1.1
 -----------
 

@@ -69,5 +69,16 @@ failed only the record check, because ``runs/signoff.csv`` had no row for the
 new configuration yet. Sign-off counts 16 nets routed again where the stage
 counts 6: the router moved 10 neighbouring nets to make way.
 
+The stage run again at four threads in a folder of its own gave the same
+``6_final.def`` and ``6_final.v`` byte for byte.
+
+Flat timing with release 1.2's top (``make teco-checks``) passed all four
+sessions with the floors of +0.100 and +0.040 ns: setup +0.173 ns on the
+group 59 enable, hold +0.051 ns in both modes, the partition ports met in
+all four placements (tightest output 5.892 ns against 6.0 ns) and every read
+cycle of the 16 banks met (tightest +0.412 ns). The four-state check and the
+scan shift of all 24 chains passed (chain 22 of 1,323 flip-flops).
+``.ci/run`` on a clean clone of commit 93e9eaa passed in 36.6 minutes.
+
 The equivalence proof of the routed netlist against release 1.1's patched
 RTL passed (``make teco-equivalence``, exit 0, no difference found).

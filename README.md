@@ -11,19 +11,14 @@ deskew word width of 64 bits.
 
 ![Top at 64 bits, routed: four partitions above the hub strip, sixteen banks in four columns along the south edge (run signoff-6)](doc/images/quinoa_vcat.png)
 
-**Status: release 1.1 is commit 87f8f82. It adds the group event registers
-as a functional ECO on the routed top of release 1.0. `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit (run
-signoff-9) gave SIGNOFF PASS with the release bars at `vcat_member` and
-`quinoa_vcat` (release 1.0, rebuilt unchanged) and at `quinoa_vcat_eco` (the
-ECO'd top, with its frozen check and goals), and flat timing with the ECO's
-top, the four-state reset check and the scan shift simulation passed. Its
-figures equal those of run signoff-8, from a clean checkout of commit
-380d97a, whose tables the README gives; the commits between change only
-documents, run records, CI's package list and a make target for a picture:
-see "Release 1.1" below. Release 1.0 is commit
-f6d8fdc (run signoff-7). The open items are listed below, and the release
-notes are in `doc/release_notes.rst`.**
+**Status: release 1.2 is a timing ECO on the routed top of release 1.1 that
+recovers its setup margin: +0.174 ns at sign-off and +0.173 ns in flat
+timing, against +0.017 and +0.009 ns (run teco-1, see "Release 1.2"). Its
+release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+the release commit, is recorded under "Release 1.2" once made. Release 1.1 is
+commit 87f8f82 (run signoff-9) and release 1.0 commit f6d8fdc (run
+signoff-7). The open items are listed below, and the release notes are in
+`doc/release_notes.rst`.**
 
 ## Targets
 
@@ -116,13 +111,45 @@ and `signoff run signoff/vcat_member.toml` and `signoff/quinoa_vcat.toml`
 sign them off; `make signoff` does both before it builds the ECO on release
 1.0's routed top. A checkout of commit f6d8fdc builds release 1.0 alone.
 
+## Release 1.2
+
+Release 1.2 changes only timing. The layout flow's timer read release 1.1's
+clock tree up to 0.24 ns earlier than sign-off, because the flow extracted
+every via with a tenth of the technology LEF's resistance (run corr-1). Its
+stage (`make teco-route`) therefore extracts release 1.1's routed top as
+sign-off does, which brings the flow's timer within 12 ps of sign-off on the
+worst setup endpoints and 1 ps on the worst hold endpoints, then sizes the
+gates of the paths under 0.150 ns where they stand, routes the changed nets
+again and times the result from a fresh extraction. The plan, its review
+(design review, rows 35 to 46), the result and the frozen table are in the
+ECO chapter; the configuration is `signoff/quinoa_vcat_timing_eco.toml`.
+
+![Release 1.2's top: the cells that release 1.1 added or sized in orange, the three gates that release 1.2 sized in red rings (run teco-1)](doc/images/quinoa_vcat_timing_eco.png)
+
+The release 1.2 figures come from run teco-1: its stage, the sign-off run of
+its layout, flat timing, the four-state and scan shift checks and the
+hand-off, in the working build at commit 06f515f. Release 1.1's come from run
+signoff-8 and release 1.0's from run signoff-6.
+
+| Target | Release 1.2 | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Setup slack at sign-off, `func`, slow (at least +0.100 ns for 1.2) | +0.174 ns | +0.017 ns | +0.122 ns | teco-1 |
+| Setup slack, flat timing (at least +0.100 ns) | +0.173 ns | +0.009 ns | +0.123 ns | teco-1 |
+| Hold slack at sign-off and flat, fast, both modes (at least +0.040 ns) | +0.051 ns | +0.051 ns | +0.054 ns | teco-1 |
+| Partition outputs, all four placements | met, tightest 5.892 of 6.0 ns | met, 5.892 ns | met, 5.970 ns | teco-1 |
+| Read cycles of all 16 banks | met, tightest +0.412 ns | met | met | teco-1 |
+| Power, workload activity (at most 69.2 mW) | 68.47 mW | 68.47 mW | | teco-1 |
+| Scan shift, both levels, all 24 chains | pass | pass | pass | teco-1 |
+| Frozen against the previous release | 0 moved, 0 added, 0 removed, 3 resized, 16 nets routed again | 0 moved, 765 added, 168 removed, 71 resized, 4,575 nets | | teco-1 |
+
 ## Use
 
 Tools the project needs: the synthesis, layout, simulation and equivalence
 tools named with their versions and steps in [tools/README.rst](tools/README.rst),
-OpenROAD, KLayout, Verilator, the z3 solver (for the ECO's cone
-extraction), Rumur (for `make model`), ImageMagick (for `make doc-images`
-and `make eco-doc-image`) and the sign-off command `signoff`.
+OpenROAD (pictures, and release 1.2's extraction), KLayout, Verilator, the
+z3 solver (for the ECO's cone extraction), Rumur (for `make model`),
+ImageMagick (for `make doc-images`, `make eco-doc-image` and `make
+teco-doc-image`) and the sign-off command `signoff`.
 
 The test command, which CI runs:
 
@@ -136,9 +163,10 @@ and the bench run `largest_group` (64 members, about 100 s). The layout
 chain builds both levels of release 1.0 through detailed routing (and
 the partition's views) with the routed gate, the floorplan and scan check,
 the early sign-off run and the equivalence proof; the scan shift
-simulation; and the ECO's stages through routing and repair with its routed
-gate, early sign-off run, equivalence proof, four-state check and scan
-shift. `.ci/run` gives the layout chain up to eight threads and the
+simulation; release 1.1's ECO stages through routing and repair; and then,
+side by side, release 1.1's routed gate, early sign-off run, equivalence
+proof, four-state check and scan shift, and release 1.2's stage with its
+routed gate, early sign-off run and equivalence proof. `.ci/run` gives the layout chain up to eight threads and the
 simulation chain the cores left over (at least two).
 
 `make signoff` builds both levels of release 1.0 to GDS, runs the sign-off
@@ -146,10 +174,14 @@ command on each (partition first; `SIGNOFF_FLAGS=--release` for a release),
 then flat timing, the four-state and scan shift checks, then the ECO
 (`make eco-finish`), its routed gate and equivalence proof, the sign-off
 command on the ECO, flat timing, the four-state and scan shift checks with
-the ECO's top, and gathers the hand-off views with the ECO's top (`make
-handoff`) in `build/handoff`. Other targets: `make LEVEL=... synth floorplan
+the ECO's top, then release 1.2 in the same way (`make teco-finish`, its
+gate, equivalence and picture, the sign-off command on
+`signoff/quinoa_vcat_timing_eco.toml`, flat timing held to +0.100 and
++0.040 ns, the four-state and scan shift checks), and gathers the hand-off
+views with release 1.2's top (`make handoff`) in `build/handoff`. Other targets: `make LEVEL=... synth floorplan
 place cts route repair finish views images`, `make eco-sources eco-synth
-eco-route eco-finish eco-exceptions eco-bench eco-checks eco-doc-image`, `make test`
+eco-route eco-finish eco-exceptions eco-bench eco-checks eco-doc-image`, `make
+teco-correlate teco-route teco-finish teco-checks teco-doc-image record`, `make test`
 (every bench run of release 1.0 in both simulators at both widths), `make
 integration-tables` and `make model` (protocol models, outside CI).
 
@@ -159,8 +191,8 @@ integration-tables` and `make model` (protocol models, outside CI).
 - `doc/interface.rst`: ports, registers and the outcome where requests meet.
 - `doc/floorplan.rst`: outline, width, macro placement, track budgets, partition budgets, grid.
 - `doc/integration.rst`: what chip integration receives and must provide.
-- `doc/release_notes.rst`: releases 1.0 and 1.1.
-- `doc/eco.rst`: the release 1.1 ECO, its stages and its frozen table.
+- `doc/release_notes.rst`: releases 1.0, 1.1 and 1.2.
+- `doc/eco.rst`: the ECOs of releases 1.1 and 1.2, the correlation of the flow's timer with sign-off's, their stages and frozen tables.
 - `doc/verification.rst`: the bench runs and what they cover; `doc/models.rst`: the protocol models.
 - `doc/design_review.rst`: the review table.
 - `scripts/flat_timing/README.rst`, `scripts/xcheck/README.rst`, `scripts/scan_shift/README.rst`, `scripts/handoff/README.rst`: the project's own checks and the hand-off.
@@ -183,25 +215,49 @@ repair and GDS, the ECO's own sign-off configuration with its frozen table
 and goals, SIGNOFF PASS of the ECO'd top with the release bars from a clean
 checkout with `make signoff` (with release 1.0's levels rebuilt and signed
 off unchanged), flat timing with the ECO's top, the four-state and scan
-shift checks on it, and its hand-off and integration tables.
+shift checks on it, and its hand-off and integration tables. Release 1.2:
+correlation of the flow's timer with sign-off's and its cause (run corr-1),
+the plan and its review (design review, rows 35 to 46), the timing ECO stage
+(run teco-1), its own sign-off configuration with its frozen table and goals,
+flat timing held to the release floors, the four-state and scan shift checks,
+the hand-off with release 1.2's top, and the four small findings of release
+1.1's review (runs/signoff.csv written from the sign-off reports of all four
+configurations, a missing router report fails the ECO routing, the picture
+marks the ECOs' cells, and the new stage counts its changes against its
+start as sign-off does).
 
 Open:
-- Release 1.1's setup margin is small: +0.017 ns at sign-off and +0.009 ns
-  in flat timing, on the ECO's new read path from the group context memory
-  (see "Release 1.1"). The layout tool's timer reads the clock arrival at
-  that memory 0.21 ns earlier than sign-off, so the ECO's repair does not
-  see such a path as short.
+- Release 1.2's release run (`make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout of its release commit) is not yet recorded here.
 - The release 1.1 repair sizes 71 gates of release 1.0 in place, each
   keeping its lower-left corner, and gives 13 a driving buffer, so some
   paths of release 1.0 run through other cells in release 1.1. The stage's
   own log counts 72, taking in one buffer that its repair had added and
-  then sized.
+  then sized; its script stays frozen, and release 1.2's stage counts as
+  sign-off does.
+- Releases 1.0 and 1.1 were repaired in a timer that read via resistance at
+  a tenth of the LEF's (run corr-1). Their scripts stay frozen; their
+  sign-off figures are sign-off's own and are met, but the flow's reports
+  of those stages read clocks up to 0.24 ns early and hold up to 0.12 ns
+  better than sign-off.
+- The top's output ports are not correlated between the flow and sign-off:
+  the SDC's reference register is picked over the corners that a session
+  loads, so port budgets differ by up to 0.23 ns (run corr-1). Release
+  1.2's stage leaves ports to sign-off, where the worst has 0.617 ns.
+- The partition's timing views were written with the same low via
+  resistance, so top sign-off reads the partitions' outputs early; flat
+  timing, which reads each copy's sign-off extraction, is the check of the
+  partition ports.
 - CI takes longer than its 30 minute aim: `.ci/run` on a clean clone of
-  commit 380d97a passed in 40.7 minutes on 15 cores, and of the release
-  commit 87f8f82 in 41.1 minutes, each with a release run going at the same
-  time (61.5 minutes at commit 5f05ad1, before the simulations ran beside
-  the layouts). The ECO's two stages take about 30 minutes of it, most of
-  that in three detailed routes of the whole top.
+  commit 93e9eaa, which builds release 1.2 as well, passed in 36.6 minutes
+  on 15 cores, against 41.1 minutes at release 1.1 (commit 87f8f82). Release
+  1.1's two ECO stages take about 28 minutes of it, most of that in three
+  detailed routes of the whole top; their scripts stay frozen. Release 1.2's
+  stage, its extractions and its timing report take under 2 minutes, and its
+  checks run beside release 1.1's.
+- Release 1.2's sizing procedures repeat those of release 1.1's repair
+  stage (``duplicates`` lists the pair), since release 1.1's scripts stay
+  frozen.
 - The ECO's repair stage holds the partition outputs to their budget with
   a copy of release 1.0's block (flow/eco/settle.tcl), since release 1.0's
   layout scripts stay frozen.
