@@ -256,7 +256,7 @@ Open:
   stage, its extractions and its timing report take under 2 minutes, and its
   checks run beside release 1.1's.
 - Release 1.2's sizing procedures repeat those of release 1.1's repair
-  stage (``duplicates`` lists the pair), since release 1.1's scripts stay
+  stage (`duplicates` lists the pair), since release 1.1's scripts stay
   frozen.
 - The ECO's repair stage holds the partition outputs to their budget with
   a copy of release 1.0's block (flow/eco/settle.tcl), since release 1.0's
