@@ -410,17 +410,19 @@ corner, and equivalence against release 1.1's patched RTL.
        clock trunks, and a target missed after the reroute had no next step.
      - Serious
      - The routed result is extracted and timed again on every endpoint
-       against the targets less the correlation's difference, the routed
-       gate fails on a miss, and another round of the moves starts from the
-       routed result, up to three attempts before a pending row.
+       against the targets less the correlation's difference, and the
+       routed gate fails on a miss. The plan's further rounds from the
+       routed result were not needed in run teco-1 and are not scripted.
      - Routed gate of run teco-1; sign-off of release 1.2.
    * - 37
      - A buffer that takes a driver's far loads speeds its near loads, whose
        hold paths do not pass through the buffer.
      - Moderate
-     - A buffer is kept under the sizing rule, with hold checked through the
-       driver as well as through the buffer.
-     - Stage of run teco-1 (no buffer was needed there).
+     - The plan keeps a buffer only under the sizing rule, with hold
+       checked through the driver as well as through the buffer. Sizing
+       alone met the target in run teco-1, so the buffer step is not
+       scripted and the stage adds no cell.
+     - Run teco-1 (0 cells added); sign-off goals of release 1.2.
    * - 38
      - The hold margin had no measurement behind it, and the correlation
        compared only setup endpoints at the slow corner. The claim that the

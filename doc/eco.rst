@@ -262,7 +262,8 @@ Moves, in this order, on each path under the target:
    for its far loads, in a free place of a row within 20 um, found among the
    fill, without moving a cell. It is kept under the same rule as a size,
    with hold checked on every path through the driver as well as through the
-   buffer, since the near loads become faster.
+   buffer, since the near loads become faster. Sizing alone met the target
+   in run teco-1, so this step is not scripted.
 3. A delay on a clock leaf is not planned. It would change every path from
    and to the leaf's flip-flops, and the three paths gain enough by sizing.
 
@@ -279,10 +280,11 @@ After routing, the result is extracted and timed again in the same set-up, on
 every endpoint of a register, memory or partition, with the partitions as
 their timing views give them, as at sign-off: setup at the slow corner must
 be at least 0.112 ns and hold at the fast corner at least 0.041 ns (the
-release targets and the correlation's 12 ps on setup and 1 ps on hold). A miss is met by another round of the same moves on
-the failing paths, started from the routed result; after three such
-attempts a target still missed is listed in ``signoff/pending`` with its best
-figure. ``make`` then writes the GDS with the partitions merged.
+release targets and the correlation's 12 ps on setup and 1 ps on hold). A
+miss fails the routed gate. The plan's answer to a miss, further rounds of
+the same moves from the routed result and, after three attempts, a pending
+row with the best figure, was not needed in run teco-1 and is not scripted.
+``make`` then writes the GDS with the partitions merged.
 
 Frozen and goals: a configuration of its own compares the layout with release
 1.1's routed top and keeps the outline, the pins, the pin order and the
