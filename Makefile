@@ -199,7 +199,7 @@ signoff:
 	$(MAKE) eco-finish eco-gate eco-equivalence
 	$(SIGNOFF) run signoff/quinoa_vcat_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
-	$(MAKE) teco-finish teco-gate teco-equivalence teco-doc-image
+	$(MAKE) teco-finish teco-gate teco-equivalence
 	$(SIGNOFF) run signoff/quinoa_vcat_timing_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) teco-checks
 	$(MAKE) handoff HANDOFF_TOP_RUN=quinoa_vcat_timing_eco HANDOFF_FLAT_DIR=$(BUILD_ROOT)/flat_timing_timing_eco
