@@ -218,3 +218,8 @@ Records
 - ``signoff-9.rst``: release 1.1, make signoff from a clean checkout of the release commit.
 - ``corr-1.rst``: the layout flow's timer against sign-off's on release 1.1's top.
 - ``teco-1.rst``: release 1.2's timing ECO, three gates sized; release 1.2's layout.
+- ``signoff-10.rst``: release 1.2, make signoff from a clean checkout of the release commit.
+
+``signoff.csv`` holds the figures that sign-off's record check compares, for
+all four configurations, as run signoff-10 gave them; ``make record`` writes
+it from the sign-off reports.

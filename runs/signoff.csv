@@ -18,19 +18,19 @@ vcat_member,wire_length_um,354638
 quinoa_vcat,bench_cycles,312750
 quinoa_vcat,bench_egress_bytes_per_kcycle,649
 quinoa_vcat,bench_ingress_bytes_per_kcycle,666.7
-quinoa_vcat,cell_area_um2,993342
+quinoa_vcat,cell_area_um2,993353
 quinoa_vcat,core_area_um2,7.92399e+06
 quinoa_vcat,die_area_um2,8.0204e+06
 quinoa_vcat,excepted_endpoints,438
 quinoa_vcat,exceptions,15
-quinoa_vcat,hold_slack_ns,0.053987
+quinoa_vcat,hold_slack_ns,0.054223
 quinoa_vcat,max_delays_ns,8
 quinoa_vcat,period_ns,8
-quinoa_vcat,power_mw,67.9224
-quinoa_vcat,setup_slack_ns,0.05154
+quinoa_vcat,power_mw,67.9222
+quinoa_vcat,setup_slack_ns,0.122133
 quinoa_vcat,synth_cells,27249
 quinoa_vcat,timed_endpoints,41075
-quinoa_vcat,wire_length_um,6.17377e+06
+quinoa_vcat,wire_length_um,6.1726e+06
 quinoa_vcat_eco,bench_cycles,312747
 quinoa_vcat_eco,bench_egress_bytes_per_kcycle,649
 quinoa_vcat_eco,bench_ingress_bytes_per_kcycle,666.7
