@@ -41,12 +41,15 @@ teco-1).
      - 68.47 mW
      - 68.47 mW
 
-The figures above come from run teco-1 (the stage, the sign-off run of its
-layout with the frozen comparison and the goals, flat timing held to
-+0.100 and +0.040 ns, the four-state and scan shift checks and the
-hand-off). Flat timing also met every read cycle of all sixteen banks
-(tightest +0.412 ns). The release run from a clean checkout of the release
-commit is recorded in the README.
+Release 1.2 is commit 7bf3931. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of it (run signoff-10) gave SIGNOFF PASS with the
+release bars at release 1.2's configuration, with its frozen comparison
+against release 1.1's routed top and its goals, and again at release 1.0's
+two levels and release 1.1's top, which the same run rebuilt unchanged. Flat
+timing with release 1.2's top met the floors of +0.100 ns setup and +0.040 ns
+hold in both modes, the partition's port budgets in all four placements and
+every read cycle of all sixteen banks (tightest +0.412 ns); the four-state
+and scan shift checks passed. The figures above come from that run.
 
 Release 1.1
 -----------

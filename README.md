@@ -11,14 +11,20 @@ deskew word width of 64 bits.
 
 ![Top at 64 bits, routed: four partitions above the hub strip, sixteen banks in four columns along the south edge (run signoff-6)](doc/images/quinoa_vcat.png)
 
-**Status: release 1.2 is a timing ECO on the routed top of release 1.1 that
-recovers its setup margin: +0.174 ns at sign-off and +0.173 ns in flat
-timing, against +0.017 and +0.009 ns (run teco-1, see "Release 1.2"). Its
-release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-the release commit, is recorded under "Release 1.2" once made. Release 1.1 is
-commit 87f8f82 (run signoff-9) and release 1.0 commit f6d8fdc (run
-signoff-7). The open items are listed below, and the release notes are in
-`doc/release_notes.rst`.**
+**Status: release 1.2 is commit 7bf3931. It is a timing ECO on the routed
+top of release 1.1 that recovers its setup margin: three gates sized where
+they stand, no cell moved, added or removed. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit (run
+signoff-10) gave SIGNOFF PASS with the release bars at `vcat_member` and
+`quinoa_vcat` (release 1.0), `quinoa_vcat_eco` (release 1.1) and
+`quinoa_vcat_timing_eco` (release 1.2, with its frozen check and goals), and
+flat timing with each top, the four-state reset check and the scan shift
+simulation passed: setup +0.174 ns at sign-off and +0.173 ns flat, hold
++0.051 ns (see "Release 1.2"). The commits after 7bf3931 change only
+documents, run records and the removal of the picture from `make signoff`.
+Release 1.1 is commit 87f8f82 (run signoff-9) and release 1.0 commit f6d8fdc
+(run signoff-7). The open items are listed below, and the release notes are
+in `doc/release_notes.rst`.**
 
 ## Targets
 
@@ -126,21 +132,21 @@ ECO chapter; the configuration is `signoff/quinoa_vcat_timing_eco.toml`.
 
 ![Release 1.2's top: the cells that release 1.1 added or sized in orange, the three gates that release 1.2 sized in red rings (run teco-1)](doc/images/quinoa_vcat_timing_eco.png)
 
-The release 1.2 figures come from run teco-1: its stage, the sign-off run of
-its layout, flat timing, the four-state and scan shift checks and the
-hand-off, in the working build at commit 06f515f. Release 1.1's come from run
-signoff-8 and release 1.0's from run signoff-6.
+All three releases' figures come from run signoff-10: `make signoff
+SIGNOFF_FLAGS=--release NUM_THREADS=8` in a clean checkout of the release
+commit 7bf3931, which rebuilt releases 1.0 and 1.1 unchanged and built
+release 1.2's layout equal byte for byte to run teco-1's.
 
 | Target | Release 1.2 | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
-| Setup slack at sign-off, `func`, slow (at least +0.100 ns for 1.2) | +0.174 ns | +0.017 ns | +0.122 ns | teco-1 |
-| Setup slack, flat timing (at least +0.100 ns) | +0.173 ns | +0.009 ns | +0.123 ns | teco-1 |
-| Hold slack at sign-off and flat, fast, both modes (at least +0.040 ns) | +0.051 ns | +0.051 ns | +0.054 ns | teco-1 |
-| Partition outputs, all four placements | met, tightest 5.892 of 6.0 ns | met, 5.892 ns | met, 5.970 ns | teco-1 |
-| Read cycles of all 16 banks | met, tightest +0.412 ns | met | met | teco-1 |
-| Power, workload activity (at most 69.2 mW) | 68.47 mW | 68.47 mW | | teco-1 |
-| Scan shift, both levels, all 24 chains | pass | pass | pass | teco-1 |
-| Frozen against the previous release | 0 moved, 0 added, 0 removed, 3 resized, 16 nets routed again | 0 moved, 765 added, 168 removed, 71 resized, 4,575 nets | | teco-1 |
+| Setup slack at sign-off, `func`, slow (at least +0.100 ns for 1.2) | +0.174 ns | +0.017 ns | +0.122 ns | signoff-10 |
+| Setup slack, flat timing (at least +0.100 ns) | +0.173 ns | +0.009 ns | +0.123 ns | signoff-10 |
+| Hold slack at sign-off and flat, fast, both modes (at least +0.040 ns) | +0.051 ns | +0.051 ns | +0.054 ns | signoff-10 |
+| Partition outputs, all four placements | met, tightest 5.892 of 6.0 ns | met, 5.892 ns | met, 5.970 ns | signoff-10 |
+| Read cycles of all 16 banks | met, tightest +0.412 ns | met | met | signoff-10 |
+| Power, workload activity (at most 69.2 mW) | 68.47 mW | 68.47 mW | | signoff-10 |
+| Scan shift, both levels, all 24 chains | pass | pass | pass | signoff-10 |
+| Frozen against the previous release | 0 moved, 0 added, 0 removed, 3 resized, 16 nets routed again | 0 moved, 765 added, 168 removed, 71 resized, 4,575 nets | | signoff-10 |
 
 ## Use
 
@@ -227,8 +233,6 @@ marks the ECOs' cells, and the new stage counts its changes against its
 start as sign-off does).
 
 Open:
-- Release 1.2's release run (`make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout of its release commit) is not yet recorded here.
 - The release 1.1 repair sizes 71 gates of release 1.0 in place, each
   keeping its lower-left corner, and gives 13 a driving buffer, so some
   paths of release 1.0 run through other cells in release 1.1. The stage's
@@ -250,7 +254,8 @@ Open:
   partition ports.
 - CI takes longer than its 30 minute aim: `.ci/run` on a clean clone of
   commit 93e9eaa, which builds release 1.2 as well, passed in 36.6 minutes
-  on 15 cores, against 41.1 minutes at release 1.1 (commit 87f8f82). Release
+  on 15 cores, and on the release commit 7bf3931 in 42.4 minutes beside
+  the release run, against 41.1 minutes at release 1.1 (commit 87f8f82). Release
   1.1's two ECO stages take about 28 minutes of it, most of that in three
   detailed routes of the whole top; their scripts stay frozen. Release 1.2's
   stage, its extractions and its timing report take under 2 minutes, and its
