@@ -260,6 +260,15 @@ Open:
   detailed routes of the whole top; their scripts stay frozen. Release 1.2's
   stage, its extractions and its timing report take under 2 minutes, and its
   checks run beside release 1.1's.
+- Release 1.2's hold slack, +0.051 ns, is 11 ps over its target. The
+  worst hold path is release 1.0's scan data input of bank 5
+  (`g_bank[5].u_bank.sram_address[1]`), which no ECO touched.
+- Release 1.2's stage has no buffer step and no second round of moves: the
+  plan had both for a path that sizing leaves short, and sizing alone met
+  the targets, so neither was scripted (ECO chapter).
+- Run signoff-10's hand-off manifest notes uncommitted changes, because the
+  chain redrew release 1.2's picture, whose PNG differs only in its time
+  stamps; `make signoff` no longer draws it (commit df0bb47).
 - Release 1.2's sizing procedures repeat those of release 1.1's repair
   stage (`duplicates` lists the pair), since release 1.1's scripts stay
   frozen.
