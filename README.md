@@ -254,8 +254,8 @@ Open:
   partition ports.
 - CI takes longer than its 30 minute aim: `.ci/run` on a clean clone of
   commit 93e9eaa, which builds release 1.2 as well, passed in 36.6 minutes
-  on 15 cores, and on the release commit 7bf3931 in 42.4 minutes beside
-  the release run, against 41.1 minutes at release 1.1 (commit 87f8f82). Release
+  on 15 cores, on the release commit 7bf3931 in 42.4 minutes beside the
+  release run, and on commit 36c5295 in 40.6 minutes alone, against 41.1 minutes at release 1.1 (commit 87f8f82). Release
   1.1's two ECO stages take about 28 minutes of it, most of that in three
   detailed routes of the whole top; their scripts stay frozen. Release 1.2's
   stage, its extractions and its timing report take under 2 minutes, and its
