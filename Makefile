@@ -196,53 +196,30 @@ signoff:
 	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate equivalence
 	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing xcheck scan-shift
-	$(MAKE) eco-finish eco-gate eco-equivalence
-	$(SIGNOFF) run signoff/quinoa_vcat_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks
-	$(MAKE) teco-finish teco-gate teco-equivalence
-	$(SIGNOFF) run signoff/quinoa_vcat_timing_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) teco-checks
-	$(MAKE) handoff HANDOFF_TOP_RUN=quinoa_vcat_timing_eco HANDOFF_FLAT_DIR=$(BUILD_ROOT)/flat_timing_timing_eco
+	$(MAKE) handoff
 
 # what every landing runs: the sources against their limits, then each level
 # at full size through detailed routing with its gate, floorplan, constraint
-# and equivalence checks, and the own checks; release 1.0's top RTL is frozen
-# and superseded by the ECO's patched RTL, whose coverage and mutants run in
-# its place
+# and equivalence checks, and the own checks
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-SIGNOFF_FROZEN_CHECKS ?= lock,design,bench
-# the syntheses and the ECO's patched sources come first; then the layouts
-# with their checks, at NUM_THREADS, and the simulations, at CI_SIM_THREADS,
-# run side by side, each with its output kept together and its own steps
-# one at a time
+# the syntheses come first; then the layouts with their checks, at
+# NUM_THREADS, and the simulations, at CI_SIM_THREADS, run side by side, each
+# with its output kept together and its own steps one at a time
 CI_SIM_THREADS ?= $(NUM_THREADS)
-.PHONY: ci-layout ci-sim ci-eco ci-timing-eco
+.PHONY: ci-layout ci-sim
 ci:
 	$(MAKE) LEVEL=vcat_member synth
 	$(MAKE) LEVEL=quinoa_vcat synth
-	$(MAKE) eco-synth
 	$(MAKE) -j 2 --output-sync=recurse ci-layout ci-sim
 
 ci-layout:
 	$(MAKE) -j 1 LEVEL=vcat_member views gate check_floorplan early equivalence
 	$(MAKE) -j 1 LEVEL=quinoa_vcat gate check_floorplan early equivalence
-	$(MAKE) -j 1 eco-route
-	$(MAKE) -j 2 --output-sync=recurse ci-eco ci-timing-eco
-
-# release 1.1's checks beside release 1.2's stage, which starts from release
-# 1.1's routed top as the line above left it
-ci-eco:
 	$(MAKE) -j 1 scan-shift
-	$(MAKE) -j 1 eco-gate eco-early eco-equivalence eco-own-checks
-
-ci-timing-eco:
-	$(MAKE) -j 1 -o eco-finish teco-gate teco-early teco-equivalence
 
 ci-sim:
-	$(SIGNOFF) run signoff/vcat_member.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci_vcat_member
-	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_FROZEN_CHECKS) --out build/signoff_ci_quinoa_vcat
-	$(SIGNOFF) run signoff/quinoa_vcat_eco.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) \
-	    --out $(BUILD_ROOT)/signoff_ci_quinoa_vcat_eco
+	$(SIGNOFF) run signoff/vcat_member.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_ROOT)/signoff_ci_vcat_member
+	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_ROOT)/signoff_ci_quinoa_vcat
 	$(MAKE) -j 1 xcheck
 	tb/run.sh verilator 64 largest_group
 
@@ -257,8 +234,8 @@ scan-shift:
 	    BUILD_ROOT=$(BUILD_ROOT) PARTITION_DIR=$(PARTITION_DIR) PDK_ROOT=$(PDK_ROOT) \
 	    python3 scripts/scan_shift/run.py
 
-# runs/signoff.csv from the sign-off reports of the four configurations
-RECORD_CONFIGS := vcat_member quinoa_vcat quinoa_vcat_eco quinoa_vcat_timing_eco
+# runs/signoff.csv from the sign-off reports of both levels
+RECORD_CONFIGS := vcat_member quinoa_vcat
 record:
 	python3 scripts/record/record.py $(foreach name,$(RECORD_CONFIGS),$(BUILD_ROOT)/signoff/$(name)/report.json) > runs/signoff.csv.new
 	mv runs/signoff.csv.new runs/signoff.csv
@@ -271,5 +248,3 @@ clean:
 
 include scripts/flat_timing/flat_timing.mk
 include scripts/handoff/handoff.mk
-include eco/eco.mk
-include eco/timing.mk

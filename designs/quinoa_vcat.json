@@ -75,7 +75,8 @@
       "+test=resets +seed=5",
       "+test=half_range +seed=6",
       "+test=stalled_chunk +seed=7",
-      "+test=alignment +seed=8"
+      "+test=alignment +seed=8",
+      "+test=group_events +seed=10 +event_meeting"
     ]
   },
   "spec": "doc/specification.rst",

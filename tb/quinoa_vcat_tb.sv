@@ -125,6 +125,11 @@ module quinoa_vcat_tb;
   int turn[PARTITIONS] = '{0, 0, 0, 0};
   longint ingress_bytes = 0;
 
+  // latest rise of irq, in clk cycles
+  bit irq_high = 0;
+  longint irq_rise = -1;
+  int irq_rises = 0;
+
   always @(negedge clk) begin
     logic [7:0] data;
     logic v5;
@@ -132,6 +137,12 @@ module quinoa_vcat_tb;
     vcat_member_stream stream;
 
     cycle++;
+    model.now = cycle;
+    if (irq === 1'b1 && !irq_high) begin
+      irq_rise = cycle;
+      irq_rises++;
+    end
+    irq_high = irq === 1'b1;
     if (cycle > cycle_limit) begin
       error($sformatf("watchdog: %0d cycles", cycle_limit));
       finish_run();
@@ -338,6 +349,8 @@ module quinoa_vcat_tb;
     bit [31:0] value;
     read(IRQ_STATUS, value);
     check(IRQ_ENABLE);
+    check(GROUP_EVENT_LO);
+    check(GROUP_EVENT_HI);
     if (irq !== |(value[5:0] & model.irq_enable))
       error($sformatf("irq is %b with IRQ_STATUS %02h and IRQ_ENABLE %02h", irq, value[5:0], model.irq_enable));
   endtask
@@ -602,6 +615,7 @@ module quinoa_vcat_tb;
       "stalled_chunk": test_stalled_chunk();
       "alignment": test_alignment();
       "largest_group": test_largest_group();
+      "group_events": test_group_events();
       default: error($sformatf("no test named %s", name));
     endcase
     finish_run();

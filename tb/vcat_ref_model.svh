@@ -11,6 +11,7 @@ class vcat_ref_model;
   int group_active[GROUPS];  // 0, 1, or 2 while it may still be falling
   int invalidates[GROUPS];
   bit overrun_allowed[GROUPS];
+  int overruns[GROUPS];
   vcat_member_stream group_members[GROUPS][$];
   int unsigned group_seed[GROUPS];
   vcat_scoreboard boards[GROUPS];
@@ -19,6 +20,20 @@ class vcat_ref_model;
   bit [5:0] irq_status;
   bit [5:0] irq_maybe;
   bit [5:0] irq_enable;
+
+  // group event bits: a rise that the model predicts lands by its deadline,
+  // and a bit that a clear may have met stays unknown until a read after the
+  // deadline shows it
+  bit [63:0] group_event;
+  bit [63:0] event_unknown;
+  bit [63:0] event_pending;
+  longint event_until[GROUPS];
+  longint now;
+
+  // A GROUP_COUNT read that started after the last clear of a bit gives a
+  // base. A later read with other counts proves a rise after that clear.
+  bit [31:0] count_base[GROUPS];
+  bit [63:0] count_known;
 
   // member status and count reads are compared while this is set
   bit check_members;
@@ -33,6 +48,7 @@ class vcat_ref_model;
     irq_maybe = 0;
     irq_enable = 0;
     check_members = 1;
+    now = 0;
     clk_reset();
   endfunction
 
@@ -53,17 +69,95 @@ class vcat_ref_model;
       group_active[g] = 0;
       invalidates[g] = 0;
       overrun_allowed[g] = 0;
+      overruns[g] = 0;
       boards[g].open = 0;
       boards[g].synced = 0;
       boards[g].silent = 0;
       boards[g].candidates.delete();
     end
+    group_event = 0;
+    event_unknown = 0;
+    event_pending = 0;
+    count_known = '1;
+    foreach (count_base[g])
+      count_base[g] = 0;
   endfunction
 
   function void pclk_reset();
     irq_status = 0;
     irq_maybe = 0;
     irq_enable = 0;
+  endfunction
+
+  // a count rise of group g, from an event that the model has just seen
+  function void note_event(int g);
+    event_pending[g] = 1;
+    event_until[g] = now + EVENT_SETTLE;
+  endfunction
+
+  // rises that surely landed before a given cycle
+  function void settle_events(longint limit);
+    for (int g = 0; g < GROUPS; g++)
+      if (event_pending[g] && event_until[g] < limit) begin
+        event_pending[g] = 0;
+        group_event[g] = 1;
+        event_unknown[g] = 0;
+      end
+  endfunction
+
+  // bits that a read cannot predict: an overrun may come at any time, and a
+  // pending rise may land on either side of the read
+  function bit [63:0] events_open();
+    bit [63:0] unsure = event_unknown | event_pending;
+    for (int g = 0; g < GROUPS; g++)
+      unsure[g] |= overrun_allowed[g];
+    return unsure;
+  endfunction
+
+  // a W1C write completed now; its clear landed somewhere in the transfer
+  function void clear_events(bit [63:0] written);
+    bit [63:0] unsure;
+    settle_events(now - ACCESS_SPAN);
+    unsure = events_open() & written;
+    for (int g = 0; g < GROUPS; g++)
+      if (unsure[g] && !event_pending[g])
+        event_until[g] = now;
+    group_event &= ~written;
+    event_unknown = (event_unknown & ~written) | unsure;
+    event_pending &= ~written;
+    count_known &= ~written;
+  endfunction
+
+  // an overrunning group that has stopped leaves its bit to the next read
+  function void overruns_over(int g);
+    overrun_allowed[g] = 0;
+    if (!group_event[g]) begin
+      event_unknown[g] = 1;
+      event_until[g] = now;
+    end
+  endfunction
+
+  // what a read that ended OKAY tells about the group event bits
+  function void learn_events(bit [11:0] a, bit [31:0] data);
+    int g;
+    if (a == GROUP_EVENT_LO || a == GROUP_EVENT_HI)
+      for (int b = 0; b < 32; b++) begin
+        g = a == GROUP_EVENT_HI ? 32 + b : b;
+        if (event_unknown[g] && !event_pending[g] && !overrun_allowed[g] && event_until[g] < now - ACCESS_SPAN) begin
+          group_event[g] = data[b];
+          event_unknown[g] = 0;
+        end
+      end
+    else if (a >= GROUP_COUNT) begin
+      g = int'(a[7:2]);
+      if (count_known[g] && data != count_base[g]) begin
+        group_event[g] = 1;
+        event_unknown[g] = 0;
+        event_pending[g] = 0;
+      end
+      count_base[g] = data;
+      count_known[g] = 1;
+    end
   endfunction
 
   function int group_size(int g);
@@ -76,6 +170,7 @@ class vcat_ref_model;
     irq_status[partition] = 1;
     if (group_enable[result.group]) begin
       invalidates[result.group]++;
+      note_event(result.group);
       irq_status[IRQ_REALIGN] = 1;
       boards[result.group].resync_allowed = 1;
     end
@@ -97,7 +192,8 @@ class vcat_ref_model;
 
   function bit mapped(bit [11:0] address);
     bit [11:0] a = {address[11:2], 2'b00};
-    return a <= MEMBER_SEL || (a >= MEMBER_CFG && a <= 12'h03C) || (a >= GROUP_CFG && a <= 12'h3FC);
+    return (a <= GROUP_EVENT_HI && a != 12'h014) || (a >= MEMBER_CFG && a <= 12'h03C) ||
+           (a >= GROUP_CFG && a <= 12'h3FC);
   endfunction
 
   function bit any_enabled(int partition);
@@ -142,6 +238,10 @@ class vcat_ref_model;
       irq_status = irq_status & ~data[5:0];
     else if (a == IRQ_ENABLE)
       irq_enable = data[5:0];
+    else if (a == GROUP_EVENT_LO)
+      clear_events({32'd0, data});
+    else if (a == GROUP_EVENT_HI)
+      clear_events({data, 32'd0});
     else if (a == MEMBER_SEL)
       member_select = {data[9:8], 1'b0, data[6:0]};
     else if (a == MEMBER_CFG && member != null)
@@ -178,11 +278,14 @@ class vcat_ref_model;
     bit [11:0] a = {address[11:2], 2'b00};
     vcat_member_model member = selected();
     int g = int'(a[7:2]);
+    bit [63:0] events;
     value = 0;
     mask = 32'hFFFF_FFFF;
     refused = !ready || !mapped(a);
     if (refused)
       return;
+    settle_events(now - ACCESS_SPAN);
+    events = events_open();
     case (a)
       ID: value = ID_VALUE;
       STATUS: value = {26'd0, WORD_BITS == 64 ? 2'd2 : 2'd1, 3'd0, 1'b1};
@@ -191,6 +294,14 @@ class vcat_ref_model;
         mask = exact ? ~{26'd0, irq_maybe} : 32'h0;
       end
       IRQ_ENABLE: value = {26'd0, irq_enable};
+      GROUP_EVENT_LO: begin
+        value = group_event[31:0];
+        mask = exact ? ~events[31:0] : 32'h0;
+      end
+      GROUP_EVENT_HI: begin
+        value = group_event[63:32];
+        mask = exact ? ~events[63:32] : 32'h0;
+      end
       MEMBER_SEL: value = {22'd0, member_select};
       MEMBER_CFG: value = member == null ? 0 : member.config_value();
       MEMBER_LOC: value = member == null ? 0 : member.location_value();
@@ -211,7 +322,7 @@ class vcat_ref_model;
           value = {22'd0, 1'b0, group_active[g] == 1, 7'd0, group_enable[g]};
           mask = group_active[g] == 2 ? 32'hFFFF_FCFF : group_enable[g] ? 32'hFFFF_FDFF : 32'hFFFF_FFFF;
         end else begin
-          value = {16'(invalidates[g]), 16'd0};
+          value = {16'(invalidates[g] + overruns[g]), 16'(overruns[g])};
           mask = !exact ? 32'h0 : overrun_allowed[g] ? 32'h0 : 32'hFFFF_FFFF;
         end
       end
@@ -242,6 +353,9 @@ class vcat_ref_model;
         error($sformatf("member %0d.%0d MFI %0d, expected %0d", member_select[9:8], member_select[6:0], data[20:16],
                         member.mfi));
     end
+
+    if (!refused && !expected_refusal)
+      learn_events(a, data);
 
     // the fall of ACTIVE after a disable is seen here
     if (a >= GROUP_CTRL && a < GROUP_COUNT && !refused && group_active[a[7:2]] == 2 && !data[8])

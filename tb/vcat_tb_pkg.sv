@@ -11,7 +11,7 @@ package vcat_tb_pkg;
   localparam int GROUPS = 64;
   localparam int MAX_MEMBERS = 84;
   localparam bit [10:0] ALIGNMENT_SIGNAL = 11'b01111111110;
-  localparam bit [31:0] ID_VALUE = 32'h5156_0001;
+  localparam bit [31:0] ID_VALUE = 32'h5156_0002;
   localparam int EGRESS_FIFO_WORDS = 8;
 
   // register map
@@ -20,6 +20,8 @@ package vcat_tb_pkg;
   localparam bit [11:0] IRQ_STATUS = 12'h008;
   localparam bit [11:0] IRQ_ENABLE = 12'h00C;
   localparam bit [11:0] MEMBER_SEL = 12'h010;
+  localparam bit [11:0] GROUP_EVENT_LO = 12'h018;
+  localparam bit [11:0] GROUP_EVENT_HI = 12'h01C;
   localparam bit [11:0] MEMBER_CFG = 12'h020;
   localparam bit [11:0] MEMBER_LOC = 12'h024;
   localparam bit [11:0] MEMBER_STATUS = 12'h028;
@@ -31,6 +33,11 @@ package vcat_tb_pkg;
 
   localparam int IRQ_OVERRUN = 4;
   localparam int IRQ_REALIGN = 5;
+
+  // clk cycles that an APB transfer of a top register may spend before it
+  // completes, and that a count write-back may lag the event behind it
+  localparam int ACCESS_SPAN = 120;
+  localparam int EVENT_SETTLE = 500;
 
   typedef struct {
     bit word;
