@@ -49,6 +49,7 @@ MACRO_LEFS := $(call sram_view,lef,.lef) $(call partition_view,views/$(PARTITION
 MACRO_GDS := $(call sram_view,gds,.gds) $(call partition_view,6_final.gds)
 SLOW_LIBS := $(CELL_SLOW) $(call sram_view,lib,_slow_1p08V_125C.lib) $(call partition_view,views/$(PARTITIONS)_slow.lib)
 TYP_LIBS := $(CELL_TYP) $(call sram_view,lib,_typ_1p20V_25C.lib) $(call partition_view,views/$(PARTITIONS)_typ.lib)
+PARTITION_CLOCK := $(call partition_view,views/$(PARTITIONS)_slow.clock.tcl)
 FAST_LIBS := $(CELL_FAST) $(call sram_view,lib,_fast_1p32V_m55C.lib) $(call partition_view,views/$(PARTITIONS)_fast.lib)
 
 # RTL of each level; the top reads the partition as a black box
@@ -62,7 +63,7 @@ SYNTH_LIBS := $(CELL_SLOW) $(call sram_view,lib,_slow_1p08V_125C.lib)
 export LEVEL NUM_THREADS BUILD_DIR FLOW_DIR SDC NETLIST TECH_LEF CELL_LEF MACRO_LEFS \
     SLOW_LIBS TYP_LIBS FAST_LIBS RC_TCL RCX_RULES SYNTH_LIBS SYNTH_DONT_USE
 
-STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/scan.tcl
+STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/parasitics.tcl flow/stages/scan.tcl
 # every stage times the design, so the timing views are among its inputs
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS)
 
@@ -100,17 +101,35 @@ route: cts
 	@$(RUN) $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/logs/5_route.log \
 	    "$(BUILD_DIR)/4_cts.odb $(SETTINGS) flow/stages/route.tcl $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/route.tcl
+	@$(call EXTRACT,5_route)
 
 repair: route
 	@$(RUN) $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/logs/5_repair.log \
-	    "$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SETTINGS) flow/stages/repair.tcl flow/scale_spef.py $(STAGE_SCRIPTS)" \
+	    "$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SETTINGS) $(PARTITION_CLOCK) flow/stages/repair.tcl \
+	     flow/scale_spef.py $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/repair.tcl
+	@$(call EXTRACT,5_repair)
+	@$(call REPORT,5_repair)
 
 finish: repair
 	@$(RUN) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/logs/6_final.log \
 	    "$(BUILD_DIR)/5_repair.odb $(SETTINGS) flow/stages/finish.tcl $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/finish.tcl
+	@$(call EXTRACT,6_final)
+	@$(call REPORT,6_final)
 	@$(GDS_MERGE)
+
+# a routed stage's parasitics from the open extractor, as sign-off extracts
+# them (the layout tool's own extractor reads the clock nets' load 8 to 9%
+# low, see tools/README.rst), and its reports and gates timed from them
+EXTRACT = $(RUN) $(BUILD_DIR)/$(1).spef $(BUILD_DIR)/logs/$(1)_extract.log \
+	    "$(BUILD_DIR)/$(1).def flow/stages/extract.tcl flow/stages/parasitics.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(RCX_RULES)" \
+	    env RCX_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" RCX_DEF=$(BUILD_DIR)/$(1).def RCX_RULES=$(RCX_RULES) \
+	        RCX_SPEF=$(BUILD_DIR)/$(1).spef \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_THREADS) flow/stages/extract.tcl
+REPORT = $(RUN) $(BUILD_DIR)/reports/$(1).gates.rpt $(BUILD_DIR)/logs/$(1)_report.log \
+	    "$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).spef $(SETTINGS) flow/stages/report.tcl flow/scale_spef.py $(STAGE_SCRIPTS)" \
+	    env STAGE=$(1) $(LAYOUT) flow/stages/report.tcl
 
 # the final layout's GDS with the cells, memories and partitions merged in
 GDS_MERGE = $(RUN) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/logs/6_final_gds.log \
@@ -130,7 +149,8 @@ views: finish
 	    env VIEW=lef $(LAYOUT) flow/stages/views.tcl
 	@for corner in slow typ fast; do \
 	    $(RUN) $(VIEW_DIR)/$(LEVEL)_$$corner.lib $(BUILD_DIR)/logs/7_views_$$corner.log \
-	        "$(BUILD_DIR)/6_final.odb $(VIEW_DIR)/$(LEVEL).views.sdc flow/stages/views.tcl" \
+	        "$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(VIEW_DIR)/$(LEVEL).views.sdc flow/stages/views.tcl \
+	         flow/stages/parasitics.tcl flow/scale_spef.py" \
 	        env VIEW=$$corner $(LAYOUT) flow/stages/views.tcl || exit 1; \
 	done
 

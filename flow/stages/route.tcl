@@ -62,12 +62,3 @@ detailed_route -output_drc $report_dir/5_route.drc.rpt -bottom_routing_layer $bo
 check_antennas -report_file $report_dir/5_route.antenna.rpt
 
 save_stage 5_route
-
-# the routed wires are timed as extracted, since the global route's estimate
-# of a rerouted clock net read 0.3 ns of hold that extraction did not show;
-# the extractor drops the router's patches, so it runs after the save
-define_process_corner -ext_model_index 0 $env(RCX_RULES)
-extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
-write_spef $build_dir/5_route.spef
-report_stage 5_route
-report_gates 5_route $report_dir/5_route.drc.rpt

@@ -2,6 +2,7 @@ set build_dir $env(BUILD_DIR)
 set level $env(LEVEL)
 set report_dir $build_dir/reports
 file mkdir $report_dir
+source [file dirname [info script]]/parasitics.tcl
 
 proc read_timing_libraries {} {
     define_corners slow fast
@@ -21,22 +22,50 @@ proc read_constraints {} {
     foreach port $::scan_control_ports {
         unset_case_analysis [get_ports $port]
     }
-    # a scan enable only switches at the shift clock, 40 ns, five clk
-    # periods; the sign-off modes time it there and hold it at 0 in func
-    set_multicycle_path -setup 5 -from [get_ports $::scan_enable_port]
-    set_multicycle_path -hold 4 -from [get_ports $::scan_enable_port]
+    # the scan controls only switch at the shift clock, 40 ns, five clk
+    # periods; the sign-off modes time them there and hold them in func
+    foreach port $::scan_control_ports {
+        set_multicycle_path -setup 5 -from [get_ports $port]
+        set_multicycle_path -hold 4 -from [get_ports $port]
+    }
     # the flow's timer reads long wires faster than sign-off's, which takes
     # their capacitance 12% higher, so its repairs work to a lower slew limit
     if {[info exists ::flow_max_transition]} {
         set_max_transition $::flow_max_transition [current_design]
     }
-    uplevel #0 [list source $::env(RC_TCL)]
+    wire_rc
+}
+
+# a partition's mean clock arrival inside, which its views stage writes
+# beside its timing views
+proc read_partition_clock {} {
+    if {![info exists ::partition_master]} {
+        return
+    }
+    set view [lsearch -inline $::env(SLOW_LIBS) "*/${::partition_master}_slow.lib"]
+    if {$view eq ""} {
+        error "session: no slow view of $::partition_master"
+    }
+    uplevel #0 [list source [file rootname $view].clock.tcl]
 }
 
 proc open_stage {name} {
     read_timing_libraries
     read_db $::build_dir/$name.odb
     read_constraints
+}
+
+# a routed stage timed as sign-off times it: its extraction, read before the
+# SDC and again after it, since an SDC that asks for clock arrivals keeps the
+# wire models that it saw
+proc open_routed {name spef} {
+    set ::clock_tree_built 1
+    read_timing_libraries
+    read_db $::build_dir/$name.odb
+    read_corner_spefs $spef
+    read_constraints
+    set_propagated_clock [all_clocks]
+    read_corner_spefs $spef
 }
 
 proc save_stage {name} {

@@ -53,17 +53,24 @@ if {$view eq "lef"} {
     exit
 }
 
-# one corner in the session, so the model gets that corner's delays alone
+# one corner in the session, so the model gets that corner's delays alone;
+# the extraction is scaled to the corner as sign-off scales it
 set corner_libs [dict create slow $env(SLOW_LIBS) typ $env(TYP_LIBS) fast $env(FAST_LIBS)]
 foreach lib [dict get $corner_libs $view] {
     read_liberty $lib
 }
 read_db $build_dir/6_final.odb
+exec python3 $parasitics_dir/../scale_spef.py $build_dir/6_final.spef $views/6_final.$view.spef \
+    [dict get $corner_capacitance $view]
+read_spef $views/6_final.$view.spef
 set clock_tree_built 1
 read_sdc $views/$level.views.sdc
 set_propagated_clock [all_clocks]
-source $env(RC_TCL)
-
-define_process_corner -ext_model_index 0 $env(RCX_RULES)
-extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
+read_spef $views/6_final.$view.spef
 write_timing_model -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
+
+# the mean clock arrival at the registers, which the port budgets count from
+set handle [open $views/${level}_$view.clock.tcl w]
+puts $handle "# written by the views stage from the routed layout"
+puts $handle [format "dict set partition_clock_arrival %s %.4f" $view [mean_clock_arrival clk]]
+close $handle

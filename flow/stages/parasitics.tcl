@@ -1,10 +1,13 @@
-# the platform's RC script writes a tenth of the technology LEF's via
-# resistances into the database, and the extractor reads them from there;
-# sign-off puts the LEF's values back before it extracts (ECO chapter,
-# release 1.2)
-set eco_timing_dir [file dirname [file normalize [info script]]]
+# wire parasitics as sign-off takes them
+set parasitics_dir [file dirname [file normalize [info script]]]
 
-proc eco_kit_via_resistances {} {
+# via resistances from the technology LEF
+# The platform's RC script writes a tenth of the technology LEF's cut
+# resistances into the database (2 ohm for Via1 to Via4 against 20), and the
+# extractor reads them from there. On the clock trunks of release 1.1 that
+# put a stage at 971 ohm where sign-off read 2,449, and the flow's timer saw
+# the clock up to 0.24 ns early (run corr-1).
+proc kit_via_resistances {} {
     set handle [open $::env(TECH_LEF)]
     set text [read $handle]
     close $handle
@@ -25,55 +28,53 @@ proc eco_kit_via_resistances {} {
         }
     }
     if {![dict size $values]} {
-        error "eco timing: no cut resistance in $::env(TECH_LEF)"
+        error "parasitics: no cut resistance in $::env(TECH_LEF)"
     }
     set tech [[ord::get_db] getTech]
-    set changed {}
     dict for {name ohms} $values {
         set cut [$tech findLayer $name]
         if {$cut eq "NULL"} {
-            error "eco timing: the database has no layer $name"
+            error "parasitics: the database has no layer $name"
         }
-        set before [$cut getResistance]
         $cut setResistance $ohms
-        lappend changed "$name $before->$ohms"
     }
-    puts "eco timing: cut resistances of the technology LEF restored: [join $changed {, }]"
+    return $values
 }
 
-# the wire estimates of the nets that a stage changes take the same values;
+# the estimates of unrouted and globally routed wires take the same values;
 # set_layer_rc takes the library's resistance unit and writes ohms into the
 # database, which is read back to be sure of the unit
-proc eco_kit_via_estimates {} {
+proc kit_via_estimates {} {
     set tech [[ord::get_db] getTech]
     foreach layer [$tech getLayers] {
         if {[$layer getType] ne "CUT" || [$layer getName] eq "Cont"} continue
         set ohms [$layer getResistance]
         set_layer_rc -via [$layer getName] -resistance [expr {$ohms / 1000.0}]
         if {abs([$layer getResistance] - $ohms) > 1e-6 * $ohms} {
-            error "eco timing: set_layer_rc gave [$layer getName] [$layer getResistance] ohm for $ohms"
+            error "parasitics: set_layer_rc gave [$layer getName] [$layer getResistance] ohm for $ohms"
         }
     }
 }
 
-proc eco_timing_parasitics {spef} {
-    eco_kit_via_resistances
-    define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    eco_read_corner_spefs $spef
+# the platform's layer figures, then the LEF's vias in the database and in
+# the estimates
+proc wire_rc {} {
+    uplevel #0 [list source $::env(RC_TCL)]
+    kit_via_resistances
+    kit_via_estimates
 }
 
 # sign-off takes capacitance 12% high at the slow corner and 12% low at the
 # fast one, and resistance as extracted
-set eco_corner_capacitance {slow 1.12 fast 0.88}
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 
-proc eco_read_corner_spefs {spef {base ""}} {
+proc read_corner_spefs {spef {base ""}} {
     if {$base eq ""} {
         set base [file rootname $spef]
     }
-    foreach {corner factor} $::eco_corner_capacitance {
-        exec python3 $::eco_timing_dir/../scale_spef.py $spef $base.$corner.spef $factor
+    foreach corner {slow fast} {
+        set factor [dict get $::corner_capacitance $corner]
+        exec python3 $::parasitics_dir/../scale_spef.py $spef $base.$corner.spef $factor
         read_spef -corner $corner $base.$corner.spef
     }
 }
