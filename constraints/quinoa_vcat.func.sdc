@@ -18,28 +18,43 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set pclk_outside [at_mean_arrival pclk]
+
+# port budgets count from the mean clock arrival at the registers, as plain
+# times: the slow corner's mean for the latest times and the fast corner's
+# for the earliest, so that a session with both corners loaded (the flow
+# names them slow and fast) gives every port the times that a session with
+# one corner gives it; an input arrives its delay after the mean, and an
+# output is captured the period less its delay after it
+proc budget_mean {clock side} {
+    if {[catch {mean_clock_arrival $clock} mean]} {
+        set mean [mean_clock_arrival $clock [dict get {max slow min fast} $side]]
+    }
+    return $mean
+}
+set clk_late [budget_mean clk max]
+set clk_early [budget_mean clk min]
+set pclk_late [budget_mean pclk max]
+set pclk_early [budget_mean pclk min]
 
 # ingress from the low-order pointer processor
 set ingress [get_ports {ing0_* ing1_* ing2_* ing3_*}]
-set_input_delay {*}$clk_outside -max 3.6 $ingress
-set_input_delay {*}$clk_outside -min 0.0 $ingress
+set_input_delay -clock clk -max [expr {3.6 + $clk_late}] $ingress
+set_input_delay -clock clk -min [expr {0.0 + $clk_early}] $ingress
 
 # egress to the GFP decapsulator
 set egress [get_ports {egr_data[*] egr_group[*] egr_valid}]
-set_output_delay {*}$clk_outside -max 4.0 $egress
-set_output_delay {*}$clk_outside -min 0.0 $egress
-set_input_delay {*}$clk_outside -max 4.0 [get_ports egr_ready]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports egr_ready]
+set_output_delay -clock clk -max [expr {4.0 - $clk_late}] $egress
+set_output_delay -clock clk -min [expr {0.0 - $clk_early}] $egress
+set_input_delay -clock clk -max [expr {4.0 + $clk_late}] [get_ports egr_ready]
+set_input_delay -clock clk -min [expr {0.0 + $clk_early}] [get_ports egr_ready]
 
 # apb
 set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set_input_delay {*}$pclk_outside -max 9.0 $apb_inputs
-set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs
+set_input_delay -clock pclk -max [expr {9.0 + $pclk_late}] $apb_inputs
+set_input_delay -clock pclk -min [expr {0.0 + $pclk_early}] $apb_inputs
 set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
-set_output_delay {*}$pclk_outside -max 9.0 $apb_outputs
-set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
+set_output_delay -clock pclk -max [expr {9.0 - $pclk_late}] $apb_outputs
+set_output_delay -clock pclk -min [expr {0.0 - $pclk_early}] $apb_outputs
 
 # scan chains, 30% of the chain's clock; chain 23 holds the pclk flops
 set clk_scan_in {}
@@ -50,27 +65,27 @@ for {set chain 0} {$chain < 23} {incr chain} {
 }
 set clk_scan_in [get_ports $clk_scan_in]
 set clk_scan_out [get_ports $clk_scan_out]
-set_input_delay {*}$clk_outside -max 2.4 $clk_scan_in
-set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
-set_output_delay {*}$clk_outside -max 2.4 $clk_scan_out
-set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
-set_input_delay {*}$pclk_outside -max 6.0 [get_ports {scan_in[23]}]
-set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[23]}]
-set_output_delay {*}$pclk_outside -max 6.0 [get_ports {scan_out[23]}]
-set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[23]}]
+set_input_delay -clock clk -max [expr {2.4 + $clk_late}] $clk_scan_in
+set_input_delay -clock clk -min [expr {0.0 + $clk_early}] $clk_scan_in
+set_output_delay -clock clk -max [expr {2.4 - $clk_late}] $clk_scan_out
+set_output_delay -clock clk -min [expr {0.0 - $clk_early}] $clk_scan_out
+set_input_delay -clock pclk -max [expr {6.0 + $pclk_late}] [get_ports {scan_in[23]}]
+set_input_delay -clock pclk -min [expr {0.0 + $pclk_early}] [get_ports {scan_in[23]}]
+set_output_delay -clock pclk -max [expr {6.0 - $pclk_late}] [get_ports {scan_out[23]}]
+set_output_delay -clock pclk -min [expr {0.0 - $pclk_early}] [get_ports {scan_out[23]}]
 
 # scan controls
 # The flow lifts the case analysis on scan_en so that shift paths get hold
 # repair, and every scan enable pin is then timed from this budget.
 set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$clk_outside -max 2.4 $scan_controls
-set_input_delay {*}$clk_outside -min 0.0 $scan_controls
+set_input_delay -clock clk -max [expr {2.4 + $clk_late}] $scan_controls
+set_input_delay -clock clk -min [expr {0.0 + $clk_early}] $scan_controls
 
 # resets
-set_input_delay {*}$clk_outside -max 2.4 [get_ports rst_n]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside -max 6.0 [get_ports presetn]
-set_input_delay {*}$pclk_outside -min 0.0 [get_ports presetn]
+set_input_delay -clock clk -max [expr {2.4 + $clk_late}] [get_ports rst_n]
+set_input_delay -clock clk -min [expr {0.0 + $clk_early}] [get_ports rst_n]
+set_input_delay -clock pclk -max [expr {6.0 + $pclk_late}] [get_ports presetn]
+set_input_delay -clock pclk -min [expr {0.0 + $pclk_early}] [get_ports presetn]
 # rst_n and presetn are asserted asynchronously and each meets a reset
 # synchronizer first, so the pin only needs its wire bounded to one clk period.
 # The bound counts from the clock edge with the port budget inside it, which

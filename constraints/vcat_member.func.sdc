@@ -1,5 +1,18 @@
 source /opt/signoff/sdc.tcl
 
+# port budgets count from the mean clock arrival at the registers, as plain
+# times: the slow corner's mean for the latest times and the fast corner's
+# for the earliest, so that a session with both corners loaded (the flow
+# names them slow and fast) gives every port the times that a session with
+# one corner gives it; an input arrives its delay after the mean, and an
+# output is captured the period less its delay after it
+proc budget_mean {clock side} {
+    if {[catch {mean_clock_arrival $clock} mean]} {
+        set mean [mean_clock_arrival $clock [dict get {max slow min fast} $side]]
+    }
+    return $mean
+}
+
 set period 8.0
 # every port is registered inside, so the top takes most of the period
 set input_budget [expr {0.775 * $period}]
@@ -28,32 +41,33 @@ set_load 0.010 [all_outputs]
 # with no place for a buffer, so their drivers inside are sized for it
 set_load 0.4 [get_ports wr_*]
 
-set outside [at_mean_arrival clk]
+set clk_late [budget_mean clk max]
+set clk_early [budget_mean clk min]
 
 # ingress
 set ingress [get_ports {ing_data* ing_member* ing_v5 ing_k4 ing_valid}]
-set_input_delay {*}$outside -max $input_budget $ingress
-set_input_delay {*}$outside -min 0.0 $ingress
+set_input_delay -clock clk -max [expr {$input_budget + $clk_late}] $ingress
+set_input_delay -clock clk -min [expr {0.0 + $clk_early}] $ingress
 
 # member words to the write lane
 set writes [get_ports {wr_valid wr_kind wr_group* wr_slot* wr_base* wr_time* wr_data*}]
-set_output_delay {*}$outside -max $output_budget $writes
-set_output_delay {*}$outside -min $output_hold $writes
+set_output_delay -clock clk -max [expr {$output_budget - $clk_late}] $writes
+set_output_delay -clock clk -min [expr {$output_hold - $clk_early}] $writes
 
 # register access
 set requests [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
-set_input_delay {*}$outside -max $input_budget $requests
-set_input_delay {*}$outside -min 0.0 $requests
+set_input_delay -clock clk -max [expr {$input_budget + $clk_late}] $requests
+set_input_delay -clock clk -min [expr {0.0 + $clk_early}] $requests
 set responses [get_ports {cfg_rdata* cfg_ack cfg_alarm}]
-set_output_delay {*}$outside -max $output_budget $responses
-set_output_delay {*}$outside -min $output_hold $responses
+set_output_delay -clock clk -max [expr {$output_budget - $clk_late}] $responses
+set_output_delay -clock clk -min [expr {$output_hold - $clk_early}] $responses
 
 # scan
 set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$outside -max $input_budget $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min $output_hold [get_ports scan_out*]
+set_input_delay -clock clk -max [expr {$input_budget + $clk_late}] $scan_inputs
+set_input_delay -clock clk -min [expr {0.0 + $clk_early}] $scan_inputs
+set_output_delay -clock clk -max [expr {$output_budget - $clk_late}] [get_ports scan_out*]
+set_output_delay -clock clk -min [expr {$output_hold - $clk_early}] [get_ports scan_out*]
 
 # reset
 # rst_n passes through u_reset_sync before it reaches any register, so it
