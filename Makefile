@@ -94,7 +94,8 @@ place: floorplan
 
 cts: place
 	@$(RUN) $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/logs/4_cts.log \
-	    "$(BUILD_DIR)/3_place.odb $(SETTINGS) flow/stages/cts.tcl $(STAGE_SCRIPTS)" \
+	    "$(BUILD_DIR)/3_place.odb $(SETTINGS) $(PARTITION_CLOCK) $(FLOW_DIR)/clock.tcl flow/stages/clock.tcl \
+	     flow/stages/cts.tcl $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/cts.tcl
 
 route: cts
@@ -105,7 +106,7 @@ route: cts
 
 repair: route
 	@$(RUN) $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/logs/5_repair.log \
-	    "$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SETTINGS) $(PARTITION_CLOCK) flow/stages/repair.tcl \
+	    "$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SETTINGS) $(PARTITION_CLOCK) flow/stages/repair.tcl flow/stages/clock.tcl \
 	     flow/scale_spef.py $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/repair.tcl
 	@$(call EXTRACT,5_repair)
@@ -128,7 +129,8 @@ EXTRACT = $(RUN) $(BUILD_DIR)/$(1).spef $(BUILD_DIR)/logs/$(1)_extract.log \
 	        RCX_SPEF=$(BUILD_DIR)/$(1).spef \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_THREADS) flow/stages/extract.tcl
 REPORT = $(RUN) $(BUILD_DIR)/reports/$(1).gates.rpt $(BUILD_DIR)/logs/$(1)_report.log \
-	    "$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).spef $(SETTINGS) flow/stages/report.tcl flow/scale_spef.py $(STAGE_SCRIPTS)" \
+	    "$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).spef $(SETTINGS) $(PARTITION_CLOCK) flow/stages/report.tcl flow/stages/clock.tcl \
+	     flow/scale_spef.py $(STAGE_SCRIPTS)" \
 	    env STAGE=$(1) $(LAYOUT) flow/stages/report.tcl
 
 # the final layout's GDS with the cells, memories and partitions merged in

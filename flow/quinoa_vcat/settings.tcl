@@ -86,7 +86,26 @@ set max_wire_length 800
 # a nand4_1 on 0.11 pF read 1.95 ns of slew at sign-off and missed setup
 set flow_max_transition 2.0
 
-# clock tree
+# clock tree: trunk and taps (floorplan chapter, clock structure)
+set clock_root_buffer sg13g2_buf_16
+set clock_trunk_buffer sg13g2_buf_16
+set clock_memory_buffer sg13g2_buf_8
+set clock_trunk_layers Metal3:Metal5
+set clock_repeater_distance 1300.0
+set clock_root_offset 15.0
+set clock_partition_offset 20.0
+set clock_memory_tap_offset 20.0
+set clock_hub_taps 16
+set clock_other_ports {pclk}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_gate_clock_pin CLK
+set clock_macro_pins {A_CLK clk}
+set clock_delay_cells {{sg13g2_dlygate4sd1_1 0.22} {sg13g2_buf_4 0.13}}
+set clock_pad_tolerance 0.04
+set clock_pad_rounds 8
+set clock_memory_lead 0.2
+
+# clock tree: leaves
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8

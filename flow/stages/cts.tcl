@@ -1,16 +1,48 @@
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/clock.tcl
 
 open_stage 3_place
 set_dont_use $dont_use_cells
+read_partition_clock
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# the level's trunk and taps, then the tool's tree below each tap and
+# below every clock gate, on the other clocks as they stand
+source $env(FLOW_DIR)/clock.tcl
+detailed_placement
+create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]
+foreach net $clock_trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# the trees behind the clock gates first, so that the trees of the taps
+# see the time behind each gate and balance it against their registers
+set block [ord::get_db_block]
+set tap_nets [lmap {tap entry} $clock_taps {
+    if {[string match memory* $tap] || [llength [lindex $entry 1]] <= 1} continue
+    lindex $entry 0
+}]
+foreach port $clock_other_ports {
+    lappend tap_nets [[$block findBTerm $port] getNet]
+}
+set gate_nets [clock_gate_nets $tap_nets]
+clock_tree_synthesis -clk_nets [lmap net $gate_nets { $net getName }] -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
 report_cts -out_file $report_dir/4_cts.tree.rpt
 
 # port budgets now count from the tree's mean arrival
 set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the taps padded to one arrival
+file delete $report_dir/4_cts.taps.rpt
+clock_report $report_dir/4_cts.taps.rpt "tap arrivals at slow, ns, as built"
+clock_pad_taps $clock_pad_tolerance $clock_pad_rounds
+clock_report $report_dir/4_cts.taps.rpt "tap arrivals at slow, ns, padded"
+detailed_placement
 
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length

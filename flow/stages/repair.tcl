@@ -1,4 +1,5 @@
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/clock.tcl
 
 # the routed layout is repaired once more against its own extraction, made
 # as sign-off makes it; only the nets that change are routed again
@@ -33,6 +34,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# the clock's taps padded again from the extraction, since the routed trunk
+# and leaves moved the eastern taps up to 0.37 ns later than the tree
+# stage's estimate (run lead-d)
+clock_find_taps
+if {[dict size $clock_taps]} {
+    clock_pad_routed $clock_pad_tolerance
+}
 # slew and load keep a margin beyond the capacitance above
 repair_design -max_wire_length $max_wire_length -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $setup_margin_routed
