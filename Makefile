@@ -68,7 +68,7 @@ STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/parasitics.tcl flow/stages/
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS)
 
 .PHONY: all synth floorplan place cts route repair finish views images eco gate equivalence early test model \
-    signoff handoff check_floorplan ci xcheck scan-shift doc-images clean versions record
+    signoff handoff check_floorplan ci xcheck scan-shift doc-images clean versions record port-loads
 
 all: repair
 
@@ -210,15 +210,26 @@ test:
 model:
 	$(MAKE) -C model
 
-# SIGNOFF_FLAGS=--release for a release
+# SIGNOFF_FLAGS=--release for a release; every step runs, and the target
+# fails at the end if any of them failed
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := flat-timing xcheck scan-shift clock-tree correlate-levels channels
+.PHONY: own-checks correlate-levels
 signoff:
-	$(MAKE) LEVEL=vcat_member views images check_floorplan gate equivalence
-	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate equivalence
-	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) flat-timing xcheck scan-shift
-	$(MAKE) handoff
+	@status=0; \
+	$(MAKE) LEVEL=vcat_member views images check_floorplan gate equivalence || status=1; \
+	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate equivalence || status=1; \
+	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+correlate-levels:
+	$(MAKE) LEVEL=vcat_member correlate
+	$(MAKE) LEVEL=quinoa_vcat correlate
 
 # what every landing runs: the sources against their limits, then each level
 # at full size through detailed routing with its gate, floorplan, constraint
@@ -256,6 +267,12 @@ scan-shift:
 	    BUILD_ROOT=$(BUILD_ROOT) PARTITION_DIR=$(PARTITION_DIR) PDK_ROOT=$(PDK_ROOT) \
 	    python3 scripts/scan_shift/run.py
 
+# the partition's write bus loads in its constraints, from the routed top's
+# extraction; the partition is then built again with them
+port-loads:
+	python3 scripts/port_loads/port_loads.py $(BUILD_ROOT)/quinoa_vcat/6_final.spef vcat_member 'wr_.*' \
+	    constraints/vcat_member.func.sdc constraints/vcat_member.shift.sdc
+
 # runs/signoff.csv from the sign-off reports of both levels
 RECORD_CONFIGS := vcat_member quinoa_vcat
 record:
@@ -269,4 +286,7 @@ clean:
 	rm -rf $(BUILD_DIR) $(BUILD_ROOT)/signoff_early_$(LEVEL)
 
 include scripts/flat_timing/flat_timing.mk
+include scripts/clock_tree/clock_tree.mk
+include scripts/correlation/correlation.mk
+include scripts/channels/channels.mk
 include scripts/handoff/handoff.mk

@@ -1,124 +1,169 @@
-# one routed top timed in one of the set-ups of the ECO chapter's
-# correlation (CORR_VIEW flow, nominal, extracted, rcx, spef or signoff)
-source [file dirname [info script]]/../stages/session.tcl
-source [file dirname [info script]]/timing.tcl
-
 set corr_view $env(CORR_VIEW)
-set out [open $env(CORR_OUT) w]
 
-if {$corr_view eq "signoff"} {
-    read_timing_libraries
+# the flow's timer: its routed database, its own extraction scaled to both
+# corners, the level's constraints with the flow's additions
+if {$corr_view eq "flow"} {
+    source [file dirname [info script]]/../../flow/stages/session.tcl
+    open_routed $env(CORR_STAGE) $env(CORR_SPEF)
+    set corners {slow fast}
+    set scenes {slow fast}
+} elseif {$corr_view eq "signoff"} {
+    # sign-off's timer: one corner, its layout and extraction, the committed
+    # constraints sourced from the project's root with the clock tree taken
+    # as built, the extraction read again after them
+    foreach lib $env(CORR_LIBS) {
+        read_liberty $lib
+    }
     read_db $env(CORR_DB)
-    read_spef -corner slow $env(CORR_SPEF)
-    read_spef -corner fast $env(CORR_FAST_SPEF)
-    set clock_tree_built 1
-    read_sdc $env(SDC)
+
+    proc read_signoff_spef {} {
+        set handle [open $::env(CORR_SPEF)]
+        set divider /
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\*DIVIDER\s+(\S+)} $line -> divider]} break
+        }
+        close $handle
+        sta::set_path_divider $divider
+        read_spef $::env(CORR_SPEF)
+        sta::set_path_divider /
+    }
+    read_signoff_spef
+
+    set ::clock_tree_built 1
+    foreach {name value} [list SIGNOFF_MODE $env(CORR_MODE) SIGNOFF_CORNER $env(CORR_SIGNOFF_CORNER) SIGNOFF_ROLE $env(CORR_CORNER)] {
+        set ::$name $value
+        set ::env($name) $value
+    }
+    foreach sdc $env(CORR_SDC) {
+        source $sdc
+    }
     foreach clock [all_clocks] {
         if {![$clock is_virtual]} {
             set_propagated_clock $clock
         }
     }
-    read_spef -corner slow $env(CORR_SPEF)
-    read_spef -corner fast $env(CORR_FAST_SPEF)
+    set_operating_conditions -analysis_type on_chip_variation
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
+    read_signoff_spef
+    set corners [list $env(CORR_CORNER)]
+    set scenes {{}}
 } else {
-    # the repair set-up of releases 1.0 and 1.1 reads the SPEF after the SDC,
-    # that of release 1.2 before it, as sign-off does
-    set clock_tree_built 1
-    read_timing_libraries
-    read_db $env(CORR_DB)
-    if {$corr_view eq "rcx"} {
-        eco_read_corner_spefs $env(CORR_SPEF) $build_dir/corr_rcx
-    }
-    read_constraints
-    set_propagated_clock [all_clocks]
-    switch $corr_view {
-        flow {
-            foreach {corner factor} [list slow [expr {1 + $routed_capacitance_spread}] fast [expr {1 - $routed_capacitance_spread}]] {
-                exec python3 [file dirname [info script]]/../scale_spef.py \
-                    $env(CORR_SPEF) $build_dir/corr_$corner.spef $factor
-                read_spef -corner $corner $build_dir/corr_$corner.spef
-            }
-        }
-        nominal {
-            foreach corner {slow fast} {
-                read_spef -corner $corner $env(CORR_SPEF)
-            }
-        }
-        spef {
-            read_spef -corner slow $env(CORR_SPEF)
-            read_spef -corner fast $env(CORR_FAST_SPEF)
-        }
-        extracted {
-            eco_timing_parasitics $build_dir/corr_extracted.spef
-        }
-        rcx {
-            eco_kit_via_resistances
-            eco_read_corner_spefs $env(CORR_SPEF) $build_dir/corr_rcx
-        }
-        default {
-            error "correlate: unknown view $corr_view"
-        }
-    }
-    source [file dirname [info script]]/settle.tcl
+    error "correlate: unknown view $corr_view"
 }
 
-proc pin_named {name} {
-    set pattern [string map {[ \\[ ] \\]} $name]
-    set pins [get_pins -quiet $pattern]
-    if {![llength $pins]} {
-        set pins [get_ports -quiet $pattern]
-    }
-    if {![llength $pins]} {
-        error "correlate: no pin $name"
-    }
-    return $pins
-}
-
+set out [open $env(CORR_OUT) w]
 puts $out "view\t$corr_view"
-puts $out "worst\tsetup\t[format %.4f [worst_slack -max -corner slow]]"
-puts $out "worst\thold\t[format %.4f [worst_slack -min -corner fast]]"
 
-set handle [open $env(CORR_ENDS)]
-foreach line [split [string trim [read $handle]] \n] {
-    lassign $line check name
-    if {$name eq ""} continue
-    set side [expr {$check eq "hold" ? "min" : "max"}]
-    set corner [expr {$check eq "hold" ? "fast" : "slow"}]
-    set path_end [find_timing_paths -to [pin_named $name] -path_delay $side -corner $corner]
-    if {$path_end eq ""} {
-        error "correlate: no $check path to $name"
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
+# a session with one corner takes no corner option
+proc corner_option {option scene} {
+    expr {$scene eq "" ? {} : [list $option $scene]}
+}
+
+# cells of the layout
+# fillers are left out, since they are renamed where a cell is resized
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    puts $out "cell\t[plain [$inst getName]]\t[$master getName]"
+}
+
+# worst slack of every endpoint
+# slow is timed for setup, fast for hold; an endpoint that several clocks
+# reach keeps its worst slack
+foreach corner $corners scene $scenes {
+    set side [dict get {slow max fast min} $corner]
+    set check [dict get {slow setup fast hold} $corner]
+    set worst [dict create]
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 \
+                          {*}[corner_option -corner $scene]] {
+        set role [$path_end check_role]
+        if {$role ni [list $check "output $check"]} continue
+        set pin [$path_end pin]
+        set kind [expr {[$pin is_top_level_port] ? "output_$check" : $check}]
+        set name [plain [get_full_name $pin]]
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {![dict exists $worst $kind $name] || $slack < [lindex [dict get $worst $kind $name] 0]} {
+            dict set worst $kind $name [list $slack [plain [get_full_name [get_property $path_end startpoint]]]]
+        }
     }
-    set start [get_full_name [$path_end startpoint]]
-    puts $out [format "end\t%s\t%s\t%.4f\t%s" $check $name [sta::time_sta_ui [$path_end slack]] $start]
+    if {![dict size $worst]} {
+        error "correlate: no $check path at $corner"
+    }
+    dict for {kind ends} $worst {
+        dict for {name entry} $ends {
+            puts $out [format "slack\t%s\t%s\t%.4f\t%s" $kind $name {*}$entry]
+        }
+    }
+}
+
+# clock arrival at every register, memory and partition clock pin
+# the rising edge of the clock at the pin, late at slow and early at fast
+foreach corner $corners scene $scenes {
+    set side [dict get {slow late fast early} $corner]
+    foreach pin [all_registers -clock_pins] {
+        sta::redirect_string_begin
+        report_arrival {*}[corner_option -scene $scene] -digits 6 $pin
+        set text [sta::redirect_string_end]
+        set arrival ""
+        foreach line [split $text \n] {
+            if {![regexp {^\((\S+) \^\) r (\S+):(\S+)} $line -> clock early late]} continue
+            set time [expr {$side eq "late" ? $late : $early}]
+            if {![string is double -strict $time]} continue
+            if {$arrival eq "" || ($side eq "late" ? $time > $arrival : $time < $arrival)} {
+                set arrival $time
+            }
+        }
+        if {$arrival eq ""} continue
+        set master [get_property [$pin instance] ref_name]
+        if {[string match sg13g2_* $master]} {
+            set kind register
+        } elseif {[string match RM_* $master]} {
+            set kind memory
+        } else {
+            set kind partition
+        }
+        puts $out [format "clock\t%s\t%s\t%s\t%.4f" $side [plain [get_full_name $pin]] $kind $arrival]
+    }
+}
+
+# reference register of each output budget, as the timer holds it
+set sdc_copy [file rootname $env(CORR_OUT)].sdc
+write_sdc -no_timestamp $sdc_copy
+set handle [open $sdc_copy]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^set_output_delay .* -max .*-reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} $line -> pin port]} {
+        puts $out "reference\t[plain $port]\t[plain $pin]"
+    }
 }
 close $handle
+close $out
 
-# clock arrival, latest rising edge at the slow corner, at every register and
-# macro clock pin
-foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    set inst [$pin instance]
-    set master [get_property $inst ref_name]
-    set kind [expr {[string match sg13g2_* $master] ? "register" : "macro"}]
-    puts $out [format "clock\t%s\t%s\t%s\t%.4f" $kind [get_full_name $pin] $master $arrival]
-}
-
-# the launch clock path of each detail pin, stage by stage
-if {[info exists env(CORR_DETAIL)]} {
-    foreach name $env(CORR_DETAIL) {
-        set path_end [find_timing_paths -from [pin_named $name] -path_delay max -corner slow]
-        if {$path_end eq ""} {
-            error "correlate: no path from $name"
-        }
-        with_output_to_variable text {
-            report_checks -from [pin_named $name] -path_delay max -corner slow \
+# full paths to the pins named in CORR_DETAIL, for a look at a difference
+if {[info exists env(CORR_DETAIL)] && $env(CORR_DETAIL) ne ""} {
+    set detail [open [file rootname $env(CORR_OUT)].detail.rpt w]
+    foreach corner $corners scene $scenes {
+        set side [dict get {slow max fast min} $corner]
+        foreach name $env(CORR_DETAIL) {
+            set pins {}
+            foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+                if {![llength $pins]} {
+                    set pins [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]]
+                }
+            }
+            if {![llength $pins]} {
+                error "correlate: no pin $name"
+            }
+            sta::redirect_string_begin
+            report_checks -to $pins -path_delay $side {*}[corner_option -corner $scene] \
                 -format full_clock_expanded -fields {slew cap} -digits 4
-        }
-        foreach line [split $text \n] {
-            puts $out "stage\t$name\t$line"
+            puts $detail [sta::redirect_string_end]
         }
     }
+    close $detail
 }
-close $out
-puts "correlate: $corr_view written to $env(CORR_OUT)"
+puts "correlate: $corr_view view of [join $corners { and }] written to $env(CORR_OUT)"

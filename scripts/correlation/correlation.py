@@ -1,199 +1,187 @@
-"""Compares the layout flow's timer with sign-off's on one routed top.
-
-usage: correlation.py DIR VIEW...
-
-DIR holds one table per view from correlate.tcl (VIEW.tsv), the endpoints
-timed (ends.txt) and sign-off's own timing facts of the same layout
-(signoff_sta.tsv). Writes DIR/correlation.rst: the setup slack of each
-endpoint in every view and in sign-off's run, and the largest clock arrival
-difference from the 'signoff' view at any memory or partition and at any
-register; exits 1 when a table is missing, holds no rows or a pin is missing
-from one of them.
-"""
+"""Record of the flow's timer against sign-off's on one level, from the tables of correlate.tcl."""
+import argparse
+import math
 import os
 import sys
+import textwrap
+
+SLACK_KINDS = ("setup", "hold", "output_setup", "output_hold")
+CLOCK_SIDES = ("late", "early")
+WORST_COUNT = {"setup": 20, "hold": 20, "output_setup": 5, "output_hold": 5}
+TITLES = {
+    "setup": "Setup endpoints, slow corner",
+    "hold": "Hold endpoints, fast corner",
+    "output_setup": "Output ports, setup at the slow corner",
+    "output_hold": "Output ports, hold at the fast corner",
+    "late": "Clock arrival, late at the slow corner",
+    "early": "Clock arrival, early at the fast corner",
+}
 
 
 def fail(message):
     sys.exit(f"correlation: {message}")
 
 
-def read_view(path):
+def read_table(path, view):
     if not os.path.isfile(path):
         fail(f"no table {path}")
-    ends, clocks, worst = {}, {}, {}
-    for number, line in enumerate(open(path), 1):
+    table = {"view": None, "cells": {}, "reference": {},
+             "slack": {kind: {} for kind in SLACK_KINDS},
+             "clock": {side: {} for side in CLOCK_SIDES}}
+    with open(path) as handle:
+        lines = handle.readlines()
+    if not lines:
+        fail(f"{path}: no rows")
+    for number, line in enumerate(lines, 1):
         fields = line.rstrip("\n").split("\t")
-        kind = fields[0]
-        if kind == "end" and len(fields) == 5:
-            ends[(fields[1], fields[2])] = float(fields[3])
-        elif kind == "clock" and len(fields) == 5:
-            clocks[fields[2]] = (fields[1], fields[3], float(fields[4]))
-        elif kind == "worst" and len(fields) == 3:
-            worst[fields[1]] = float(fields[2])
-        elif kind in ("view", "stage"):
-            continue
-        else:
+        try:
+            if fields[0] == "view" and len(fields) == 2:
+                table["view"] = fields[1]
+            elif fields[0] == "cell" and len(fields) == 3:
+                table["cells"][fields[1]] = fields[2]
+            elif fields[0] == "slack" and len(fields) == 5 and fields[1] in SLACK_KINDS:
+                table["slack"][fields[1]][fields[2]] = (float(fields[3]), fields[4])
+            elif fields[0] == "clock" and len(fields) == 5 and fields[1] in CLOCK_SIDES:
+                table["clock"][fields[1]][fields[2]] = (fields[3], float(fields[4]))
+            elif fields[0] == "reference" and len(fields) == 3:
+                table["reference"][fields[1]] = fields[2]
+            else:
+                raise ValueError
+            if fields[0] in ("slack", "clock") and not math.isfinite(float(fields[3 if fields[0] == "slack" else 4])):
+                raise ValueError
+        except ValueError:
             fail(f"{path}:{number}: unparsed line")
-    if not ends or not clocks or "setup" not in worst:
-        fail(f"{path}: no endpoints, clock arrivals or worst slack")
-    return ends, clocks, worst
+    if table["view"] != view:
+        fail(f"{path}: not a table of the {view} view")
+    if not table["cells"]:
+        fail(f"{path}: no cells")
+    return table
 
 
-def read_stages(path):
-    """The launch clock path of the first detail pin: (point, cap, slew, delay, time) a stage."""
-    stages, started = [], False
-    for line in open(path):
-        fields = line.rstrip("\n").split("\t")
-        if fields[0] != "stage" or len(fields) < 3:
-            continue
-        text = fields[2]
-        if "clock source latency" in text:
-            if started:
-                break
-            started = True
-            continue
-        if not started:
-            continue
-        parts = text.split()
-        numbers = []
-        for part in parts:
-            try:
-                numbers.append(float(part))
-            except ValueError:
-                break
-        if "^" in parts and len(numbers) >= 3:
-            point = parts[parts.index("^") + 1]
-            cap = numbers[0] if len(numbers) == 4 else None
-            stages.append((point, cap, numbers[-3], numbers[-2], numbers[-1]))
-            if "CLK" in point.split("/")[-1]:
-                break
-    return stages
+def require(table, path, kinds, sides):
+    for kind in kinds:
+        if not table["slack"][kind]:
+            fail(f"{path}: no {kind} rows")
+    for side in sides:
+        if not table["clock"][side]:
+            fail(f"{path}: no {side} clock rows")
 
 
-def read_signoff(path, side):
-    if not os.path.isfile(path):
-        fail(f"no sign-off table {path}")
-    check = "setup" if side == "max" else "hold"
-    slacks, sinks, worst = {}, {}, None
-    for line in open(path):
-        fields = line.rstrip("\n").split("\t")
-        if fields[0] == "slack" and fields[1] == side and fields[2] in (check, "output " + check):
-            slacks[(check, fields[5])] = float(fields[4])
-        elif fields[0] == "sink":
-            sinks[fields[2]] = float(fields[3])
-        elif fields[0] == "worst" and fields[1] == side:
-            worst = float(fields[2])
-    if not slacks or not sinks or worst is None:
-        fail(f"{path}: no {check} slacks, sink arrivals or worst slack")
-    return slacks, sinks, worst
+def same_layout(flow, signoff, flow_path, signoff_path):
+    differing = sorted(name for name in set(flow["cells"]) | set(signoff["cells"])
+                       if flow["cells"].get(name) != signoff["cells"].get(name))
+    if differing:
+        first = ", ".join(f"{name} ({flow['cells'].get(name, 'none')} against {signoff['cells'].get(name, 'none')})"
+                          for name in differing[:4])
+        fail(f"{flow_path} and {signoff_path} are of different layouts: {len(differing)} cells differ, {first}")
+
+
+def worst(slacks, count):
+    return sorted(slacks, key=lambda name: (slacks[name][0], name))[:count]
+
+
+def table_lines(header, rows):
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(title.ljust(width) for title, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule, ""]
+
+
+def heading(text, mark):
+    return [text, mark * len(text), ""]
 
 
 def main():
-    if len(sys.argv) < 3:
-        fail("usage: correlation.py DIR VIEW...")
-    folder, views = sys.argv[1], sys.argv[2:]
-    ends = [tuple(line.split()) for line in open(os.path.join(folder, "ends.txt")) if line.strip()]
-    tables = {view: read_view(os.path.join(folder, f"{view}.tsv")) for view in views}
-    slacks, sinks, worst = read_signoff(os.path.join(folder, "signoff_sta.tsv"), "max")
-    hold_slacks, _, hold_worst = read_signoff(os.path.join(folder, "signoff_fast_sta.tsv"), "min")
-    slacks.update(hold_slacks)
-    reference = "signoff" if "signoff" in tables else None
+    parser = argparse.ArgumentParser(description="timer correlation record of one level")
+    parser.add_argument("--aim-ps", type=float, default=20.0)
+    parser.add_argument("--aim-fails", type=int, choices=(0, 1), default=1)
+    parser.add_argument("level")
+    parser.add_argument("record")
+    parser.add_argument("flow")
+    parser.add_argument("signoff_slow")
+    parser.add_argument("signoff_fast")
+    arguments = parser.parse_args()
+    if os.path.exists(arguments.record):
+        os.remove(arguments.record)
 
-    lines = [f"Correlation of {os.path.basename(folder)}", ""]
-    for check, title, figure, key in (("setup", "Setup slack (ns) at the slow corner, func mode", worst, "setup"),
-                                      ("hold", "Hold slack (ns) at the fast corner, func mode", hold_worst, "hold")):
-        lines.append(f"{title}, of sign-off's worst endpoints:")
-        lines.append("")
-        header = ["endpoint", "sign-off run"] + views
+    flow = read_table(arguments.flow, "flow")
+    slow = read_table(arguments.signoff_slow, "signoff")
+    fast = read_table(arguments.signoff_fast, "signoff")
+    require(flow, arguments.flow, SLACK_KINDS, CLOCK_SIDES)
+    require(slow, arguments.signoff_slow, ("setup", "output_setup"), ("late",))
+    require(fast, arguments.signoff_fast, ("hold", "output_hold"), ("early",))
+    same_layout(flow, slow, arguments.flow, arguments.signoff_slow)
+    same_layout(flow, fast, arguments.flow, arguments.signoff_fast)
+    signoff = {
+        "slack": {"setup": slow["slack"]["setup"], "output_setup": slow["slack"]["output_setup"],
+                  "hold": fast["slack"]["hold"], "output_hold": fast["slack"]["output_hold"]},
+        "clock": {"late": slow["clock"]["late"], "early": fast["clock"]["early"]},
+        "reference": {"output_setup": slow["reference"], "output_hold": fast["reference"]},
+    }
+    aim = arguments.aim_ps
+
+    # endpoints: the worst of either view, timed in both
+    summary, sections = [], []
+    for kind in SLACK_KINDS:
+        ours, theirs = flow["slack"][kind], signoff["slack"][kind]
+        chosen = set(worst(ours, WORST_COUNT[kind])) | set(worst(theirs, WORST_COUNT[kind]))
+        for name in sorted(chosen):
+            if name not in ours or name not in theirs:
+                fail(f"{kind} endpoint {name} is missing from the {'flow' if name not in ours else 'signoff'} view")
+        ordered = sorted(chosen, key=lambda name: (theirs[name][0], name))
         rows = []
-        for end in [e for e in ends if e[0] == check]:
-            if end not in slacks:
-                fail(f"{end[1]} has no {check} slack in sign-off's table")
-            row = [end[1], f"{slacks[end]:+.3f}"]
-            for view in views:
-                if end not in tables[view][0]:
-                    fail(f"{end[1]} missing from view {view}")
-                row.append(f"{tables[view][0][end]:+.3f}")
+        for name in ordered:
+            difference = (ours[name][0] - theirs[name][0]) * 1000
+            row = [name, f"{ours[name][0]:+.3f}", f"{theirs[name][0]:+.3f}", f"{difference:+.1f}"]
+            if kind.startswith("output"):
+                row += [flow["reference"].get(name, "-"), signoff["reference"][kind].get(name, "-")]
+            else:
+                row += [theirs[name][1]]
             rows.append(row)
-        rows.append([f"worst {check} slack", f"{figure:+.3f}"] + [f"{tables[v][2][key]:+.3f}" for v in views])
-        widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
-        rule = "  ".join("=" * w for w in widths)
-        lines += [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
-        lines += ["  ".join(c.ljust(w) for c, w in zip(r, widths)) for r in rows]
-        lines += [rule, ""]
+        largest = max(ordered, key=lambda name: abs(ours[name][0] - theirs[name][0]))
+        figure = (ours[largest][0] - theirs[largest][0]) * 1000
+        summary.append([TITLES[kind], len(ordered), f"{figure:+.1f}", largest, "met" if abs(figure) <= aim else "missed"])
+        header = ["endpoint", "flow (ns)", "sign-off (ns)", "difference (ps)"]
+        header += ["reference, flow", "reference, sign-off"] if kind.startswith("output") else ["startpoint, sign-off"]
+        sections += heading(TITLES[kind], "-") + table_lines(header, rows)
 
-    largest = {}
-    for view in views:
-        entry = {}
-        for check in ("setup", "hold"):
-            entry[check] = max(abs(tables[view][0][e] - slacks[e]) for e in ends if e[0] == check and "/" in e[1])
-        ports = [abs(tables[view][0][e] - slacks[e]) for e in ends if "/" not in e[1]]
-        entry["ports"] = max(ports) if ports else 0.0
-        for kind in ("macro", "register"):
-            best = (0.0, "")
-            if reference:
-                base = tables[reference][1]
-                for pin, (k, master, arrival) in tables[view][1].items():
-                    if k != kind:
-                        continue
-                    if pin not in base:
-                        fail(f"{pin} missing from the signoff view")
-                    diff = arrival - base[pin][2]
-                    if abs(diff) > abs(best[0]):
-                        best = (diff, pin)
-            entry[kind] = best
-        largest[view] = entry
+    # clock arrival at every clock pin, by kind of cell
+    for side in CLOCK_SIDES:
+        ours, theirs = flow["clock"][side], signoff["clock"][side]
+        for name in sorted(set(ours) ^ set(theirs)):
+            fail(f"clock pin {name} is missing from the {'flow' if name not in ours else 'signoff'} view at {side}")
+        differences = {name: (ours[name][1] - theirs[name][1]) * 1000 for name in ours}
+        for kind in ("register", "memory", "partition"):
+            pins = [name for name in ours if ours[name][0] == kind]
+            if not pins:
+                continue
+            largest = max(pins, key=lambda name: (abs(differences[name]), name))
+            summary.append([f"{TITLES[side]}, {kind} clock pins", len(pins), f"{differences[largest]:+.1f}", largest,
+                            "met" if abs(differences[largest]) <= aim else "missed"])
+        ranked = sorted(ours, key=lambda name: (-abs(differences[name]), name))[:10]
+        rows = [[name, ours[name][0], f"{ours[name][1]:.3f}", f"{theirs[name][1]:.3f}", f"{differences[name]:+.1f}"] for name in ranked]
+        sections += heading(f"{TITLES[side]}, largest differences", "-")
+        sections += table_lines(["clock pin", "cell", "flow (ns)", "sign-off (ns)", "difference (ps)"], rows)
 
-    # the signoff view against sign-off's own register arrivals, which are
-    # given without the SDC's late derate of 5%
-    if reference:
-        view = tables[reference][1]
-        missing = [p for p in sinks if p not in view]
-        if missing:
-            fail(f"{len(missing)} registers of sign-off's table missing from the signoff view, first {missing[0]}")
-        check = max(abs(view[p][2] - 1.05 * a) for p, a in sinks.items())
-        lines.append(f"The signoff view against sign-off's run: largest difference of a register's clock arrival from "
-                     f"sign-off's figure, which is without the late derate, times 1.05: {check * 1000:.1f} ps over {len(sinks)} registers.")
-        lines.append("")
-
-    lines.append("Largest difference from sign-off (ps): slack of the register, memory and partition endpoints and of the output")
-    lines.append("ports against sign-off's run; clock arrival against the signoff view")
-    lines.append("")
-    header = ["view", "setup slack", "hold slack", "port slack", "memory/partition clock pin", "at", "register clock pin", "at"]
-    rows = []
-    for view in views:
-        e = largest[view]
-        rows.append([view, f"{e['setup'] * 1000:.0f}", f"{e['hold'] * 1000:.0f}", f"{e['ports'] * 1000:.0f}", f"{e['macro'][0] * 1000:+.0f}", e["macro"][1] or "-",
-                     f"{e['register'][0] * 1000:+.0f}", e["register"][1] or "-"])
-    widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
-    rule = "  ".join("=" * w for w in widths)
-    lines += [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
-    lines += ["  ".join(c.ljust(w) for c, w in zip(r, widths)) for r in rows]
-    lines += [rule, ""]
-
-    if "flow" in tables and reference:
-        before = read_stages(os.path.join(folder, "flow.tsv"))
-        after = read_stages(os.path.join(folder, "signoff.tsv"))
-        if not before or [b[0] for b in before] != [a[0] for a in after]:
-            fail("the detail pin's clock path differs between the flow and signoff views, or is missing")
-        lines.append(f"Launch clock path of {before[-1][0]}, stage by stage (ns, pF), flow view against signoff view:")
-        lines.append("")
-        header = ["point", "cap flow", "cap signoff", "delay flow", "delay signoff", "arrival flow", "arrival signoff"]
-        rows = []
-        for b, a in zip(before, after):
-            rows.append([b[0], "-" if b[1] is None else f"{b[1]:.4f}", "-" if a[1] is None else f"{a[1]:.4f}",
-                         f"{b[3]:.4f}", f"{a[3]:.4f}", f"{b[4]:.4f}", f"{a[4]:.4f}"])
-        widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
-        rule = "  ".join("=" * w for w in widths)
-        lines += [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
-        lines += ["  ".join(c.ljust(w) for c, w in zip(r, widths)) for r in rows]
-        lines += [rule, ""]
-
-    text = "\n".join(lines)
-    with open(os.path.join(folder, "correlation.rst"), "w") as out:
-        out.write(text)
-    print(text)
+    missed = [row[0] for row in summary if row[4] == "missed"]
+    verdict = "Every item is within the aim." if not missed else f"{len(missed)} of {len(summary)} items miss the aim: {'; '.join(missed)}."
+    title = f"Timer correlation of {arguments.level}"
+    lines = [title, "=" * len(title), ""]
+    lines += textwrap.wrap(
+        f"The flow view (the layout tool on the routed database, with the flow's extraction and constraints) "
+        f"against the signoff view (sign-off's layout, extraction and constraints, one corner a session), func mode, "
+        f"on one layout of {len(flow['cells'])} instances besides the fillers. Endpoints are the worst of either view. "
+        f"A difference is the flow's figure less sign-off's, so a negative slack difference means that the flow is "
+        f"the more pessimistic. The aim is {aim:g} ps. {verdict}", 100) + [""]
+    lines += table_lines(["item", "compared", "largest difference (ps)", "at", "verdict"], summary)
+    lines += sections
+    with open(arguments.record, "w") as out:
+        out.write("\n".join(lines))
+    print("\n".join(table_lines(["item", "compared", "largest difference (ps)", "at", "verdict"], summary)))
+    print(f"correlation: record written to {arguments.record}")
+    if missed and arguments.aim_fails:
+        fail(f"{arguments.level} misses the {aim:g} ps aim in {len(missed)} items")
 
 
 if __name__ == "__main__":
