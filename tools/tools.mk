@@ -28,6 +28,7 @@ SIM_NETLIST_FLAGS = -nospecify
 # a start from random state for the bench's random-start run, SEED filled in per run
 SIM_RANDOM_START = --two-state=random:SEED --two-state-module quinoa_vcat
 
-# sourced by the ECO stages ahead of their repairs
-ECO_REPAIR_HOOK = tools/eco_repair.tcl
-export ECO_REPAIR_HOOK
+# the global router's overflow in the route log: the first group of an
+# overflow line counts gcell edges with more wires than free tracks
+ROUTE_OVERFLOW_LINE = ([0-9]+) (gcell edges )?have more wires than free tracks
+ROUTE_CLEAN_LINE = exceed the adjusted capacity by [0-9]+ tracks; all have free tracks
