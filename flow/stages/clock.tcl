@@ -40,7 +40,7 @@ proc clock_node {name parent x y master} {
         error "clock: no cell $master"
     }
     set inst [odb::dbInst_create $block $cell clk_trunk_$name]
-    set net [odb::dbNet_create $block clk_trunk_$name]
+    set net [odb::dbNet_create $block clknet_trunk_$name]
     $net setSigType CLOCK
     [clock_pin $inst OUTPUT] connect $net
     [clock_pin $inst INPUT] connect $parent
@@ -167,6 +167,14 @@ proc clock_tap_of {iterm} {
         if {[string match clk_trunk_* $name]} {
             set tap [string range $name 10 end]
             return [expr {[dict exists $::clock_taps $tap] ? $tap : ""}]
+        }
+        # a clock pin held by a tie cell, as on a spare flop, reaches no tap
+        set inputs 0
+        foreach pin [$driver getITerms] {
+            incr inputs [$pin isInputSignal]
+        }
+        if {!$inputs} {
+            return ""
         }
         if {[[$driver getMaster] getName] in $::clock_gate_cells} {
             set net [[$driver findITerm $::clock_gate_clock_pin] getNet]

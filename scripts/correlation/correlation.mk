@@ -32,5 +32,6 @@ correlate:
 	    $(LAYOUT) scripts/correlation/correlate.tcl > $(CORR_DIR)/flow.log 2>&1 || { tail -n 5 $(CORR_DIR)/flow.log; exit 1; }
 	@$(call CORR_SIGNOFF,slow,$(CORR_SLOW_CORNER),$(SLOW_LIBS))
 	@$(call CORR_SIGNOFF,fast,$(CORR_FAST_CORNER),$(FAST_LIBS))
-	python3 scripts/correlation/correlation.py --aim-ps $(CORR_AIM_PS) --aim-fails $(CORR_AIM_FAILS) $(LEVEL) \
+	python3 scripts/correlation/correlation.py --aim-ps $(CORR_AIM_PS) --aim-fails $(CORR_AIM_FAILS) \
+	    --flow-only-pin SCE $(LEVEL) \
 	    $(CORR_DIR)/correlation.rst $(CORR_DIR)/flow.tsv $(CORR_DIR)/signoff.slow.tsv $(CORR_DIR)/signoff.fast.tsv

@@ -96,6 +96,8 @@ def main():
     parser = argparse.ArgumentParser(description="timer correlation record of one level")
     parser.add_argument("--aim-ps", type=float, default=20.0)
     parser.add_argument("--aim-fails", type=int, choices=(0, 1), default=1)
+    parser.add_argument("--flow-only-pin", action="append", default=[],
+                        help="a register pin that only the flow times, because it frees the scan controls")
     parser.add_argument("level")
     parser.add_argument("record")
     parser.add_argument("flow")
@@ -125,6 +127,8 @@ def main():
     summary, sections = [], []
     for kind in SLACK_KINDS:
         ours, theirs = flow["slack"][kind], signoff["slack"][kind]
+        ours = {name: value for name, value in ours.items()
+                if name.rsplit("/", 1)[-1] not in arguments.flow_only_pin or name in theirs}
         chosen = set(worst(ours, WORST_COUNT[kind])) | set(worst(theirs, WORST_COUNT[kind]))
         for name in sorted(chosen):
             if name not in ours or name not in theirs:
