@@ -28,6 +28,10 @@ SIM_NETLIST_FLAGS = -nospecify
 # a start from random state for the bench's random-start run, SEED filled in per run
 SIM_RANDOM_START = --two-state=random:SEED --two-state-module quinoa_vcat
 
+# sourced by the flow's stages ahead of their repairs
+REPAIR_HOOK = tools/repair.tcl
+export REPAIR_HOOK
+
 # the global router's overflow in the route log: the first group of an
 # overflow line counts gcell edges with more wires than free tracks
 ROUTE_OVERFLOW_LINE = ([0-9]+) (gcell edges )?have more wires than free tracks
