@@ -63,7 +63,7 @@ SYNTH_LIBS := $(CELL_SLOW) $(call sram_view,lib,_slow_1p08V_125C.lib)
 export LEVEL NUM_THREADS BUILD_DIR FLOW_DIR SDC NETLIST TECH_LEF CELL_LEF MACRO_LEFS \
     SLOW_LIBS TYP_LIBS FAST_LIBS RC_TCL RCX_RULES SYNTH_LIBS SYNTH_DONT_USE
 
-STAGE_SCRIPTS := flow/stages/session.tcl flow/stages/parasitics.tcl flow/stages/scan.tcl
+STAGE_SCRIPTS := $(REPAIR_HOOK) flow/stages/session.tcl flow/stages/parasitics.tcl flow/stages/scan.tcl
 # every stage times the design, so the timing views are among its inputs
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS)
 

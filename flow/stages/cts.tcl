@@ -3,6 +3,7 @@ source [file dirname [info script]]/clock.tcl
 
 open_stage 3_place
 set_dont_use $dont_use_cells
+repair_settings
 read_partition_clock
 
 # the level's trunk and taps, then the tool's tree below each tap and

@@ -5,6 +5,7 @@ source [file dirname [info script]]/clock.tcl
 # as sign-off makes it; only the nets that change are routed again
 open_routed 5_route $build_dir/5_route.spef
 set_dont_use $dont_use_cells
+repair_settings
 report_stage 5_route
 report_gates 5_route $report_dir/5_route.drc.rpt
 

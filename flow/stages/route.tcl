@@ -4,6 +4,7 @@ set clock_tree_built 1
 open_stage 4_cts
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
+repair_settings
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment

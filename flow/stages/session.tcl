@@ -49,6 +49,13 @@ proc read_partition_clock {} {
     uplevel #0 [list source [file rootname $view].clock.tcl]
 }
 
+# the tool's own settings for the repairs, from the tool folder
+proc repair_settings {} {
+    if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+        uplevel #0 [list source $::env(REPAIR_HOOK)]
+    }
+}
+
 proc open_stage {name} {
     read_timing_libraries
     read_db $::build_dir/$name.odb
