@@ -219,6 +219,9 @@ Records
 - ``corr-1.rst``: the layout flow's timer against sign-off's on release 1.1's top.
 - ``teco-1.rst``: release 1.2's timing ECO, three gates sized; release 1.2's layout.
 - ``signoff-10.rst``: release 1.2, make signoff from a clean checkout of the release commit.
+- ``fold-1.rst``: release 2.0's folded RTL against release 1.1's, equal file for file and proved equivalent to its routed netlist.
+- ``clock-1.rst``: release 2.0's designed clk trees, runs lead-a to lead-d.
+- ``channels-1.rst``: routed channel cuts against the track budget; soft blockages over the bus channels failed the global route (lead-e).
 
 ``signoff.csv`` holds the figures that sign-off's record check compares, for
 all four configurations, as run signoff-10 gave them; ``make record`` writes
