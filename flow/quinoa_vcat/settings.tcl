@@ -2,6 +2,9 @@
 # scan_mode stays low in the flow: it only steers the reset synchronizer
 # bypass, and shift mode holds both resets released
 set scan_control_ports {scan_en}
+# the clock of each input's earliest time, and every input's earliest time
+# at 0.0 ns, as the constraints give them
+set flow_input_clocks {pclk {paddr[*] psel penable pwrite pwdata[*] scan_in[23] presetn} clk *}
 
 # floorplan: the die plan's L, as its bounding box with the framer's notch
 # at the north-east corner
@@ -103,18 +106,24 @@ set clock_macro_pins {A_CLK clk}
 set clock_delay_cells {{sg13g2_dlygate4sd1_1 0.22} {sg13g2_buf_4 0.13}}
 set clock_pad_tolerance 0.04
 set clock_pad_rounds 8
-set clock_memory_lead 0.2
+set clock_memory_lead 0.1
 
 # clock tree: leaves
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.15
-# the routed wires read up to 0.3 ns slower than the repairs' estimates
+# repair margins
+# The route stage's extraction read the worst setup 0.55 to 0.67 ns below
+# the tree stage's estimate (runs lead-c, lead-d, lead-f), which only the
+# routed repair can take back, so the stages before routing keep 0.2 ns. The
+# routed repair times the layout as sign-off does and works to the release
+# target (0.15 ns) with 0.05 ns for the correlation's aim of 20 ps and
+# the nets that it routes again. Hold keeps 0.1 ns: the target of 0.05 ns,
+# and the memories' hold inputs, where 0.03 ns left nothing at sign-off.
 set setup_margin 0.2
-set setup_margin_routed 0.35
+set setup_margin_routed 0.20
 set routed_limit_margin 30
-set routed_capacitance_spread 0.12
 set hold_margin 0.1
 # a partition promises its outputs 1.76 ns after its mean clock arrival
 # (period, less setup uncertainty and its output budget), and the routed

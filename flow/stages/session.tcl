@@ -2,6 +2,7 @@ set build_dir $env(BUILD_DIR)
 set level $env(LEVEL)
 set report_dir $build_dir/reports
 file mkdir $report_dir
+source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/parasitics.tcl
 
 proc read_timing_libraries {} {
@@ -33,7 +34,37 @@ proc read_constraints {} {
     if {[info exists ::flow_max_transition]} {
         set_max_transition $::flow_max_transition [current_design]
     }
+    flow_earliest_inputs
     wire_rc
+}
+
+# the earliest input times at each corner's own mean clock arrival
+# The constraints take the fast corner's mean for the earliest times in a
+# session with both corners loaded, which at the slow corner reads every
+# input 0.6 to 0.8 ns early; the hold repair then put 0.6 ns delay cells
+# into inputs whose setup they broke (cfg_addr[4], sign-off of run so20a).
+# The flow times the earliest inputs from a register at the mean arrival,
+# which the timer places at each corner; sign-off's sessions, with one
+# corner each, read the constraints' own times.
+proc flow_earliest_inputs {} {
+    if {![info exists ::flow_input_clocks] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return
+    }
+    set left [all_inputs -no_clocks]
+    set groups {}
+    foreach {clock patterns} $::flow_input_clocks {
+        if {$patterns eq "*"} {
+            set ports $left
+        } else {
+            set ports [get_ports $patterns]
+        }
+        set left [lmap port $left { expr {$port in $ports ? [continue] : $port} }]
+        lappend groups $clock $ports
+    }
+    foreach {clock ports} $groups {
+        unset_input_delay -min -clock $clock $ports
+        set_input_delay -min 0.0 {*}[at_mean_arrival $clock] $ports
+    }
 }
 
 # a partition's mean clock arrival inside, which its views stage writes
@@ -139,6 +170,10 @@ proc report_gates {name drc_report} {
     set unused {}
     foreach line [split $text \n] {
         if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+            continue
+        }
+        # spare flip-flops keep their clock pins tied, so no clock reaches them
+        if {[info exists ::spare_prefix] && [string match $::spare_prefix* $pin_name]} {
             continue
         }
         set bterm [$block findBTerm $pin_name]
