@@ -82,14 +82,12 @@ set_input_delay -clock clk -max [expr {2.4 + $clk_late}] $scan_controls
 set_input_delay -clock clk -min [expr {0.0 + $clk_early}] $scan_controls
 
 # resets
-set_input_delay -clock clk -max [expr {2.4 + $clk_late}] [get_ports rst_n]
-set_input_delay -clock clk -min [expr {0.0 + $clk_early}] [get_ports rst_n]
-set_input_delay -clock pclk -max [expr {6.0 + $pclk_late}] [get_ports presetn]
-set_input_delay -clock pclk -min [expr {0.0 + $pclk_early}] [get_ports presetn]
 # rst_n and presetn are asserted asynchronously and each meets a reset
-# synchronizer first, so the pin only needs its wire bounded to one clk period.
-# The bound counts from the clock edge with the port budget inside it, which
-# leaves presetn under a nanosecond, so its synchronizers stand at its pin.
+# synchronizer first, so the pin only needs its wire bounded to one clk
+# period, from the pin, as in the partition. A port budget inside the bound
+# would count the mean clock arrival too, which the designed tree puts at
+# about 2.5 ns, and left the wire to the partitions' synchronizers 0.26 ns
+# short (run lead-h).
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the synchronizer's first stage may capture either value, so no hold check
 set_false_path -hold -from [get_ports {rst_n presetn}]

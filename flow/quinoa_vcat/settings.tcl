@@ -3,8 +3,9 @@
 # bypass, and shift mode holds both resets released
 set scan_control_ports {scan_en}
 # the clock of each input's earliest time, and every input's earliest time
-# at 0.0 ns, as the constraints give them
-set flow_input_clocks {pclk {paddr[*] psel penable pwrite pwdata[*] scan_in[23] presetn} clk *}
+# at 0.0 ns, as the constraints give them; the resets have none
+set flow_input_clocks {pclk {paddr[*] psel penable pwrite pwdata[*] scan_in[23]} clk *}
+set flow_input_asynchronous {rst_n presetn}
 
 # floorplan: the die plan's L, as its bounding box with the framer's notch
 # at the north-east corner
@@ -95,6 +96,7 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_memory_buffer sg13g2_buf_8
 set clock_trunk_layers Metal3:Metal5
 set clock_repeater_distance 1300.0
+set clock_max_fanout 7
 set clock_root_offset 15.0
 set clock_partition_offset 20.0
 set clock_memory_tap_offset 20.0

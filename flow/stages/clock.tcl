@@ -49,6 +49,26 @@ proc clock_node {name parent x y master} {
     return $net
 }
 
+# the node that takes a new branch from a node: the node itself while its net
+# drives fewer than clock_max_fanout inputs, else a splitter beside it, since
+# the library's fanout limit of 8 binds the clock too
+proc clock_parent {name} {
+    lassign [dict get $::clock_nodes $name] inst net x y
+    set loads 0
+    foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+    }
+    if {$loads < $::clock_max_fanout} {
+        return $name
+    }
+    set splitter ${name}_split
+    if {![dict exists $::clock_nodes $splitter]} {
+        clock_node $splitter $net $x $y $::clock_trunk_buffer
+        lappend ::clock_trunk_nets [lindex [dict get $::clock_nodes $splitter] 1]
+    }
+    return [clock_parent $splitter]
+}
+
 # a leg from a node to a point, with repeaters at most clock_repeater_distance
 # apart, first along one axis and then the other; returns the net at its end
 proc clock_leg {name from x y {order xy} {master ""}} {
@@ -83,6 +103,7 @@ proc clock_leg {name from x y {order xy} {master ""}} {
     for {set index 0} {$index < $count} {incr index} {
         lassign [lindex $points $index] px py
         set node [expr {$index == $count - 1 ? $name : "${name}_$index"}]
+        set parent_name [clock_parent $parent_name]
         clock_node $node [lindex [dict get $::clock_nodes $parent_name] 1] $px $py $master
         lappend ::clock_trunk_nets [lindex [dict get $::clock_nodes $node] 1]
         set parent_name $node

@@ -50,7 +50,8 @@ proc flow_earliest_inputs {} {
     if {![info exists ::flow_input_clocks] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
         return
     }
-    set left [all_inputs -no_clocks]
+    set asynchronous [get_ports $::flow_input_asynchronous]
+    set left [lmap port [all_inputs -no_clocks] { expr {$port in $asynchronous ? [continue] : $port} }]
     set groups {}
     foreach {clock patterns} $::flow_input_clocks {
         if {$patterns eq "*"} {

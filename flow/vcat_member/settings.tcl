@@ -1,8 +1,9 @@
 # constraints in the flow
 set scan_control_ports {scan_en scan_mode}
 # the clock of each input's earliest time, and every input's earliest time
-# at 0.0 ns, as the constraints give them
+# at 0.0 ns, as the constraints give them; the resets have none
 set flow_input_clocks {clk *}
+set flow_input_asynchronous {rst_n}
 
 # floorplan
 set core_utilization 0.598
@@ -44,6 +45,7 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_memory_buffer sg13g2_buf_8
 set clock_trunk_layers Metal3:Metal4
 set clock_repeater_distance 1300.0
+set clock_max_fanout 7
 set clock_root_offset 15.0
 set clock_other_ports {}
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
