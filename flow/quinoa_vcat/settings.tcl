@@ -105,9 +105,9 @@ set clock_other_ports {pclk}
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_clock_pin CLK
 set clock_macro_pins {A_CLK clk}
-set clock_delay_cells {{sg13g2_dlygate4sd1_1 0.22} {sg13g2_buf_4 0.13}}
+set clock_delay_cells {{sg13g2_buf_4 0.13}}
 set clock_pad_tolerance 0.04
-set clock_pad_rounds 8
+set clock_pad_rounds 16
 set clock_memory_lead 0.1
 
 # clock tree: leaves
