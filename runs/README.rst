@@ -222,6 +222,7 @@ Records
 - ``fold-1.rst``: release 2.0's folded RTL against release 1.1's, equal file for file and proved equivalent to its routed netlist.
 - ``clock-1.rst``: release 2.0's designed clk trees, runs lead-a to lead-d.
 - ``channels-1.rst``: routed channel cuts against the track budget; soft blockages over the bus channels failed the global route (lead-e).
+- ``signoff-11.rst``: release 2.0's first sign-off run, from a clean checkout of commit ec64af4.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares, for
 all four configurations, as run signoff-10 gave them; ``make record`` writes
