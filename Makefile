@@ -63,7 +63,7 @@ SYNTH_LIBS := $(CELL_SLOW) $(call sram_view,lib,_slow_1p08V_125C.lib)
 export LEVEL NUM_THREADS BUILD_DIR FLOW_DIR SDC NETLIST TECH_LEF CELL_LEF MACRO_LEFS \
     SLOW_LIBS TYP_LIBS FAST_LIBS RC_TCL RCX_RULES SYNTH_LIBS SYNTH_DONT_USE
 
-STAGE_SCRIPTS := $(REPAIR_HOOK) flow/stages/session.tcl flow/stages/parasitics.tcl flow/stages/scan.tcl
+STAGE_SCRIPTS := $(REPAIR_HOOK) flow/stages/session.tcl flow/stages/parasitics.tcl flow/stages/scan.tcl flow/stages/spares.tcl
 # every stage times the design, so the timing views are among its inputs
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS)
 
@@ -83,7 +83,7 @@ synth:
 
 floorplan: synth
 	@$(RUN) $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/logs/2_floorplan.log \
-	    "$(NETLIST) $(SETTINGS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl \
+	    "$(NETLIST) $(SETTINGS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(wildcard $(FLOW_DIR)/spares.tcl) \
 	     flow/stages/floorplan.tcl $(STAGE_SCRIPTS) $(MACRO_LEFS)" \
 	    $(LAYOUT) flow/stages/floorplan.tcl
 

@@ -207,5 +207,9 @@ if {[info exists scan_chains]} {
     verdict [expr {$chained == $total}] chains-complete "$chained of $total scan flops on chains"
 }
 
+if {[file exists $env(FLOW_DIR)/spares.tcl]} {
+    source [file dirname [info script]]/spare_check.tcl
+}
+
 puts "check_floorplan: $failures failures"
 exit [expr {$failures > 0}]

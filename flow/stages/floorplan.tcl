@@ -17,5 +17,11 @@ swap_scan_flops
 
 source $env(FLOW_DIR)/pdn.tcl
 
+# spare cells where the level plans them
+if {[file exists $env(FLOW_DIR)/spares.tcl]} {
+    source $env(FLOW_DIR)/spares.tcl
+    place_spare_groups
+}
+
 report_design_area
 save_stage 2_floorplan

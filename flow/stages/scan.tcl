@@ -2,7 +2,7 @@ proc scan_flops {} {
     set twins [dict values $::scan_twins]
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] in $twins} {
+        if {[[$inst getMaster] getName] in $twins && ![is_spare $inst]} {
             lappend flops $inst
         }
     }
