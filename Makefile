@@ -214,6 +214,9 @@ model:
 # fails at the end if any of them failed
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := flat-timing xcheck scan-shift clock-tree correlate-levels channels
+# release 2.0's floors for flat timing
+RELEASE_SETUP_MIN := 0.150
+RELEASE_HOLD_MIN := 0.050
 .PHONY: own-checks correlate-levels
 signoff:
 	@status=0; \
@@ -221,7 +224,7 @@ signoff:
 	$(SIGNOFF) run signoff/vcat_member.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) LEVEL=quinoa_vcat finish images check_floorplan gate equivalence || status=1; \
 	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks FLAT_SETUP_MIN=$(RELEASE_SETUP_MIN) FLAT_HOLD_MIN=$(RELEASE_HOLD_MIN) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

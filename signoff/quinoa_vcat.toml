@@ -69,3 +69,16 @@ reason = "the top's own flip-flops are swapped to scan flip-flops after the floo
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers are whole 32-bit words, so the byte offset of the APB address is ignored, as the interface says"
+
+# release 2.0's targets
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.150
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.050
+
+[[goal]]
+figure = "power_mw"
+max = 69.2

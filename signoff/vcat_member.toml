@@ -65,3 +65,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan_mode takes rst_n past u_reset_sync, and the tester holds it inactive through every shift"
+
+# release 2.0's targets
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.200
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.050
