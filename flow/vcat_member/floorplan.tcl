@@ -99,7 +99,12 @@ set controls_bottom [expr {$logic_middle - [llength $controls] * $pin_pitch / 2}
 set controls_top [expr {$logic_middle + [llength $controls] * $pin_pitch / 2}]
 set writes_bottom [expr {$controls_bottom - [llength $writes] * $pin_pitch}]
 set access_top [expr {$controls_top + [llength $register_access] * $pin_pitch}]
-set_io_pin_constraint -pin_names $ingress -region top:[format %.2f-%.2f $strip_left $core_right]
+# the ingress pins keep release 1.2's places, which the top's ingress pins
+# above u_member0 and u_member1 follow, so that the top's pins stay put
+set die_top [expr {[[$block getDieArea] yMax] / $micron}]
+dict for {name x} $ingress_pin_places {
+  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_top] -force_to_die_boundary
+}
 set_io_pin_constraint -pin_names $writes -region right:[format %.2f-%.2f $writes_bottom $controls_bottom]
 set_io_pin_constraint -pin_names $controls -region right:[format %.2f-%.2f $controls_bottom $controls_top]
 set_io_pin_constraint -pin_names $register_access -region right:[format %.2f-%.2f $controls_top $access_top]

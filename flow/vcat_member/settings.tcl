@@ -39,6 +39,15 @@ set place_seed 1
 # the flow's estimate gave 1.3 ns
 set max_wire_length 800
 
+# pins: the ingress pins' x in um, at release 1.2's places
+set ingress_pin_places {
+    ing_data[0] 799.68 ing_k4 800.64 ing_member[0] 801.60 ing_member[1] 802.56
+    ing_member[2] 803.52 ing_data[2] 804.48 ing_member[3] 805.44 ing_data[1] 806.40
+    ing_data[3] 807.36 ing_data[4] 808.32 ing_data[5] 809.28 ing_data[6] 810.24
+    ing_data[7] 811.20 ing_member[4] 812.16 ing_member[5] 813.12 ing_member[6] 814.08
+    ing_v5 815.04 ing_valid 816.00
+}
+
 # clock tree: trunk and taps (floorplan chapter, clock structure)
 set clock_root_buffer sg13g2_buf_16
 set clock_trunk_buffer sg13g2_buf_16
