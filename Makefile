@@ -231,8 +231,10 @@ signoff:
 own-checks: $(OWN_CHECKS)
 
 correlate-levels:
-	$(MAKE) LEVEL=vcat_member correlate
-	$(MAKE) LEVEL=quinoa_vcat correlate
+	@status=0; \
+	$(MAKE) LEVEL=vcat_member correlate || status=1; \
+	$(MAKE) LEVEL=quinoa_vcat correlate || status=1; \
+	exit $$status
 
 # what every landing runs: the sources against their limits, then each level
 # at full size through detailed routing with its gate, floorplan, constraint

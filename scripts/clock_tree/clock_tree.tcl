@@ -21,6 +21,10 @@ source [file join $shared design.tcl]
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
+    # spare flip-flops have their clock pins tied and are no sinks
+    if {[string match spare_* [file tail [get_full_name [get_property $pin instance]]]]} {
+        continue
+    }
     set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
     if {![llength $clocks]} {
         fail "$name: no clock arrives"

@@ -104,7 +104,11 @@ set index [expr {$side eq "max" ? 1 : 0}]
 set input_limit [lindex $input_range $index]
 set output_limit [lindex $output_range $index]
 
-set clock_pins [all_registers -edge_triggered -clock_pins]
+# spare flip-flops (spare_*) have their clock pins tied and are no registers
+# of the function
+set clock_pins [lmap pin [all_registers -edge_triggered -clock_pins] {
+    expr {[string match spare_* [file tail [get_full_name [get_property $pin instance]]]] ? [continue] : $pin}
+}]
 set rows {}
 set clocks {}
 set held {}

@@ -158,7 +158,8 @@ def check_scan(netlist, chains_report, level):
         return ""
     with open(netlist) as handle:
         text = handle.read()
-    flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", text, re.M))
+    # spare flip-flops (spare_*) stand on no chain
+    flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!spare_)\S", text, re.M))
     with open(chains_report) as handle:
         chains = [(int(number), int(count)) for number, count in
                   re.findall(r"^chain (\d+) clock \S+ flops (\d+)", handle.read(), re.M)]
