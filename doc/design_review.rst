@@ -6,7 +6,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 the partition boundary and the corners, the clock and power plans, and the
 design's own hazards. Each row below is a fault that a case showed, with the
 fix taken into the specification and the test or run that covers it. A second
-reading of the plan gave rows 15 to 18.
+reading of the plan gave rows 15 to 18. Rows 47 to 57 come from the review of
+release 2.0's plan (release notes, the floorplan chapter's clock structure,
+spare cells and channel paragraphs), which was read after the experimental
+layouts lead-a to lead-e and before release 2.0's first sign-off run.
 
 Run names refer to the testbench runs in the verification chapter and to the
 flow runs in ``runs/``.
@@ -496,3 +499,111 @@ corner, and equivalence against release 1.1's patched RTL.
      - The counts are named as the stage's and sign-off's; the text says
        that the cut layers' resistance is restored.
      - ECO chapter.
+   * - 47
+     - The trunk's row nodes put two trunk nets into each gap between bank
+       columns A, B and C, which already carry about 80 nets on 66 tracks;
+       with three tracks a trunk net the gaps go from about 120% to 130% of
+       their tracks, against a 70% budget that no spacing inside the outline
+       meets.
+     - Serious
+     - None in release 2.0: the gaps stay over budget and are listed open
+       with their figures. ``make channels`` counts the trunk nets at three
+       tracks, and the chapter gives the gaps' width as placed (20.48 um, 66
+       tracks).
+     - ``make channels`` (run channels-1 and release 2.0's sign-off run).
+   * - 48
+     - The 200 um rule for spare cells: the rows between the partitions and
+       the north edge are three rows high, where a group needs four, so a
+       point above the middle of ``u_member0`` could lie 457 um from any
+       group.
+     - Serious
+     - The top carries no spare cells in release 2.0 (row 56), so the
+       finding stands open with it. The grid's fallback places a group for
+       every point that the grid leaves uncovered, and the floorplan check
+       proves the reach from the rows themselves.
+     - Floorplan check (spare reach), run on the partition; open at the top.
+   * - 49
+     - The skew target counts the memories, which the plan held 0.2 ns ahead
+       of the latest register tap on purpose; with the padding tolerance and
+       the spread inside a tap the lead alone takes half of the 0.45 ns.
+     - Moderate
+     - The memory taps' lead is 0.1 ns at both levels; the partition's
+       memory tap is padded as the top's, and the clock measurement reports
+       every memory's arrival beside the registers'.
+     - ``make clock-tree``; taps reports of each routed stage.
+   * - 50
+     - The rule of at most 1,300 um between repeaters counts the main line,
+       while the root's net with its branches spans about 3 mm and the first
+       main repeater's about 2 mm, so those stages are slower than the
+       chapter's 0.2 to 0.3 ns.
+     - Moderate
+     - The chapter states the spacing along each leg and gives the measured
+       stage delays; the insertion is measured on every run rather than
+       derived from the stage figure, and the target of 2.30 ns is open where
+       it is missed.
+     - Run clock-1; ``make clock-tree``.
+   * - 51
+     - Spare groups push the partition over its 63% utilization.
+     - Moderate
+     - The partition takes eight groups (6,096 um\ :sup:`2`, 2.53% of its
+       standard-cell area) and is 63.0% placed with them, within the check's
+       63 +- 2.
+     - Floorplan check of the partition (utilization).
+   * - 52
+     - Earliest port times taken from the fast corner's mean give false hold
+       misses at the slow corner, where the registers clock at the slow mean.
+     - Moderate
+     - A session with one corner loaded, as every sign-off session, takes
+       that corner's mean for both bounds; only the flow's two-corner
+       session takes the fast mean for the earliest times, which is
+       pessimistic at slow and costs at most some hold buffers there.
+     - Sign-off hold at every corner (release 2.0's sign-off run).
+   * - 53
+     - The plan did not say how the repair margins are derived, and the
+       margins of release 1.2 were sized for a 0.3 ns gap between the flow's
+       timer and sign-off's that no longer exists.
+     - Moderate
+     - Each margin is given with its source in the level's settings: the
+       routed margins as the release target plus the correlation record's
+       largest difference and a guard, the pre-route margins from the
+       difference between the tree stage's estimate and the route stage's
+       extraction.
+     - ``make correlate`` at each level; runs clock-1 and lead-f.
+   * - 54
+     - ``presetn``'s wire allowance inside its one-period bound would vanish
+       if the padded ``clk`` tree's arrival counted inside the bound.
+     - Moderate
+     - The bound counts ``presetn``'s budget from ``pclk``'s mean arrival,
+       whose tree is the tool's alone and is not padded, so the allowance
+       stays at about 0.9 ns.
+     - Sign-off timing of the top (``presetn`` to ``u_bridge_reset``).
+   * - 55
+     - The top's repair still adds 0.15 ns to every partition output, a
+       margin from release 1.2's offset of 0.14 ns between the mean arrival
+       of all registers and the top's own, which the balanced tree removes.
+     - Minor
+     - Not changed in release 2.0: the margin stays at 0.15 ns, which leaves
+       the top's repair on the safe side, and flat timing measures each
+       copy's use of the budget.
+     - Flat timing (budget use of each copy).
+   * - 56
+     - Spare groups in the pair channels can only stand in the rows of the
+       bank registers' regions if they keep out of the channel's middle.
+     - Minor
+     - Each pair channel gets two groups of its own, a quarter and three
+       quarters along it, in the banks' register regions on the rows that
+       face the middle, and no grid group stands at a channel's height. The
+       middle rows still filled to 97% in the channel of banks 12 and 13,
+       because groups in the strip pushed hub logic and hold buffers there,
+       and sign-off's slew at ``g_bank[13]`` ``A_DIN[31]`` read 1.279 ns
+       against 0.595 ns; the top's spare cells are left out of release 2.0
+       until that is solved.
+     - Floorplan check (spare-channels); top sign-off electrical check.
+   * - 57
+     - Text: a trunk net was said to take two tracks a side where it takes
+       three; the hub strip's cut was missing from the trunk's list; the
+       scan flip-flop of a group has a scan enable and no data enable; the
+       specification scanned every flip-flop, the spares included.
+     - Minor
+     - Corrected in the floorplan chapter and the specification.
+     - Floorplan chapter; specification, scan and clock gating.

@@ -3,7 +3,14 @@ ECOs
 
 Two releases change the routed top of release 1.0 by scripted stages on its
 database: release 1.1, a functional ECO, and release 1.2, a timing ECO on the
-routed top of release 1.1.
+routed top of release 1.1. This chapter describes them as built from their
+release commits (87f8f82 and 7bf3931), which hold their patches, stages,
+make targets and sign-off configurations; file names and make targets below
+are those of that commit. Release 2.0 folds release 1.1's patches into the
+sources and rebuilds both levels, and keeps from release 1.2 the extraction
+and via resistance scripts, now in ``flow/stages/extract.tcl`` and
+``flow/stages/parasitics.tcl``, and the correlation scripts, now in
+``scripts/correlation``.
 
 Release 1.1: group event registers
 ----------------------------------

@@ -103,6 +103,14 @@ open onto the hub strip, so every partition bus has a place for repeaters
 along its way and none crosses another partition. Metal5 is obstructed over
 the partitions at the top, so the router cannot take a bus across one.
 
+The pin placer sets the east edge's pins inside the range of their group
+(write bus, controls, register access), in the order that the placement of
+their registers gives, so they can move between layouts within their
+ranges; the top routes to them from the partition's abstract. The ingress
+pins keep fixed places, release 1.2's, from 799.68 to 816.00 um along the
+north edge, because the top's ingress pins of ``u_member0`` and
+``u_member1`` stand straight above them and the top's pins must not move.
+
 .. list-table::
    :header-rows: 1
 
@@ -336,6 +344,26 @@ held back, used part of that reserve on 13,088 gcell edges and had more wires
 than free tracks on 4 of them, at the notch's inner corner, which the
 detailed router resolved.
 
+Release 2.0 measures every cut with ``make channels`` on the routed top,
+at the fullest line along each channel, wall to wall, with the trunk's nets
+at three tracks each, and fails a cut over 70% and any global-route
+overflow (``scripts/channels/README.rst``). Release 1.0's routed top, which
+releases 1.1 and 1.2 keep, reads 98.9% beside ``u_member2`` in the west
+channel, 97.4% in the pocket, 89.1% across the strip under ``u_member3``,
+and 130% and 135% in the gaps between columns A and B and B and C, with 4
+gcell edges of overflow. The cuts over budget carry, beside the planned
+buses, the hub's own nets where its logic is placed in the pocket, the west
+channel and the spine, and the gaps between columns carry the bank requests
+that the router takes down from the strip. Soft placement blockages over the
+west channel, the pocket and the spine, which keep the hub's logic out of
+them, made the global route fail at the pocket's mouth by the notch's inner
+corner: 1,227 nets must cross into the block of partitions and the pocket on
+1,137 tracks (run channels-1). The gaps between bank columns, whose 20.48 um
+hold 66 tracks against some 80 nets, have no plan that meets the budget
+inside the outline, since the spine beside them is itself near 70% and the
+columns fill the rest of the core's width. Release 2.0 keeps the channels of
+release 1.2 and lists the cuts over budget as open.
+
 Read path
 ---------
 
@@ -404,15 +432,16 @@ North-edge pins of a bus are 0.96 um apart, south-edge pins 1.92 um and
 west-edge pins 2.52 um. The east edge and the notch's edges carry no pins.
 The supply pins are the TopMetal2 straps.
 
-The reset inputs are bounded to one ``clk`` period from the clock edge, with
-the port budget and the mean clock arrival counted inside the bound. For
-``presetn`` that budget is 6 ns, which leaves under 0.7 ns for its wire
-after the setup time of the first stage. Its two synchronizers
-(``u_pclk_reset`` and ``u_bridge_reset``) and their scan bypass muxes are
-therefore held by a placement region of four rows and 30 um beside the pin,
-against the west edge. Their outputs are ordinary timed paths with a whole
-period to reach the APB logic. The synchronizers of ``rst_n`` have about
-3 ns for their wire and stay with their loads in the strip.
+The reset inputs are bounded to one ``clk`` period from the pin. Up to
+release 1.2 the bound counted the port budget and the mean clock arrival
+inside it, which left ``presetn`` under 0.7 ns for its wire, so its two
+synchronizers (``u_pclk_reset`` and ``u_bridge_reset``) and their scan
+bypass muxes are held by a placement region of four rows and 30 um beside
+the pin, against the west edge. Release 2.0's designed tree puts the mean
+arrival near 2.5 ns, and with it inside the bound the wire of ``rst_n`` to
+the partitions' synchronizers missed by 0.26 ns (run lead-h), so the bound
+now counts from the pin alone, as the partition's does. The synchronizers'
+outputs are ordinary timed paths with a whole period to reach their logic.
 
 Partition port budgets
 ----------------------
@@ -458,6 +487,186 @@ clock insertion at the copy's clock slew plus 1.76 ns, and 0.15 ns more,
 because flat timing takes the output reference of the top's ports at the
 mean arrival of all registers, 0.14 ns earlier than the top's alone. Without
 that, the top used 6.076 ns after one copy's ``wr_valid`` (run flat-3).
+
+Clock structure
+---------------
+
+Both levels build ``clk`` the same way. A root buffer stands at the ``clk``
+pin, a trunk of ``sg13g2_buf_16`` repeaters runs from it to taps where the
+sinks gather, and the tool's tree builder builds the leaves below each tap
+and below each clock gate. The scripts are ``flow/stages/clock.tcl`` and
+``flow/LEVEL/clock.tcl``, which find every place by query of the placed
+layout (the pin, the partitions' clock pins, the bank memories and the hub
+memories), and the sizes are in ``settings.tcl``. The trees behind the
+clock gates are built first, so that the tap's tree sees the time behind
+each gate and balances its registers against it.
+
+The trunk's nets carry a non-default rule of twice the width and twice the
+spacing on Metal3 to Metal5 at the top and on Metal3 and Metal4 in the
+partition. A repeater drives at most 1,300 um of trunk. At the slow corner a
+``sg13g2_buf_16`` stage costs about 0.13 ns with no load and 0.2 to 0.3 ns
+with a 1,300 um segment, so the trunk has as few stages as its lengths allow,
+and a branch takes the wire of the last repeater before it, which costs no
+stage.
+
+Taps are padded with ``sg13g2_buf_4`` buffers at their input until the
+mean arrival of each tap's sinks lies within 40 ps of the latest register
+tap: at the tree stage from the estimated wires, and again at the repair
+stage from the extraction, because the routed trunk read the eastern taps up
+to 0.37 ns later than the estimate (run clock-1). A buffer adds about
+0.13 ns at the slow corner. The library's delay cells were tried first: a
+``sg13g2_dlygate4sd1_1`` that the table put at 0.22 ns read 0.40 ns behind a
+long trunk segment, and two of them made the latest tap of run lead-i 0.8 ns
+late, which the padding then passed on to every other tap. A partition's tap
+counts its registers at the partition's mean clock arrival inside, which
+the partition's views stage writes beside its timing views.
+
+Read capture
+~~~~~~~~~~~~
+
+Every memory is clocked from a memory tap of its own, one buffer after the
+trunk, while the registers around it get their tap's tree. The padding
+holds each memory tap 0.1 ns ahead of the latest register tap. The early
+memory clock gives the read access the 0.1 ns, and the read access is the
+binding path of every bank and of the group context (about 6.3 ns of the
+7.76 ns left after uncertainty at the slow corner). It takes the same time
+from the memory's address and data setup, which have about 5 ns to spare,
+and it eases hold into the memory, which asks about 0.4 ns at the fast
+corner. The lead counts against the skew target, which takes every sink,
+memories included, so it is kept to 0.1 ns.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Place
+     - Sinks
+   * - Root
+     - 15 um inside the ``clk`` pin on the west edge, at the hub strip's
+       floor
+     - the main line, the west column's partitions, the rows of columns A
+       and the first hub taps
+   * - Main line
+     - east along the strip's floor to the spine's head, repeaters at equal
+       steps (1,245 um)
+     - every other branch
+   * - Partition taps
+     - 20 um outside each partition's clock pin: the west column's up the
+       west channel from the root, the east column's up the pocket from the
+       first main repeater
+     - the partition's ``clk`` pin alone
+   * - Row nodes
+     - over the gap between columns A and B (column A), the gap between B
+       and C (columns B and C) and the spine (column D), at each row of pair
+       channels
+     - the pair taps of the row
+   * - Pair taps
+     - the middle of each pair channel
+     - the registers and clock gates of both banks (``g_bank[2k]`` and
+       ``g_bank[2k+1]``, bank and channel)
+   * - Memory taps
+     - 20 um east of each pair tap, and between the order table and the
+       group context
+     - the two bank memories of the pair; the two hub memories
+   * - Hub taps
+     - 16, at the centre of gravity of an equal share of the remaining
+       sinks taken in order of x, fed from the last main repeater before it
+     - the hub's registers and clock gates
+   * - ``pclk``
+     - the tool's tree only
+     - the APB slave's registers beside the west edge
+
+The farthest sinks are the registers of pair 3 in column D, about 3.9 mm
+of trunk from the pin (root, two main repeaters, the spine's row node and
+the tap), and the east column's partitions, whose registers see the trunk
+to the pocket and the partition's own tree. Those two branches set the
+insertion delay, and every other tap is padded to them.
+
+Partition
+~~~~~~~~~
+
+The registers of ``vcat_member`` lie within 800 um of its ``clk`` pin, so
+the root buffer 15 um inside the pin carries the tool's tree for every
+register and clock gate. The two memories, on the north and south edges,
+share a tap on the port beside the root, halfway between their clock pins
+in x, which keeps their clock one buffer ahead of the registers.
+
+Layers and channels
+~~~~~~~~~~~~~~~~~~~
+
+The trunk's segments are routed on Metal3 to Metal5 like every clock net,
+and at double width and spacing each trunk net takes the room of three
+signal tracks of a layer: its 0.40 um wire with 0.42 um on each side blocks
+one track beside it on either side. The west channel carries two trunk nets (the
+west column's partitions), the pocket two (the east column's), the gaps
+between columns A and B and between B and C two each (the upper and lower
+rows), the spine two and the hub strip the main line, and the track
+budgets count them (Channels and track budgets).
+
+Spare cells
+-----------
+
+The partition carries groups of spare cells for a metal-only change after
+release 2.0. Every point of its rows lies within 200 um of a group,
+measured to the group's edge. The groups stand on a grid whose pitch,
+254.6 um, is the side of a square with a half diagonal of 180 um: the 200 um
+rule less 20 um for a group's move from its tile's centre to free rows. Each
+tile that holds rows gets one group at the free rows nearest their centroid,
+and a point that the grid leaves uncovered gets one of its own. The groups
+are placed and fixed in the floorplan stage, before placement, and every
+later stage keeps them: their cells and tie nets are dont_touch, the scan
+swap and stitch pass them by, and their clock pins are tied, so the clock
+tree finds no sink among them. The scripts are ``flow/stages/spares.tcl``
+and ``flow/vcat_member/spares.tcl``, and the floorplan check proves the
+200 um rule, each group's contents and ties, and that every spare stays at
+its place.
+
+A group is four rows of 50.40 um (762.1 um\ :sup:`2`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_sdfrbpq_1`` (scan flip-flop with scan enable)
+     - 4
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 4 and 4
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 4 and 4
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 6 and 6
+   * - ``sg13g2_xor2_1``
+     - 4
+   * - ``sg13g2_mux2_1``
+     - 4
+   * - ``sg13g2_a21oi_1`` (and-or-invert)
+     - 4
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 11 and 1
+
+The flip-flops' resets are tied high and every other input low, the clock
+included, with at most eight inputs on a tie; the outputs are open. The
+cells are named ``spare_ROW_SITE_NN`` after the group's lower-left row and
+site. The partition holds 8 groups (6,096 um\ :sup:`2`, 2.53% of its
+standard-cell area), its farthest point lies 154.8 um from a group, and it
+is 63.0% placed with them.
+
+The top has no spare cells in release 2.0. Its plan gives each pair
+channel two groups in the banks' register regions, a quarter and three
+quarters along the channel, and keeps the grid's groups off the channels'
+height, because the channels' middle rows hold the clock taps, the ties of
+the memories' test pins and the hold buffers into the memories. With 64
+groups placed so (2.2% of the top's standard-cell area, farthest point
+196.8 um), the groups in the hub strip pushed hub logic and hold buffers
+into the channel of banks 12 and 13, which filled to 97%, and a hold buffer
+legalized outside the channel drove ``g_bank[13]``'s ``A_DIN[31]`` with
+1.279 ns of slew at sign-off against the memory's 0.595 ns. Without the
+groups the same flow passed that check. The top's groups wait for a repair
+that keeps the memories' hold buffers inside their channel.
 
 Power grid
 ----------

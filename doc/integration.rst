@@ -9,22 +9,21 @@ flat view merges them and the other view leaves them as references to be
 merged from the partition's own GDS. Everything else that the chip connects
 is on the top's pins: ingress on the north edge, egress on the south edge,
 and clocks, resets, APB, interrupt and scan on the west edge. Ports,
-registers and their behaviour are given in the interface chapter. Release
-1.1 adds the registers ``GROUP_EVENT_LO`` and ``GROUP_EVENT_HI`` at 0x018 and
-0x01C and reads ``ID`` revision 2; its top is the ECO of release 1.0's
-routed top, with the same outline, pins, memories and grid. Release 1.2 is a
-timing ECO on release 1.1's routed top that sizes three gates where they
-stand, with no change of function, pins or placement, and its hand-off
-carries that top.
+registers and their behaviour are given in the interface chapter.
+
+Release 2.0, which this checkout builds, is in work and not signed off. Its
+function is release 1.1's (``GROUP_EVENT_LO`` and ``GROUP_EVENT_HI`` at
+0x018 and 0x01C, ``ID`` revision 2), and its outline, pins and pin order are
+release 1.2's; both levels are laid out afresh, with designed clock trees,
+spare cells in the partition, and budgets and models written from the
+extraction that sign-off uses. Releases 1.0 to 1.2 are built from their
+release commits, and their hand-off is described in those commits.
 
 Tables marked as generated below are written from the top's routed layout
 and the hand-off's timing models by ``scripts/handoff/integration_tables.py``
 (``make integration-tables``), and are rewritten in place whenever the
 layout changes. They are not edited by hand. The tables of this checkout
-were generated from release 1.2's layouts and views (run teco-1, with
-``make integration-tables HANDOFF_TOP_RUN=quinoa_vcat_timing_eco``), and are
-the same as release 1.1's (run eco-7); against release 1.0 (run signoff-6)
-only the top's clock latencies, by up to 0.014 ns, and chain 22 changed.
+were generated from release 2.0's layouts and views of run signoff-12.
 
 Hand-off views
 --------------
@@ -585,9 +584,18 @@ uncertainty of 240 ps and a hold uncertainty of 50 ps on both clocks, and
 the jitter of the chip's clocks at the block's pins must stay within them.
 
 Each clock is buffered inside the block from its pin, through the top and
-into the partitions. The timing models carry the insertion delay as the
-clock tree path from the pin, so the chip can balance its tree against the
-model.
+into the partitions. ``clk`` has a designed tree: a root at the pin, a
+trunk to taps at the partitions' clock pins, the pair channels, the hub and
+the memories, and the tool's tree below each tap (floorplan chapter, clock
+structure). The memories are clocked 0.1 ns ahead of their registers. The
+timing models carry the insertion delay as the clock tree path from the
+pin, so the chip can balance its tree against the model.
+
+Over both levels, with sign-off's parasitics, the late derate and the
+driving cell of the constraints at the pin, ``make clock-tree`` measured
+``clk`` from 2.467 to 2.865 ns at the slow corner and from 1.098 to 1.409 ns at the
+fast corner (run signoff-12). These figures include the partitions' registers,
+which the top's models count only up to the partitions' pins.
 
 .. generated: clocks
 
@@ -603,15 +611,15 @@ ns at the pin, as the top's timing models give it:
      - Fast, earliest (ns)
      - Fast, latest (ns)
    * - ``clk``
-     - 2.368
-     - 2.885
-     - 1.043
-     - 1.328
+     - 2.152
+     - 2.572
+     - 0.986
+     - 1.143
    * - ``pclk``
-     - 0.768
-     - 0.800
-     - 0.349
-     - 0.362
+     - 0.818
+     - 0.876
+     - 0.369
+     - 0.396
 
 .. end generated: clocks
 
@@ -662,8 +670,8 @@ low. ``scan_out`` is not held low while ``scan_en`` is low.
 
 .. generated: scan
 
-The block has 24 chains with 12715 scan flops. The longest holds 1323 flops,
-so one load takes 1323 shift cycles, 52.9 us at 25 MHz.
+The block has 24 chains with 12715 scan flops. The longest holds 1272 flops,
+so one load takes 1272 shift cycles, 50.9 us at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -739,31 +747,31 @@ so one load takes 1323 shift cycles, 52.9 us at 25 MHz.
      - ``u_member3``, its chain 3
    * - 16
      - clk
-     - 1263
+     - 1272
      - the top's own flops
    * - 17
      - clk
-     - 1263
+     - 1272
      - the top's own flops
    * - 18
      - clk
-     - 1263
+     - 1272
      - the top's own flops
    * - 19
      - clk
-     - 1263
+     - 1272
      - the top's own flops
    * - 20
      - clk
-     - 1263
+     - 1272
      - the top's own flops
    * - 21
      - clk
-     - 1263
+     - 1272
      - the top's own flops
    * - 22
      - clk
-     - 1323
+     - 1269
      - the top's own flops
    * - 23
      - pclk
@@ -772,13 +780,54 @@ so one load takes 1323 shift cycles, 52.9 us at 25 MHz.
 
 .. end generated: scan
 
+Spare cells
+-----------
+
+Each copy of ``vcat_member`` carries eight groups of spare cells for a
+metal-only change; the top has none in release 2.0. A group holds four
+scan flip-flops (``sg13g2_sdfrbpq_1``), four each of ``sg13g2_inv_2``,
+``sg13g2_inv_4``, ``sg13g2_buf_2`` and ``sg13g2_buf_4``, six each of
+``sg13g2_nand2_1`` and ``sg13g2_nor2_1``, four each of ``sg13g2_xor2_1``,
+``sg13g2_mux2_1`` and ``sg13g2_a21oi_1``, and its tie cells. Every input is
+tied, the flip-flops' resets high and all else low, clocks included, and
+every output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um\ :sup:`2`)
+     - Share of the standard-cell area
+   * - ``vcat_member``, each copy
+     - 8
+     - 448
+     - 6,096
+     - 2.53%
+   * - ``quinoa_vcat``
+     - 0
+     - 0
+     - 0
+     -
+
+The cells are named ``spare_R_S_NN``, where R and S are the row and site of
+the group's lower-left corner and NN runs from 00 to 55 in the order of the
+list above, ties last; their tie nets are ``spare_R_S_low_K`` and
+``spare_R_S_high_0``. An ECO finds them by name and master
+(``u_memberN/spare_*`` in the flat netlist), clears dont_touch on the cells
+and nets that it rewires, and leaves them at their places.
+
 Port budgets
 ------------
 
 The block was closed against these budgets at its boundary, from its locked
 sign-off limits and its constraints. Times count from the clock edge at the
 mean arrival of the block's registers, that is the chip's clock at the
-block's pin plus the model's insertion delay. An input must arrive at the
+block's pin plus the model's insertion delay: the slow corner's mean for
+the latest times and the fast corner's for the earliest. The constraints
+give them as plain times, the mean added to each input's time and taken
+from each output's, so every timer reads the same budgets. An input must arrive at the
 pin no earlier and no later than given. For an output, the chip gets the
 given time from the block's pin to its capturing register, setup included,
 and no output changes before the clock edge. Every
@@ -805,12 +854,11 @@ input is taken as driven by ``sg13g2_buf_4`` and every output as loaded with
      - ``pclk``
      - 0 to 9.0
      - 9.0
-   * - ``scan_in[22:0]``, ``scan_out[22:0]``, ``scan_en``, ``scan_mode``,
-       ``rst_n``
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``, ``scan_en``, ``scan_mode``
      - ``clk``
      - 0 to 2.4
      - 2.4
-   * - ``scan_in[23]``, ``scan_out[23]``, ``presetn``
+   * - ``scan_in[23]``, ``scan_out[23]``
      - ``pclk``
      - 0 to 6.0
      - 6.0
@@ -819,9 +867,11 @@ input is taken as driven by ``sg13g2_buf_4`` and every output as loaded with
      - 0 to 12.0
      - 12.0
 
-The resets are asynchronous, so their budget only bounds the wire: the path
-from each reset pin to its synchronizer is held to 8 ns with the clock
-latency ignored, and has no hold check. In ``func`` the scan controls are
+The resets are asynchronous and have no budget: the path from each reset
+pin to its synchronizer is held to 8 ns from the pin with the clock latency
+ignored, and has no hold check. Release 1.2 counted a budget of 2.4 ns
+(``rst_n``) and 6.0 ns (``presetn``) and the mean clock arrival inside that
+bound. In ``func`` the scan controls are
 held low by case analysis, and their budget applies to the flow's hold
 repair of the shift paths. In ``shift`` both resets are held released.
 

@@ -1,6 +1,166 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the next tape-out of the block: both levels rebuilt from the
+RTL in the outline of release 1.2, with release 1.1's registers in the RTL
+itself. It is in work and not signed off. The figures below come from run
+signoff-12, ``make signoff`` in a clean checkout of commit 772ca42.
+
+Function
+~~~~~~~~
+
+The RTL and the testbench are release 1.1's, folded into the sources
+(``GROUP_EVENT_LO`` and ``GROUP_EVENT_HI``, ``ID`` revision 2). The folded
+files equal release 1.1's patched ones, and the project's equivalence proof
+holds between the folded RTL and release 1.1's routed netlist (run fold-1).
+Nothing else in the function changes. The top's 24 scan chains are stitched
+afresh and carry 1,272 flip-flops each but the last two (1,269 on chain 22
+and 114 ``pclk`` flip-flops on chain 23), where release 1.1 put its 64 new
+flip-flops on chain 22 alone (1,323).
+
+Timing as sign-off reads it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage of both levels sets the technology LEF's via resistances in the
+database and in the wire estimates. The routed stages (route, repair, final)
+extract their layout with the open extractor from the DEF, as sign-off does,
+and are timed from that extraction, with sign-off's 12% more capacitance at
+the slow corner and 12% less at the fast one. The partition's timing views
+are written from the same extraction, one corner a session, and the views
+stage writes the partition's mean clock arrival beside them, from which the
+top's repair times the partition outputs at their budget.
+
+The port budgets are plain times from the mean clock arrival at the
+registers: the slow corner's mean for the latest times and the fast
+corner's for the earliest. A session with one corner, as each of
+sign-off's, and the flow's session with both give every port the same
+latest time; the flow times the earliest inputs from a register at the
+mean, so that each corner reads its own. The resets are bounded from the
+pin, without a budget.
+
+The repair margins are the release targets plus 0.05 ns after routing, and
+0.2 ns before it against the 0.55 to 0.67 ns by which the route stage's
+extraction reads below the estimate (level settings). ``make correlate``
+compares the flow's timer with sign-off's at each level: in run signoff-12 every item of both levels lies within 4.9 ps of sign-off but the partition's hold endpoints, where ``ingress_data[0]`` reads 25.1 ps lower in the flow, because the flow times the earliest inputs from a register's clock at each corner and sign-off from the plain mean.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Both levels have a designed ``clk`` tree: a root at the pin, a trunk of
+repeaters on a non-default rule to taps at the partitions' clock pins, the
+pair channels, the hub and the memories, and the tool's tree for the leaves,
+with the taps padded to one arrival and the memories 0.1 ns ahead
+(floorplan chapter, clock structure; run clock-1). ``make clock-tree``
+measured ``clk`` over both levels from 2.467 to 2.865 ns at slow (run signoff-12).
+
+Spare cells
+~~~~~~~~~~~
+
+Each copy of the partition carries eight groups of spare cells, every point
+of its rows within 154.8 um of a group. The top has none: the plan's groups
+in the pair channels and the hub strip pushed hold buffers out of the
+channel of banks 12 and 13, and sign-off's electrical check failed there
+(floorplan chapter, spare cells).
+
+Floorplan
+~~~~~~~~~
+
+The top's outline, its 250 pins and their order are release 1.2's:
+against release 1.2's hand-off abstract the outline, every pin with its layer and shape, the pin order and the obstructions are the same, and only the pins' antenna figures differ (run signoff-12). The partition keeps its outline and pin sides; its ingress
+pins keep release 1.2's places, and its east edge's pins move inside their
+groups' ranges. The partition's ``wr_`` outputs are held to the loads that
+the routed top gives them, port by port, with 20% margin
+(``make port-loads``, largest 0.352 pF from run lead-d), in place of the
+0.4 pF of a Metal5 crossing that the floorplan no longer has. ``make
+channels`` counts the routed nets across every channel cut against the 70%
+track budget (run channels-1).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0 target
+     - Release 2.0 (signoff-12)
+   * - Setup slack at sign-off, ``func``, slow: partition, top, flat
+     - +0.281, +0.174, +0.173 ns
+     - at least +0.200, +0.150, +0.150 ns
+     - +0.272, +0.345, +0.345 ns
+   * - Hold slack at sign-off and flat, fast, both modes: partition, top, flat
+     - +0.132, +0.051, +0.051 ns
+     - at least +0.050 ns
+     - +0.132, +0.078, +0.082 ns
+   * - Flow's timer against sign-off's (20 worst setup and hold endpoints, 5 worst output ports, every clock pin)
+     - up to 286 ps, ports up to 230 ps
+     - within 20 ps
+     - within 4.9 ps, but 25.1 ps at one partition input's hold
+   * - Partition outputs, tightest of the four placements
+     - 5.892 of 6.0 ns
+     - at least 0.100 ns left
+     - 5.566 ns, 0.434 ns left
+   * - ``clk`` insertion at slow, pin to the latest sink, partitions included
+     - 3.394 ns (``make clock-tree``)
+     - at most 2.30 ns
+     - 2.865 ns, missed
+   * - ``clk`` skew at slow, latest less earliest sink
+     - 0.756 ns (``make clock-tree``)
+     - at most 0.45 ns
+     - 0.398 ns
+   * - Read cycles of all 16 banks
+     - met, tightest +0.412 ns
+     - met
+     - met, tightest +0.385 ns (bank 12, memory to bank output)
+   * - Routed channel cuts; global-route overflow
+     - up to 135% (release 1.0's routed top); 4 gcell edges
+     - each at most 70%; none
+     - five cuts over, up to 122.7%, missed; none
+   * - Spare cells
+     - none
+     - every point of each level's cell area within 200 um of a group
+     - partition 8 groups, 154.8 um at most; top none, missed
+   * - Partition utilization
+     - 62.2% placed
+     - 63%, spare cells included
+     - 62.9% placed
+   * - Power, workload activity
+     - 68.47 mW
+     - at most 69.2 mW
+     - 75.02 mW, missed
+   * - Scan shift, both levels, all chains
+     - pass
+     - pass
+     - pass, 24 chains, longest 1,272
+   * - Static IR drop, each level
+     - within the limits
+     - within the limits
+     - partition 0.031%, top 0.132%
+   * - ``.ci/run`` on a clean clone
+     - 40.6 min
+     - aim 30 min, under 45 min
+     - 21.7 min (commit 772ca42)
+
+Release 1.2's insertion and skew above are measured as release 2.0's are,
+over both levels with sign-off's parasitics and the late derate; release
+1.2's timing models without derate gave 2.885 and 0.517 ns.
+
+What chip integration must redo
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 1.2, chip integration takes every hand-off view anew: the
+abstract has the same outline, pins and order, but new antenna figures; the
+timing models, netlists, parasitics and GDS are a new layout. The chip's
+clock tree is balanced again against the models' new insertion delay. The
+port budgets are unchanged in value, and the resets lose their budget. The
+scan chains have new lengths, so the test patterns are made again. The flat
+netlist holds the partitions' spare cells. The power is 75.02 mW with the
+workload activity, against 68.47 mW.
+
 Release 1.2
 -----------
 

@@ -447,7 +447,9 @@ group last aligned.
 Scan and clock gating
 ---------------------
 
-Every flip-flop is scanned. Flip-flops are replaced by scan flip-flops after
+Every flip-flop of the function is scanned; the spare flip-flops of the
+spare-cell groups (floorplan chapter) are on no chain until a change puts
+them to use. Flip-flops are replaced by scan flip-flops after
 the floorplan, and chains are stitched by placement after the first global
 placement. A chain holds flip-flops of one clock only and never ends on a
 synchronizer's first stage. The partition has four chains; the top has seven

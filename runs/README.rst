@@ -183,6 +183,116 @@ macro area over the core.
      - n/a
      - 0
      - 5,381,988 (68%)
+   * - lead-a
+     - uncommitted
+     - ``vcat_member``
+     - final, views; release 2.0 flow, tool's tree
+     - +0.138
+     - 0
+     - +0.131
+     - none
+     - 0
+     - 288,004 (64%)
+   * - lead-a
+     - uncommitted
+     - ``quinoa_vcat``
+     - final, GDS; tool's tree
+     - +0.324
+     - 0
+     - +0.105
+     - 2 edges after incremental routing, free tracks left
+     - 0
+     - 5,369,048 (68%)
+   * - lead-d
+     - uncommitted
+     - ``vcat_member``
+     - final, views; trunk and taps
+     - -0.020
+     - -0.020
+     - +0.101
+     - none
+     - 0
+     - 292,861 (65%)
+   * - lead-d
+     - uncommitted
+     - ``quinoa_vcat``
+     - final, GDS; taps padded after routing
+     - +0.158
+     - 0
+     - +0.074
+     - none
+     - 0
+     - 5,429,565 (69%)
+   * - lead-g
+     - uncommitted
+     - ``vcat_member``
+     - final, views; earliest inputs at each corner's mean
+     - +0.314
+     - 0
+     - +0.134
+     - none
+     - 0
+     - 290,167 (64%)
+   * - lead-g
+     - uncommitted
+     - ``quinoa_vcat``
+     - final, GDS
+     - +0.193
+     - 0
+     - +0.091
+     - 3 edges after incremental routing, free tracks left
+     - 0
+     - 5,426,002 (68%)
+   * - lead-i
+     - 2946f25
+     - ``quinoa_vcat``
+     - final, GDS; trunk split at seven loads
+     - +0.214
+     - 0
+     - +0.123
+     - none
+     - 0
+     - 5,418,730 (68%)
+   * - lead-j
+     - 843fe65
+     - ``vcat_member``
+     - final, views; taps padded with buffers
+     - +0.290
+     - 0
+     - +0.127
+     - none
+     - 0
+     - 291,669 (65%)
+   * - lead-j
+     - 843fe65
+     - ``quinoa_vcat``
+     - final, GDS
+     - +0.187
+     - 0
+     - +0.082
+     - none
+     - 0
+     - 5,423,632 (68%)
+   * - signoff-12
+     - 772ca42
+     - ``vcat_member``
+     - final, views, sign-off OPEN (record)
+     - +0.272
+     - 0
+     - +0.132
+     - none
+     - 0
+     - 112,192 cells (62.9% placed)
+   * - signoff-12
+     - 772ca42
+     - ``quinoa_vcat``
+     - final, GDS, sign-off OPEN (power, record)
+     - +0.345
+     - 0
+     - +0.078
+     - none
+     - 0
+     - 1,068,500 cells
 
 Records
 -------
@@ -223,7 +333,8 @@ Records
 - ``clock-1.rst``: release 2.0's designed clk trees, runs lead-a to lead-d.
 - ``channels-1.rst``: routed channel cuts against the track budget; soft blockages over the bus channels failed the global route (lead-e).
 - ``signoff-11.rst``: release 2.0's first sign-off run, from a clean checkout of commit ec64af4.
+- ``signoff-12.rst``: release 2.0 from a clean checkout of commit 772ca42; the figures of the README.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares, for
-all four configurations, as run signoff-10 gave them; ``make record`` writes
-it from the sign-off reports.
+both levels of release 2.0, as run signoff-12 gave them; ``make record``
+writes it from the sign-off reports.
