@@ -268,6 +268,43 @@ proc clock_report {file title} {
     return $means
 }
 
+# the latest register tap's mean arrival, and a tap's deficit against it:
+# a memory tap aims the lead earlier
+proc clock_latest {means} {
+    tcl::mathfunc::max {*}[lmap {tap figures} $means {
+        if {[string match memory* $tap]} continue
+        lindex $figures 0
+    }]
+}
+
+proc clock_deficit {tap figures latest} {
+    set target $latest
+    if {[string match memory* $tap]} {
+        set target [expr {$latest - $::clock_memory_lead}]
+    }
+    expr {$target - [lindex $figures 0]}
+}
+
+# the largest delay cell that fits a deficit, as {cell delay}, or nothing
+proc clock_pad_cell {deficit} {
+    foreach entry $::clock_delay_cells {
+        if {[lindex $entry 1] <= $deficit} {
+            return $entry
+        }
+    }
+    return {}
+}
+
+# a delay cell at a tap's input
+proc clock_pad_insert {tap cell prefix} {
+    lassign [dict get $::clock_nodes $tap] inst net x y
+    set input [clock_pin $inst INPUT]
+    set name ${prefix}${tap}_[incr ::clock_pad_count($tap)]
+    insert_buffer -buffer_cell $cell -net [[$input getNet] getName] \
+        -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
+        -location [list $x $y] -buffer_name $name -net_name $name
+}
+
 # early taps get delay cells at their input until each lies within the
 # tolerance of its target: the latest register tap at the start, less the
 # lead that a memory tap keeps; a cell goes in only where its delay fits the
@@ -281,34 +318,15 @@ proc clock_pad_taps {tolerance rounds {estimate 1}} {
         }
         set means [clock_tap_arrivals]
         if {$latest eq ""} {
-            set latest [tcl::mathfunc::max {*}[lmap {tap figures} $means {
-                if {[string match memory* $tap]} continue
-                lindex $figures 0
-            }]]
+            set latest [clock_latest $means]
         }
         set padded 0
         dict for {tap figures} $means {
-            set target $latest
-            if {[string match memory* $tap]} {
-                set target [expr {$latest - $::clock_memory_lead}]
-            }
-            set deficit [expr {$target - [lindex $figures 0]}]
+            set deficit [clock_deficit $tap $figures $latest]
             if {$deficit <= $tolerance} continue
-            set cell ""
-            foreach entry $::clock_delay_cells {
-                lassign $entry candidate delay
-                if {$delay <= $deficit} {
-                    set cell $candidate
-                    break
-                }
-            }
-            if {$cell eq ""} continue
-            lassign [dict get $::clock_nodes $tap] inst net x y
-            set input [clock_pin $inst INPUT]
-            set name clk_pad_${tap}_[incr ::clock_pad_count($tap)]
-            insert_buffer -buffer_cell $cell -net [[$input getNet] getName] \
-                -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
-                -location [list $x $y] -buffer_name $name -net_name $name
+            set entry [clock_pad_cell $deficit]
+            if {![llength $entry]} continue
+            clock_pad_insert $tap [lindex $entry 0] clk_pad_
             incr padded
             incr added
         }
@@ -323,34 +341,15 @@ proc clock_pad_taps {tolerance rounds {estimate 1}} {
 # since the extraction does not see the new cells until the next stage
 proc clock_pad_routed {tolerance} {
     set means [clock_tap_arrivals]
-    set latest [tcl::mathfunc::max {*}[lmap {tap figures} $means {
-        if {[string match memory* $tap]} continue
-        lindex $figures 0
-    }]]
+    set latest [clock_latest $means]
     set added 0
     dict for {tap figures} $means {
-        set target $latest
-        if {[string match memory* $tap]} {
-            set target [expr {$latest - $::clock_memory_lead}]
-        }
-        set deficit [expr {$target - [lindex $figures 0]}]
+        set deficit [clock_deficit $tap $figures $latest]
         while {$deficit > $tolerance} {
-            set cell ""
-            foreach entry $::clock_delay_cells {
-                lassign $entry candidate delay
-                if {$delay <= $deficit} {
-                    set cell $candidate
-                    break
-                }
-            }
-            if {$cell eq ""} break
-            lassign [dict get $::clock_nodes $tap] inst net x y
-            set input [clock_pin $inst INPUT]
-            set name clk_pad_routed_${tap}_[incr ::clock_pad_count($tap)]
-            insert_buffer -buffer_cell $cell -net [[$input getNet] getName] \
-                -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
-                -location [list $x $y] -buffer_name $name -net_name $name
-            set deficit [expr {$deficit - $delay}]
+            set entry [clock_pad_cell $deficit]
+            if {![llength $entry]} break
+            clock_pad_insert $tap [lindex $entry 0] clk_pad_routed_
+            set deficit [expr {$deficit - [lindex $entry 1]}]
             incr added
         }
     }
