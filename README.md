@@ -26,7 +26,10 @@ stopped on the partition's spare flip-flops, whose clocks are tied; commit
 on the run's layout with it: flat timing at the release floors and the
 hand-off then passed, and the clock measurement gave the figures below. The
 correlation missed its aim at one partition input and the channel check
-failed, as listed under "Open". The release targets that it misses are listed under
+failed, as listed under "Open". The commits after 772ca42 change only the
+own checks' scripts, the pending list, the run record, documents and one
+rewrite of the clock padding's procedures (commit a4f5ddf), with which the
+top of run signoff-12 was built again to the same DEF, byte for byte. The release targets that it misses are listed under
 "Open". Releases 1.0, 1.1 and 1.2 are signed off and are built from their
 release commits (see "Earlier releases").**
 
