@@ -63,9 +63,28 @@ proc flow_earliest_inputs {} {
         lappend groups $clock $ports
     }
     foreach {clock ports} $groups {
+        set reference [at_mean_arrival $clock]
         unset_input_delay -min -clock $clock $ports
-        set_input_delay -min 0.0 {*}[at_mean_arrival $clock] $ports
+        set_input_delay -min [earliest_offset $clock $reference] {*}$reference $ports
     }
+}
+
+# The timer takes a reference pin's early arrival for the earliest input
+# times, which the early derate puts 26 ps ahead of the mean at the fast
+# corner, where hold is signed off, so the offset gives that back.
+proc earliest_offset {clock reference} {
+    set at [lsearch $reference -reference_pin]
+    if {$at < 0} {
+        return 0.0
+    }
+    set pin [lindex $reference $at+1]
+    with_output_to_variable text [list report_arrival -scene fast -digits 6 $pin]
+    set head "([get_name [lindex [get_clocks $clock] 0]] ^) r "
+    set found [string first $head $text]
+    if {$found < 0 || [scan [string range $text $found+[string length $head] end] %f:%f early late] != 2} {
+        error "session: no fast arrival at [get_full_name $pin]"
+    }
+    expr {[mean_clock_arrival $clock fast] - $early}
 }
 
 # a partition's mean clock arrival inside, which its views stage writes
