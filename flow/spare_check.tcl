@@ -156,15 +156,32 @@ proc check_spares {} {
             }
         }
         set crowded [lmap {channel count} $counts {
-            if {$count <= $::spare_channel_groups} continue
+            if {$count <= $::spare_channel_groups + [llength [channel_open_ends $channel $channels]]} continue
             format "%d at %.2f %.2f" $count [expr {[lindex $channel 0] / $micron}] [expr {[lindex $channel 1] / $micron}]
         }]
         set most [expr {[dict size $counts] ? [tcl::mathfunc::max {*}[dict values $counts]] : 0}]
         verdict [expr {![llength $stray] && ![llength $crowded]}] spare-channels \
-            [format "%d channels, at most %d groups in one (at most %d), nearest %s um to a channel's middle (at least %.0f) %s" \
+            [format "%d channels, at most %d groups in one (at most %d and one for each open end), nearest %s um to a channel's middle (at least %.0f) %s" \
                 [llength $channels] $most $::spare_channel_groups \
                 [expr {$nearest eq "" ? "none" : [format %.1f $nearest]}] $::spare_channel_clearance \
                 [lrange [concat $crowded $stray] 0 4]]
+    }
+
+    # no group where the level keeps the rows free of them
+    set quiet [quiet_boxes]
+    if {[llength $quiet]} {
+        set inside {}
+        foreach box $boxes {
+            lassign $box gx0 gy0 gx1 gy1
+            foreach keep $quiet {
+                lassign $keep kx0 ky0 kx1 ky1
+                if {$gx0 < $kx1 && $gx1 > $kx0 && $gy0 < $ky1 && $gy1 > $ky0} {
+                    lappend inside [format "%.2f %.2f" [expr {$gx0 / $micron}] [expr {$gy0 / $micron}]]
+                }
+            }
+        }
+        verdict [expr {![llength $inside]}] spare-quiet \
+            "[llength $inside] groups in the [llength $quiet] boxes kept free of them [lrange $inside 0 4]"
     }
 
     # distance from every point of the standard-cell area to a group

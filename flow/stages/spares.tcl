@@ -183,6 +183,48 @@ proc channel_bands {channels x0 x1} {
     dict keys $bands
 }
 
+# boxes of the level where no group may stand, in database units
+proc quiet_boxes {} {
+    if {![info exists ::spare_quiet_boxes]} {
+        return {}
+    }
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    lmap box $::spare_quiet_boxes {
+        lmap value $box {expr {round($value * $micron)}}
+    }
+}
+
+# the ends of a channel that face another channel of its row farther than
+# spare_channel_open_end away, such as across the spine; the core edge
+# beyond the outer channels counts as no open end
+proc channel_open_ends {channel channels} {
+    if {![info exists ::spare_channel_open_end]} {
+        return {}
+    }
+    set reach [expr {$::spare_channel_open_end * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    lassign $channel cx0 cy0 cx1 cy1
+    set west ""
+    set east ""
+    foreach other $channels {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$oy0 != $cy0 || $other eq $channel} continue
+        if {$ox1 <= $cx0 && ($west eq "" || $cx0 - $ox1 < $west)} {
+            set west [expr {$cx0 - $ox1}]
+        }
+        if {$ox0 >= $cx1 && ($east eq "" || $ox0 - $cx1 < $east)} {
+            set east [expr {$ox0 - $cx1}]
+        }
+    }
+    set ends {}
+    if {$west ne "" && $west > $reach} {
+        lappend ends $cx0
+    }
+    if {$east ne "" && $east > $reach} {
+        lappend ends $cx1
+    }
+    return $ends
+}
+
 # the placement regions inside a channel, each as its box and group, with
 # the edge that faces the channel's middle
 proc channel_regions {channel} {
@@ -254,6 +296,9 @@ proc spare_site {levels row_height site_width origin rows width target} {
             lassign $span a b
             set x [expr {min(max($tx - $width / 2, $a), $b - $width)}]
             set x [expr {$origin + int(ceil(($x - $origin) / double($site_width))) * $site_width}]
+            if {$x + $width > $b} {
+                incr x -$site_width
+            }
             if {$x < $a || $x + $width > $b} {
                 continue
             }
@@ -400,12 +445,15 @@ proc create_spare_group {levels grid target {member_of ""}} {
 
 # the channels' own groups first, at even steps along each channel, each
 # in the rows of the channel's next placement region that face the
-# channel's middle and as a member of that region; then a group for each
-# tile of the grid that holds free rows outside the channel bands, largest
-# first, at the point of the tile's rows nearest their centroid; a point
-# that both leave uncovered gets a group of its own. The groups are made
-# once the rows, blockages and regions are final and before any placement,
-# so that the placer works around them.
+# channel's middle and as a member of that region, and one at each open end
+# in the channel's upper region; then a group for each tile of the grid
+# that holds free rows outside the channel bands, largest first, at the
+# point of the tile's rows nearest their centroid, unless spare_skip_covered
+# is set and the groups before it already reach the whole tile; a point
+# that both leave uncovered gets a group of its own. Neither of the last two
+# stands in a channel band or a quiet box. The groups are made once the
+# rows, blockages and regions are final and before any placement, so that
+# the placer works around them.
 proc place_spare_groups {} {
     set block [ord::get_db_block]
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -445,8 +493,14 @@ proc place_spare_groups {} {
         set middle [expr {($cx0 + $cx1) / 2.0}]
         set regions [channel_regions $channel]
         set region_levels [lmap region $regions {row_levels [clip_area $area {*}[lindex $region 0]]}]
+        set seats {}
         for {set seat 0} {$seat < $::spare_channel_groups} {incr seat} {
-            set tx [expr {$cx0 + ($seat + 0.5) * ($cx1 - $cx0) / double($::spare_channel_groups)}]
+            lappend seats [expr {$cx0 + ($seat + 0.5) * ($cx1 - $cx0) / double($::spare_channel_groups)}] $seat
+        }
+        foreach end [channel_open_ends $channel $channels] {
+            lappend seats $end [expr {[llength $regions] - 1}]
+        }
+        foreach {tx seat} $seats {
             if {[llength $regions]} {
                 set index [expr {$seat % [llength $regions]}]
                 lassign [lindex $regions $index] region_box member_of inner
@@ -468,7 +522,7 @@ proc place_spare_groups {} {
         }
     }
     set bands [channel_bands $channels $x0 $x1]
-    foreach band $bands {
+    foreach band [concat $bands [quiet_boxes]] {
         set levels [cut_levels $levels $band $row_height]
     }
 
@@ -486,6 +540,7 @@ proc place_spare_groups {} {
     }
 
     set targets [lsort -real -decreasing -index 0 $tiles]
+    set skipped 0
     while {1} {
         if {![llength $targets]} {
             set missed [lindex [uncovered_points $area $groups $radius] 0]
@@ -498,6 +553,11 @@ proc place_spare_groups {} {
         }
         set targets [lassign $targets tile]
         lassign $tile size part patch
+        if {!$patch && [info exists ::spare_skip_covered] && $::spare_skip_covered &&
+            ![llength [uncovered_points $part $groups $radius]]} {
+            incr skipped
+            continue
+        }
         set cx 0.0
         set cy 0.0
         foreach box $part {
@@ -535,9 +595,9 @@ proc place_spare_groups {} {
         }
     }
     set total [area_sum $area]
-    puts [format "spares: %d groups, %d in %d channels, on %d tiles of %.1f um, %d cells, %.0f um2, %.2f%% of %.0f um2 of rows" \
+    puts [format "spares: %d groups, %d in %d channels, on %d tiles of %.1f um (%d already covered), %d cells, %.0f um2, %.2f%% of %.0f um2 of rows" \
         [llength $groups] $seated [llength $channels] \
-        [llength $tiles] [expr {$pitch / $micron}] $cells [expr {$used / $micron / $micron}] \
+        [llength $tiles] [expr {$pitch / $micron}] $skipped $cells [expr {$used / $micron / $micron}] \
         [expr {100 * $used / $total}] [expr {$total / $micron / $micron}]]
 
     set report [open $::report_dir/spares.rpt w]
