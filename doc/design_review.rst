@@ -517,11 +517,11 @@ corner, and equivalence against release 1.1's patched RTL.
        point above the middle of ``u_member0`` could lie 457 um from any
        group.
      - Serious
-     - The top carries no spare cells in release 2.0 (row 56), so the
-       finding stands open with it. The grid's fallback places a group for
-       every point that the grid leaves uncovered, and the floorplan check
-       proves the reach from the rows themselves.
-     - Floorplan check (spare reach), run on the partition; open at the top.
+     - The grid's fallback places a group for every point that the grid
+       leaves uncovered, and the floorplan check proves the reach from the
+       rows themselves. At the top the farthest point, at the strip's
+       south-west corner, lies 196.8 um from a group.
+     - Floorplan check (spare reach), at both levels.
    * - 49
      - The skew target counts the memories, which the plan held 0.2 ns ahead
        of the latest register tap on purpose; with the padding tolerance and
@@ -592,12 +592,15 @@ corner, and equivalence against release 1.1's patched RTL.
      - Minor
      - Each pair channel gets two groups of its own, a quarter and three
        quarters along it, in the banks' register regions on the rows that
-       face the middle, and no grid group stands at a channel's height. The
-       middle rows still filled to 97% in the channel of banks 12 and 13,
-       because groups in the strip pushed hub logic and hold buffers there,
-       and sign-off's slew at ``g_bank[13]`` ``A_DIN[31]`` read 1.279 ns
-       against 0.595 ns; the top's spare cells are left out of release 2.0
-       until that is solved.
+       face the middle, and a third at an end that faces the spine; no grid
+       group stands at a channel's height. A first plan of 64 groups filled
+       the middle rows of the channel of banks 12 and 13 to 97%, because
+       groups in the spine and low in the strip pushed hub logic and hold
+       buffers there, and sign-off's slew at ``g_bank[13]`` ``A_DIN[31]``
+       read 1.279 ns against 0.595 ns. The 50 groups of release 2.0 keep out
+       of the spine beside the upper banks and of the strip's lowest 100 um
+       from column C to the order table, and that channel's middle rows end
+       at 95.8%, against 92.0% without spare cells.
      - Floorplan check (spare-channels); top sign-off electrical check.
    * - 57
      - Text: a trunk net was said to take two tracks a side where it takes

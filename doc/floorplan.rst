@@ -655,18 +655,31 @@ site. The partition holds 8 groups (6,096 um\ :sup:`2`, 2.53% of its
 standard-cell area), its farthest point lies 154.8 um from a group, and it
 is 63.0% placed with them.
 
-The top has no spare cells in release 2.0. Its plan gives each pair
-channel two groups in the banks' register regions, a quarter and three
-quarters along the channel, and keeps the grid's groups off the channels'
-height, because the channels' middle rows hold the clock taps, the ties of
-the memories' test pins and the hold buffers into the memories. With 64
-groups placed so (2.2% of the top's standard-cell area, farthest point
-196.8 um), the groups in the hub strip pushed hub logic and hold buffers
-into the channel of banks 12 and 13, which filled to 97%, and a hold buffer
-legalized outside the channel drove ``g_bank[13]``'s ``A_DIN[31]`` with
-1.279 ns of slew at sign-off against the memory's 0.595 ns. Without the
-groups the same flow passed that check. The top's groups wait for a repair
-that keeps the memories' hold buffers inside their channel.
+The top carries 50 groups of the same contents, placed by the same
+procedures with the settings in ``flow/quinoa_vcat/spares.tcl``. Each pair
+channel has a group a quarter and three quarters along it, in the banks'
+register regions on the rows that face the channel's middle, and a channel
+end that faces the spine has a third group in its upper bank's region. The
+channels' middle rows hold the clock taps, the ties of the memories' test
+pins and the hold buffers into the memories, so the grid places no group at
+a channel's height. It places none in the spine beside the upper banks or
+in the lowest 100 um of the strip from column C to the order table either,
+and a tile that earlier groups already reach gets none.
+
+A group in a register region moves only the bank's own registers, which the
+region holds anyway. A group in the free rows near the spine's head moves
+the hub's logic down the spine into the middle rows of the channel of banks
+12 and 13, the fullest of the top. An earlier plan of 64 groups, with grid
+groups in the spine beside bank 13 and low in the strip, filled those rows
+to 97%, and a hold buffer legalized above the bank drove ``g_bank[13]``'s
+``A_DIN[31]`` with 1.279 ns of slew at sign-off against the memory's
+0.595 ns. The spine beside the upper banks is now reached from the groups
+at the channel ends next to it, and the spine's head from a strip group
+above the kept rows, which meet only while the kept rows are less than
+about 160 um deep. The top's groups take 38,102 um\ :sup:`2` (2,800 cells,
+1.72% of its standard-cell area), and its farthest point, at the strip's
+south-west corner, lies 196.8 um from a group. The floorplan check proves
+the reach and that no group stands in the kept boxes.
 
 Power grid
 ----------

@@ -784,7 +784,7 @@ Spare cells
 -----------
 
 Each copy of ``vcat_member`` carries eight groups of spare cells for a
-metal-only change; the top has none in release 2.0. A group holds four
+metal-only change, and the top carries 50. A group holds four
 scan flip-flops (``sg13g2_sdfrbpq_1``), four each of ``sg13g2_inv_2``,
 ``sg13g2_inv_4``, ``sg13g2_buf_2`` and ``sg13g2_buf_4``, six each of
 ``sg13g2_nand2_1`` and ``sg13g2_nor2_1``, four each of ``sg13g2_xor2_1``,
@@ -806,17 +806,18 @@ every output is open.
      - 6,096
      - 2.53%
    * - ``quinoa_vcat``
-     - 0
-     - 0
-     - 0
-     -
+     - 50
+     - 2,800
+     - 38,102
+     - 1.72%
 
 The cells are named ``spare_R_S_NN``, where R and S are the row and site of
 the group's lower-left corner and NN runs from 00 to 55 in the order of the
 list above, ties last; their tie nets are ``spare_R_S_low_K`` and
-``spare_R_S_high_0``. An ECO finds them by name and master
-(``u_memberN/spare_*`` in the flat netlist), clears dont_touch on the cells
-and nets that it rewires, and leaves them at their places.
+``spare_R_S_high_0``. An ECO finds them by name and master (``spare_*``
+at the top and ``u_memberN/spare_*`` in the flat netlist), clears
+dont_touch on the cells and nets that it rewires, and leaves them at their
+places.
 
 Port budgets
 ------------
