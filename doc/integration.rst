@@ -15,7 +15,7 @@ Release 2.0, which this checkout builds, is in work and not signed off. Its
 function is release 1.1's (``GROUP_EVENT_LO`` and ``GROUP_EVENT_HI`` at
 0x018 and 0x01C, ``ID`` revision 2), and its outline, pins and pin order are
 release 1.2's; both levels are laid out afresh, with designed clock trees,
-spare cells in the partition, and budgets and models written from the
+spare cells at both levels, and budgets and models written from the
 extraction that sign-off uses. Releases 1.0 to 1.2 are built from their
 release commits, and their hand-off is described in those commits.
 
@@ -23,7 +23,7 @@ Tables marked as generated below are written from the top's routed layout
 and the hand-off's timing models by ``scripts/handoff/integration_tables.py``
 (``make integration-tables``), and are rewritten in place whenever the
 layout changes. They are not edited by hand. The tables of this checkout
-were generated from release 2.0's layouts and views of run signoff-12.
+were generated from release 2.0's layouts and views of run signoff-14.
 
 Hand-off views
 --------------
@@ -593,8 +593,8 @@ pin, so the chip can balance its tree against the model.
 
 Over both levels, with sign-off's parasitics, the late derate and the
 driving cell of the constraints at the pin, ``make clock-tree`` measured
-``clk`` from 2.467 to 2.865 ns at the slow corner and from 1.098 to 1.409 ns at the
-fast corner (run signoff-12). These figures include the partitions' registers,
+``clk`` from 2.340 to 2.772 ns at the slow corner and from 1.036 to 1.328 ns
+at the fast corner (run signoff-14). These figures include the partitions' registers,
 which the top's models count only up to the partitions' pins.
 
 .. generated: clocks
@@ -611,15 +611,15 @@ ns at the pin, as the top's timing models give it:
      - Fast, earliest (ns)
      - Fast, latest (ns)
    * - ``clk``
-     - 2.152
-     - 2.572
-     - 0.986
-     - 1.143
+     - 2.072
+     - 2.447
+     - 0.945
+     - 1.107
    * - ``pclk``
-     - 0.818
-     - 0.876
-     - 0.369
-     - 0.396
+     - 0.822
+     - 0.874
+     - 0.371
+     - 0.394
 
 .. end generated: clocks
 

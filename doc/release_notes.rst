@@ -7,7 +7,8 @@ Release 2.0
 Release 2.0 is the next tape-out of the block: both levels rebuilt from the
 RTL in the outline of release 1.2, with release 1.1's registers in the RTL
 itself. It is in work and not signed off. The figures below come from run
-signoff-12, ``make signoff`` in a clean checkout of commit 772ca42.
+signoff-14, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
+commit 5212186.
 
 Function
 ~~~~~~~~
@@ -39,12 +40,17 @@ corner's for the earliest. A session with one corner, as each of
 sign-off's, and the flow's session with both give every port the same
 latest time; the flow times the earliest inputs from a register at the
 mean, so that each corner reads its own. The resets are bounded from the
-pin, without a budget.
+pin, without a budget. The timer takes a reference register's early
+arrival for the earliest input times, which the early derate puts about
+26 ps ahead of the mean at the fast corner, so the flow offsets those times
+by the difference.
 
 The repair margins are the release targets plus 0.05 ns after routing, and
 0.2 ns before it against the 0.55 to 0.67 ns by which the route stage's
 extraction reads below the estimate (level settings). ``make correlate``
-compares the flow's timer with sign-off's at each level: in run signoff-12 every item of both levels lies within 4.9 ps of sign-off but the partition's hold endpoints, where ``ingress_data[0]`` reads 25.1 ps lower in the flow, because the flow times the earliest inputs from a register's clock at each corner and sign-off from the plain mean.
+compares the flow's timer with sign-off's at each level: in run
+signoff-14 every item lies within 0.6 ps of sign-off in the partition and
+within 14.0 ps at the top.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -54,15 +60,19 @@ repeaters on a non-default rule to taps at the partitions' clock pins, the
 pair channels, the hub and the memories, and the tool's tree for the leaves,
 with the taps padded to one arrival and the memories 0.1 ns ahead
 (floorplan chapter, clock structure; run clock-1). ``make clock-tree``
-measured ``clk`` over both levels from 2.467 to 2.865 ns at slow (run signoff-12).
+measured ``clk`` over both levels from 2.340 to 2.772 ns at slow (run
+signoff-14). The tree's clock network draws about 7 mW more than release
+1.2's, and six rebuilds with smaller or shallower trees broke the balance
+of the gated registers or the memory taps' padding (run clock-2).
 
 Spare cells
 ~~~~~~~~~~~
 
 Each copy of the partition carries eight groups of spare cells, every point
-of its rows within 154.8 um of a group. The top has none: the plan's groups
-in the pair channels and the hub strip pushed hold buffers out of the
-channel of banks 12 and 13, and sign-off's electrical check failed there
+of its rows within 154.8 um of a group, and the top carries 50, every point
+within 196.8 um. The top's groups keep out of the spine beside the upper
+banks and of the strip's lowest rows near the spine's head, where an
+earlier plan pushed hold buffers out of the channel of banks 12 and 13
 (floorplan chapter, spare cells).
 
 Floorplan
@@ -76,7 +86,7 @@ the routed top gives them, port by port, with 20% margin
 (``make port-loads``, largest 0.352 pF from run lead-d), in place of the
 0.4 pF of a Metal5 crossing that the floorplan no longer has. ``make
 channels`` counts the routed nets across every channel cut against the 70%
-track budget (run channels-1).
+track budget (runs channels-1 and channels-2).
 
 Targets
 ~~~~~~~
@@ -87,35 +97,35 @@ Targets
    * - Figure
      - Release 1.2
      - Release 2.0 target
-     - Release 2.0 (signoff-12)
+     - Release 2.0 (signoff-14)
    * - Setup slack at sign-off, ``func``, slow: partition, top, flat
      - +0.281, +0.174, +0.173 ns
      - at least +0.200, +0.150, +0.150 ns
-     - +0.272, +0.345, +0.345 ns
+     - +0.279, +0.246, +0.245 ns
    * - Hold slack at sign-off and flat, fast, both modes: partition, top, flat
      - +0.132, +0.051, +0.051 ns
      - at least +0.050 ns
-     - +0.132, +0.078, +0.082 ns
+     - +0.130, +0.106, +0.106 ns
    * - Flow's timer against sign-off's (20 worst setup and hold endpoints, 5 worst output ports, every clock pin)
      - up to 286 ps, ports up to 230 ps
      - within 20 ps
-     - within 4.9 ps, but 25.1 ps at one partition input's hold
+     - within 0.6 ps (partition) and 14.0 ps (top)
    * - Partition outputs, tightest of the four placements
      - 5.892 of 6.0 ns
      - at least 0.100 ns left
-     - 5.566 ns, 0.434 ns left
+     - 5.669 ns, 0.331 ns left
    * - ``clk`` insertion at slow, pin to the latest sink, partitions included
      - 3.394 ns (``make clock-tree``)
      - at most 2.30 ns
-     - 2.865 ns, missed
+     - 2.772 ns, missed
    * - ``clk`` skew at slow, latest less earliest sink
      - 0.756 ns (``make clock-tree``)
      - at most 0.45 ns
-     - 0.398 ns
+     - 0.432 ns
    * - Read cycles of all 16 banks
      - met, tightest +0.412 ns
      - met
-     - met, tightest +0.385 ns (bank 12, memory to bank output)
+     - met, tightest +0.472 ns (bank 6, memory to bank output)
    * - Routed channel cuts; global-route overflow
      - up to 135% (release 1.0's routed top); 4 gcell edges
      - each at most 70%; none
@@ -123,15 +133,15 @@ Targets
    * - Spare cells
      - none
      - every point of each level's cell area within 200 um of a group
-     - partition 8 groups, 154.8 um at most; top none, missed
+     - partition 8 groups, 154.8 um at most; top 50 groups, 196.8 um at most
    * - Partition utilization
      - 62.2% placed
      - 63%, spare cells included
-     - 62.9% placed
+     - 63% placed
    * - Power, workload activity
      - 68.47 mW
      - at most 69.2 mW
-     - 75.02 mW, missed
+     - 74.79 mW, missed
    * - Scan shift, both levels, all chains
      - pass
      - pass
@@ -139,11 +149,11 @@ Targets
    * - Static IR drop, each level
      - within the limits
      - within the limits
-     - partition 0.031%, top 0.132%
+     - partition 0.029%, top 0.142%
    * - ``.ci/run`` on a clean clone
      - 40.6 min
      - aim 30 min, under 45 min
-     - 21.7 min (commit 772ca42)
+     - 21.6 min (commit 36aeeea)
 
 Release 1.2's insertion and skew above are measured as release 2.0's are,
 over both levels with sign-off's parasitics and the late derate; release
@@ -158,8 +168,8 @@ timing models, netlists, parasitics and GDS are a new layout. The chip's
 clock tree is balanced again against the models' new insertion delay. The
 port budgets are unchanged in value, and the resets lose their budget. The
 scan chains have new lengths, so the test patterns are made again. The flat
-netlist holds the partitions' spare cells. The power is 75.02 mW with the
-workload activity, against 68.47 mW.
+netlist holds the spare cells of both levels. The power is 74.79 mW with
+the workload activity, against 68.47 mW.
 
 Release 1.2
 -----------

@@ -9,54 +9,46 @@ the GFP decapsulator as 32-bit words. It is built as four copies of the
 hardened member partition `vcat_member` and the top `quinoa_vcat`, with a
 deskew word width of 64 bits.
 
-![Release 2.0's top, routed: four partitions above the hub strip, sixteen banks in four columns along the south edge (run signoff-12)](doc/images/quinoa_vcat.png)
+![Release 2.0's top, routed: four partitions above the hub strip, sixteen banks in four columns along the south edge (run signoff-14)](doc/images/quinoa_vcat.png)
 
 **Status: release 2.0 is in work and not signed off. Main builds release
 2.0: both levels rebuilt from the RTL, with release 1.1's registers folded
 into the sources, a flow that times every stage as sign-off does, designed
-clock trees and spare cells in the partition. The figures below come from
-run signoff-12, `make signoff NUM_THREADS=8` in a clean checkout of commit 772ca42.
-It gave SIGNOFF OPEN at both levels: the partition with only the record
-of release 1.2's figures open, which `make record` then rewrote from the
-run, and the top with its power goal, that record and the levels check,
-which follows the partition. The four-state and scan shift checks passed.
-Flat timing's partition budgets, the clock measurement and the hand-off
-stopped on the partition's spare flip-flops, whose clocks are tied; commit
-0a17c48 leaves them out of those scripts, and those checks were run again
-on the run's layout with it: flat timing at the release floors and the
-hand-off then passed, and the clock measurement gave the figures below. The
-correlation missed its aim at one partition input and the channel check
-failed, as listed under "Open". The commits after 772ca42 change only the
-own checks' scripts, the pending list, the run record, documents and one
-rewrite of the clock padding's procedures (commit a4f5ddf), with which the
-top of run signoff-12 was built again to the same DEF, byte for byte. The release targets that it misses are listed under
-"Open". Releases 1.0, 1.1 and 1.2 are signed off and are built from their
-release commits (see "Earlier releases").**
+clock trees and spare cells at both levels. The figures below come from run
+signoff-14, `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` in a clean
+checkout of commit 5212186. The partition passes sign-off; the top meets
+every check but its power goal (74.8 mW against 69.2 mW), which is open, so
+the release bars are not met. Flat timing, the four-state and scan shift
+checks and the correlation record pass; the clock tree misses its
+insertion target and the channel check five cuts. The release targets that
+it misses are listed under "Open". Releases 1.0, 1.1 and 1.2 are signed off
+and are built from their release commits (see "Earlier releases").**
 
 ## Targets of release 2.0
 
-| Target | Specification or release target | Measured | Run |
-|---|---|---|---|
-| Setup slack, `func`, slow (sign-off): partition, top, flat | at least +0.200, +0.150, +0.150 ns | +0.272, +0.345, +0.345 ns | signoff-12 |
-| Hold slack, fast, both modes: partition, top, flat | at least +0.050 ns | +0.132, +0.078, +0.082 ns | signoff-12 |
-| `pclk` | 20 ns, asynchronous | met (within the top's slack above) | signoff-12 |
-| Flow's timer against sign-off's (`make correlate`) | within 20 ps | within 4.9 ps, except 25.1 ps at the partition's `ingress_data[0]` hold, missed | signoff-12 |
-| Partition port budgets, all four placements | at least 0.100 ns left | met, tightest output 5.566 of 6.0 ns | signoff-12 |
-| Read latency | 7 cycles from every bank | every cycle met from all 16 banks, tightest +0.385 ns (bank 12, memory access) | signoff-12 |
-| `clk` insertion at slow, partitions included (`make clock-tree`) | at most 2.30 ns | 2.865 ns, missed | signoff-12 |
-| `clk` skew at slow, all sinks | at most 0.45 ns | 0.398 ns | signoff-12 |
-| Routed channel cuts (`make channels`); global-route overflow | each at most 70%; none | five cuts over, up to 122.7%, missed; none | signoff-12 |
-| Spare cells | every point of each level within 200 um of a group | partition: 8 groups, 154.8 um at most; top: none, missed | signoff-12 |
-| Power, workload activity | at most 69.2 mW | 75.02 mW, missed | signoff-12 |
-| Scan shift | 25 MHz on both clocks, every chain | setup +7.480 ns (partition), +1.841 ns (top); all 24 chains shifted | signoff-12 |
-| Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 in, 649.0 out (bench run `workload`) | signoff-12 |
-| Outline and pins | release 1.2's | the same outline, pins, pin order and obstructions as release 1.2's abstract | signoff-12 |
-| Partition utilization | 63%, spare cells included | 62.9% placed | signoff-12 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.031%, top 0.132% | signoff-12 |
-| `.ci/run` on a clean clone | aim 30 min | 21.7 min (commit 772ca42, beside a sign-off run) | signoff-12 |
+| Target | Specification or release target | Release 1.2 | Release 2.0 | Run |
+|---|---|---|---|---|
+| Setup slack, `func`, slow (sign-off): partition, top, flat | at least +0.200, +0.150, +0.150 ns | +0.281, +0.174, +0.173 ns | +0.279, +0.246, +0.245 ns | signoff-14 |
+| Hold slack, fast, both modes: partition, top, flat | at least +0.050 ns | +0.132, +0.051, +0.051 ns | +0.130, +0.106, +0.106 ns | signoff-14 |
+| `pclk` | 20 ns, asynchronous | met | met (within the top's slack above) | signoff-14 |
+| Flow's timer against sign-off's (`make correlate`) | within 20 ps | up to 286 ps (releases 1.0 and 1.1), ports up to 230 ps | partition within 0.6 ps, top within 14.0 ps | signoff-14 |
+| Partition port budgets, all four placements | at least 0.100 ns left | met, tightest output 5.892 of 6.0 ns | met, tightest output 5.669 of 6.0 ns | signoff-14 |
+| Read latency | 7 cycles from every bank | met, tightest +0.412 ns | every cycle met from all 16 banks, tightest +0.472 ns (bank 6, memory access) | signoff-14 |
+| `clk` insertion at slow, partitions included (`make clock-tree`) | at most 2.30 ns | 3.394 ns | 2.772 ns, missed | signoff-14 |
+| `clk` skew at slow, all sinks | at most 0.45 ns | 0.756 ns | 0.432 ns | signoff-14 |
+| Routed channel cuts (`make channels`); global-route overflow | each at most 70%; none | up to 135%; 4 gcell edges | five cuts over, up to 122.7%, missed; none | signoff-14 |
+| Spare cells | every point of each level within 200 um of a group | none | partition: 8 groups, 154.8 um at most; top: 50 groups, 196.8 um at most | signoff-14 |
+| Partition utilization | 63%, spare cells included | 62.2% placed | 63% placed | signoff-14 |
+| Power, workload activity | at most 69.2 mW | 68.47 mW | 74.79 mW, missed | signoff-14 |
+| Scan shift | 25 MHz on both clocks, every chain | all 24 chains shifted | setup +7.483 ns (partition), +3.066 ns (top); all 24 chains shifted | signoff-14 |
+| Sustained ingress | at least 666 bytes per 1000 cycles | met | 666.7 in, 649.0 out (bench run `workload`) | signoff-14 |
+| Outline and pins | release 1.2's | the reference | the same outline, pins, pin order and obstructions as release 1.2's abstract | signoff-12 |
+| Static IR drop | 3% per rail, 1.5% per level | within the limits | partition 0.029%, top 0.142% | signoff-14 |
+| `.ci/run` on a clean clone | aim 30 min | 40.6 min | 20.5 min (commit 5212186, beside a sign-off run) | signoff-14 |
 
-Release 1.2's figures, for comparison, are in `doc/release_notes.rst`, in
-one table with release 2.0's targets.
+Release 1.2's insertion and skew are measured as release 2.0's are, over
+both levels with sign-off's parasitics and the late derate (release notes,
+release 2.0).
 
 ## RTL
 
@@ -135,44 +127,51 @@ to release 1.1's routed netlist (run fold-1); `make ci`, `.ci/run` and
 `make signoff` on release 2.0; the flow timing every stage with the LEF's
 via resistances and every routed stage from the open extractor, the
 partition's views from that extraction, and port budgets that every session
-reads alike, so that the flow's timer and sign-off's agree within 5 ps but one partition input (25 ps)
-at both levels (20 worst setup and hold endpoints, 5 worst output ports,
-every clock pin; `make correlate`); the repair margins derived again with
-their sources; designed clock trees at both levels (root, trunk by query on
-a non-default rule, taps, the tool's tree for the leaves, padding, memories
-0.1 ns ahead) with their measurement over both levels (`make clock-tree`);
-the partition's spare-cell groups with their floorplan check; the channel
-cut measurement (`make channels`); the partition's write loads from the
-routed top (`make port-loads`); the top's outline, pins and pin order
+reads alike, with the earliest input times offset by the reference
+register's early derate, so that the flow's timer and sign-off's agree
+within 14 ps at both levels (20 worst setup and hold endpoints, 5 worst
+output ports, every clock pin; `make correlate`); the repair margins derived
+again with their sources; designed clock trees at both levels (root, trunk
+by query on a non-default rule, taps, the tool's tree for the leaves,
+padding, memories 0.1 ns ahead) with their measurement over both levels
+(`make clock-tree`) and the skew target met; spare-cell groups at both
+levels with their floorplan check (reach, contents, ties, kept boxes); the
+channel cut measurement (`make channels`); the partition's write loads from
+the routed top (`make port-loads`); the top's outline, pins and pin order
 unchanged against release 1.2's hand-off abstract; the 24 scan chains
 balanced again; the review of release 2.0's plan (design review, rows 47 to
 57); setup and hold of both levels and flat timing at release 2.0's
-targets, the partition's outputs and the read cycles of all 16 banks (run
-signoff-12).
+targets, the partition's outputs and the read cycles of all 16 banks; the
+partition's sign-off with the release bars (run signoff-14).
 
 Open (each with its figure in `signoff/pending` where sign-off or an own
 check measures it):
-- Release 2.0 is not signed off: run signoff-12 gave SIGNOFF OPEN at both
-  levels, with the record of release 1.2's figures, which `make record`
-  replaced from that run, and the items below.
-- `clk` insertion is 2.865 ns at slow over both levels, against 2.30 ns:
+- Release 2.0 is not signed off: the top's power goal is open, so its
+  sign-off with the release bars fails (run signoff-14).
+- Power with the workload activity is 74.79 mW against 69.2 mW. The
+  designed tree's clock network draws about 7 mW more than release 1.2's
+  tree: the trunk (2.4 mW), the padding (1.4 mW) and the taps' trees,
+  padded to the clock gates' time in larger cells with 1.8 times the wire.
+  Six rebuilds with one build of the trees, smaller cells and delay gates
+  (run clock-2) lowered the top's own power by up to 3.2 mW but broke the
+  balance of the gated registers or the memory taps' padding, and none was
+  kept.
+- `clk` insertion is 2.772 ns at slow over both levels, against 2.30 ns:
   four to five trunk stages and four to five levels below each tap at 0.13
-  to 0.3 ns a stage; padding to the latest tap keeps the skew at 0.398 ns
-  but cannot lower the latest (run clock-1).
-- The partition's correlation misses its 20 ps aim by 5 ps at one input's
-  hold (`ingress_data[0]`), where the flow times the earliest inputs from a
-  register's clock and sign-off from the plain mean; the flow is the more
-  pessimistic.
-- Power with the workload activity is 75.02 mW against 69.2 mW; the
-  designed tree, its padding and release 1.1's registers are the likely
-  causes, and no net-by-net analysis was made.
-- The top has no spare cells: with the plan's 64 groups its sign-off
-  electrical check failed at bank 13 (floorplan chapter, spare cells). The
-  rule stays open with it (design review, rows 48 and 56).
-- Five channel cuts stay over the 70% track budget (west channel beside
-  `u_member2`, pocket, hub strip, the two gaps between bank columns); soft
-  blockages over the bus channels failed the global route (run channels-1),
-  and the gaps have no spacing that meets the budget inside the outline.
+  to 0.3 ns a stage; padding to the latest tap keeps the skew at 0.432 ns
+  but cannot lower the latest (runs clock-1 and clock-2).
+- Five channel cuts stay over the 70% track budget (the two gaps between
+  bank columns, 122.7% and 115.2%; the west channel beside `u_member2`,
+  98.9%; the pocket, 92.8%; the hub strip, 84.8%). Soft blockages over the
+  bus channels failed the global route (run channels-1); a two-step
+  placement of the hub brought the west channel and the pocket within
+  budget but broke the memories' slew limit and moved the excess to the
+  spine and the gaps (run channels-2).
+- The top's spare cells take 1.72% of its standard-cell area, under the
+  "about 3%" that the requirement gives beside its 200 um rule: the rule is
+  met with 50 groups, and more groups near the spine's head pushed the
+  memories' hold buffers out of their channel (floorplan chapter, spare
+  cells).
 - The top's repair still adds 0.15 ns to the partition outputs (design
   review, row 55).
 - Older items that stand: metal density is not checked and no fill is
