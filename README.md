@@ -172,6 +172,10 @@ check measures it):
   met with 50 groups, and more groups near the spine's head pushed the
   memories' hold buffers out of their channel (floorplan chapter, spare
   cells).
+- The middle rows of the pair channel of banks 12 and 13 are the top's
+  fullest, 95.8% placed with the spare cells and 92.0% without; sign-off's
+  slew limits at those memories pass, with little room left (floorplan
+  chapter, spare cells).
 - The top's repair still adds 0.15 ns to the partition outputs (design
   review, row 55).
 - Older items that stand: metal density is not checked and no fill is
