@@ -173,7 +173,8 @@ check measures it):
   memories' hold buffers out of their channel (floorplan chapter, spare
   cells).
 - The middle rows of the pair channel of banks 12 and 13 are the top's
-  fullest, 95.8% placed with the spare cells and 92.0% without; sign-off's
+  fullest: 95.8% placed with the spare cells and 92.0% without, in the
+  spare cells' trial builds of signoff-12's flow; sign-off's
   slew limits at those memories pass, with little room left (floorplan
   chapter, spare cells).
 - The top's repair still adds 0.15 ns to the partition outputs (design
