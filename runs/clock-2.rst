@@ -93,6 +93,15 @@ padding chain (exp-g) overshot the same tap by more. Runs exp-a and exp-b
 builder's cells and levels as they were: the library's fanout limit of 8
 binds the leaves, and the gates' trees kept three to five levels.
 
+A seventh rebuild (exp-k) fed the clock gates of each tap from a trunk
+node of their own beside the tap, driven from the tap's parent, so that the
+tap's own tree carried registers only. The register taps' trees came out at
+three levels and about 0.4 ns, the gates' trees kept their three to five
+levels, the latest tap at the tree stage moved from about 2.27 to 2.20 ns,
+and the taps' trees kept 553 mm of wire. The padding that the register taps
+then needed grew to 252 cells, and the route stage's legalizer found 7
+sites too few in the channels; the run was not taken further.
+
 None of the changes was kept: the flow still builds signoff-12's tree, and
 the power goal stays open with its cause in the pending list. A tree that
 meets it needs the gated registers' trees balanced by the builder at
