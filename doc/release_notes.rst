@@ -62,7 +62,7 @@ with the taps padded to one arrival and the memories 0.1 ns ahead
 (floorplan chapter, clock structure; run clock-1). ``make clock-tree``
 measured ``clk`` over both levels from 2.340 to 2.772 ns at slow (run
 signoff-14). The tree's clock network draws about 7 mW more than release
-1.2's, and six rebuilds with smaller or shallower trees broke the balance
+1.2's, and seven rebuilds with smaller or shallower trees broke the balance
 of the gated registers or the memory taps' padding (run clock-2).
 
 Spare cells

@@ -334,7 +334,7 @@ Records
 - ``channels-1.rst``: routed channel cuts against the track budget; soft blockages over the bus channels failed the global route (lead-e).
 - ``signoff-11.rst``: release 2.0's first sign-off run, from a clean checkout of commit ec64af4.
 - ``signoff-12.rst``: release 2.0 from a clean checkout of commit 772ca42.
-- ``clock-2.rst``: the clock network's power, six rebuilds of the top's tree, none kept.
+- ``clock-2.rst``: the clock network's power, seven rebuilds of the top's tree, none kept.
 - ``channels-2.rst``: the hub placed in two steps against the channel cuts, not kept.
 - ``signoff-13.rst``: release 2.0 with the top's spare cells, from a clean checkout of commit 36aeeea.
 - ``signoff-14.rst``: release 2.0 with the release bars, from a clean checkout of commit 5212186; the figures of the README.

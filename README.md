@@ -152,10 +152,11 @@ check measures it):
   designed tree's clock network draws about 7 mW more than release 1.2's
   tree: the trunk (2.4 mW), the padding (1.4 mW) and the taps' trees,
   padded to the clock gates' time in larger cells with 1.8 times the wire.
-  Six rebuilds with one build of the trees, smaller cells and delay gates
-  (run clock-2) lowered the top's own power by up to 3.2 mW but broke the
-  balance of the gated registers or the memory taps' padding, and none was
-  kept.
+  Seven rebuilds with one build of the trees, smaller cells, delay gates
+  and the clock gates on trunk nodes of their own (run clock-2) lowered the
+  top's own power by up to 3.2 mW but broke the balance of the gated
+  registers or the memory taps' padding, or left the padding too large to
+  place, and none was kept.
 - `clk` insertion is 2.772 ns at slow over both levels, against 2.30 ns:
   four to five trunk stages and four to five levels below each tap at 0.13
   to 0.3 ns a stage; padding to the latest tap keeps the skew at 0.432 ns
