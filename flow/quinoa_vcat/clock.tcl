@@ -124,7 +124,7 @@ dict for {gx pair_list} $descents {
         }
         foreach pair $in_row {
             lassign [dict get $pair_places $pair] x y
-            clock_tap pair$pair $from $x $y xy
+            clock_tap pair$pair $from $x $y xy $clock_tap_buffer
             clock_tap memory$pair $from [expr {$x + $clock_memory_tap_offset}] $y xy $clock_memory_buffer
         }
     }
@@ -162,4 +162,10 @@ clock_share $clock_net hub $clock_hub_taps [list upstream $main]
 set left [clock_sinks $clock_net]
 if {[llength $left]} {
     error "clock: [llength $left] sinks of clk on no tap"
+}
+
+# the clock gates of each register tap on a tap of their own
+foreach tap [dict keys $clock_taps] {
+    if {[string match memory* $tap] || [string match u_member* $tap]} continue
+    clock_split_gates $tap $clock_gate_tap_buffer
 }

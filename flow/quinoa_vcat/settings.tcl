@@ -94,18 +94,31 @@ set flow_max_transition 2.0
 set clock_root_buffer sg13g2_buf_16
 set clock_trunk_buffer sg13g2_buf_16
 set clock_memory_buffer sg13g2_buf_8
+# register and gate taps drive only their tree's root beside them, and run
+# at the full clock: the smallest buffer that drives it (run clock-3)
+set clock_tap_buffer sg13g2_buf_4
+set clock_gate_tap_buffer sg13g2_buf_4
 set clock_trunk_layers Metal3:Metal5
 set clock_repeater_distance 1300.0
 set clock_max_fanout 7
 set clock_root_offset 15.0
 set clock_partition_offset 20.0
 set clock_memory_tap_offset 20.0
-set clock_hub_taps 16
+# eight hub taps: each tap costs a tap cell, a root and a chain of delay
+# cells at the full clock (run clock-3)
+set clock_hub_taps 8
 set clock_other_ports {pclk}
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_clock_pin CLK
 set clock_macro_pins {A_CLK clk}
-set clock_delay_cells {{sg13g2_buf_4 0.13}}
+# delay cells for the taps' chains, largest first, with their delay at the
+# slow corner on a light load: a sg13g2_dlygate4sd3_1 takes the power of a
+# sg13g2_buf_4 for five times its delay (run clock-3); the first cell of a
+# chain, which drives the leg's wire, is a plain buffer
+set clock_delay_cells {{sg13g2_dlygate4sd3_1 0.65} {sg13g2_dlygate4sd2_1 0.38} {sg13g2_dlygate4sd1_1 0.29} {sg13g2_buf_4 0.13}}
+set clock_pad_first {sg13g2_buf_8 0.12}
+# chains beside the trunk node before each tap, out of the full channels
+set clock_pad_at_parent 1
 set clock_pad_tolerance 0.04
 set clock_pad_rounds 16
 set clock_memory_lead 0.1
@@ -113,6 +126,20 @@ set clock_memory_lead 0.1
 # clock tree: leaves
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# The trees behind the clock gates carry a clock only while their gate is
+# open, which under the workload's activity is seldom: they are built of the
+# largest buffer, for the least time behind each gate. The taps' trees run
+# at the full clock: inverters, one stage where a buffer has two, the
+# smallest that hold a slew of 0.15 ns at the registers (run clock-3).
+set cts_gate_options {-sink_clustering_buffer sg13g2_buf_16 -tree_buf sg13g2_buf_16}
+# The trees of the gate taps reach few sinks, clock gates far apart whose
+# own trees differ in time, and are built of buffers that keep their time
+# on the routed wire.
+set cts_gate_tap_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_gate_tap_root_buffer sg13g2_buf_8
+set cts_tap_buffers {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+set cts_tap_root_buffer sg13g2_buf_4
+set cts_tap_options {-max_slew 0.15 -sink_clustering_buffer sg13g2_inv_2 -tree_buf sg13g2_inv_4}
 set cts_cluster_size 8
 set cts_max_skew 0.15
 # repair margins
@@ -137,6 +164,10 @@ set late_derate 1.05
 # of the top's registers alone
 set partition_output_margin 0.15
 set hold_margin_last 0.05
+# slew and load repaired again after the routed repair's legalization: the
+# channel of banks 12 and 13 is nearly full, and a hold buffer carried out
+# of it left bank 13's memory enable 1.4 ns of slew (run clock-3)
+set repair_after_legalizing 1
 
 # routing
 set signal_layers Metal2-Metal5
@@ -152,3 +183,6 @@ set top_strap_width 2.20
 set top_strap_pitch 50.40
 set top_strap_offset 13.60
 set sram_landing_width 3.0
+# a routed tap's delay cells may grow in place, where a new cell could find
+# no site near its net: from, to, delay gained at the slow corner (ns)
+set clock_pad_swaps {{sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 0.27} {sg13g2_buf_4 sg13g2_dlygate4sd2_1 0.25} {sg13g2_buf_4 sg13g2_dlygate4sd1_1 0.16} {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 0.09}}

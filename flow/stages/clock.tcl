@@ -295,13 +295,53 @@ proc clock_pad_cell {deficit} {
     return {}
 }
 
-# a delay cell at a tap's input
+# the cell for a deficit at a tap; a tap's first delay cell is a plain
+# buffer (clock_pad_first, else the last of clock_delay_cells), since it
+# stays last in the chain and drives the leg's wire, on whose slew a delay
+# cell's delay grows far beyond its table's light-load figure (run lead-i)
+proc clock_pad_pick {deficit first} {
+    if {$first} {
+        set entry [lindex $::clock_delay_cells end]
+        if {[info exists ::clock_pad_first]} {
+            set entry $::clock_pad_first
+        }
+        return [expr {[lindex $entry 1] <= $deficit ? $entry : {}}]
+    }
+    clock_pad_cell $deficit
+}
+
+# a delay cell in a tap's chain: at the tap's input, beside the tap; or,
+# where a level sets clock_pad_at_parent, at the chain's head beside the
+# trunk node before it, since the tap's channel may have no free site near
+# the tap, and a delay cell that the legalizer carries away puts a long wire
+# inside the chain (run clock-3). There the tap's first delay cell, a plain
+# buffer, stays last in the chain and drives the leg's wire.
 proc clock_pad_insert {tap cell prefix} {
     lassign [dict get $::clock_nodes $tap] inst net x y
-    set input [clock_pin $inst INPUT]
+    set head $inst
+    if {[info exists ::clock_pad_at_parent] && $::clock_pad_at_parent} {
+        # the chain's head, and the trunk node before it
+        while 1 {
+            set driver ""
+            foreach iterm [[[clock_pin $head INPUT] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match clk_pad_* [$driver getName]]} break
+            set head $driver
+        }
+        # a tap on the clock port itself keeps its chain beside the tap
+        if {$driver ne ""} {
+            set box [$driver getBBox]
+            set x [clock_microns [$box xMin]]
+            set y [clock_microns [$box yMin]]
+        }
+    }
+    set input [clock_pin $head INPUT]
     set name ${prefix}${tap}_[incr ::clock_pad_count($tap)]
     insert_buffer -buffer_cell $cell -net [[$input getNet] getName] \
-        -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
+        -load_pins [list "[$head getName]/[[$input getMTerm] getName]"] \
         -location [list $x $y] -buffer_name $name -net_name $name
 }
 
@@ -324,7 +364,7 @@ proc clock_pad_taps {tolerance rounds {estimate 1}} {
         dict for {tap figures} $means {
             set deficit [clock_deficit $tap $figures $latest]
             if {$deficit <= $tolerance} continue
-            set entry [clock_pad_cell $deficit]
+            set entry [clock_pad_pick $deficit [expr {![info exists ::clock_pad_count($tap)]}]]
             if {![llength $entry]} continue
             clock_pad_insert $tap [lindex $entry 0] clk_pad_
             incr padded
@@ -340,21 +380,72 @@ proc clock_pad_taps {tolerance rounds {estimate 1}} {
 # chain of delay cells whose delays from the settings fill its deficit,
 # since the extraction does not see the new cells until the next stage
 proc clock_pad_routed {tolerance} {
+    set ::clock_pad_swapped 0
     set means [clock_tap_arrivals]
     set latest [clock_latest $means]
     set added 0
     dict for {tap figures} $means {
         set deficit [clock_deficit $tap $figures $latest]
+        set deficit [clock_pad_swap $tap $deficit $tolerance]
+        set first [expr {![llength [clock_pad_chain $tap]]}]
         while {$deficit > $tolerance} {
-            set entry [clock_pad_cell $deficit]
+            set entry [clock_pad_pick $deficit $first]
+            set first 0
             if {![llength $entry]} break
             clock_pad_insert $tap [lindex $entry 0] clk_pad_routed_
             set deficit [expr {$deficit - [lindex $entry 1]}]
             incr added
         }
     }
-    puts [format "clock: %d delay cells at the taps, latest register tap %.3f ns" $added $latest]
+    puts [format "clock: %d delay cells at the taps, %d swapped, latest register tap %.3f ns" $added $::clock_pad_swapped $latest]
     return $added
+}
+
+# the delay cells already at a tap's input, from the tap back along its chain
+proc clock_pad_chain {tap} {
+    lassign [dict get $::clock_nodes $tap] inst
+    set chain {}
+    while 1 {
+        set net [[clock_pin $inst INPUT] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clk_pad_* [$driver getName]]} break
+        lappend chain $driver
+        set inst $driver
+    }
+    return $chain
+}
+
+# a routed tap's deficit met first by larger delay cells in place of its
+# chain's own, since a swap of like footprints needs no new site in a full
+# channel, where a new cell could land far from its net; returns the deficit
+# left
+proc clock_pad_swap {tap deficit tolerance} {
+    if {![info exists ::clock_pad_swaps]} {
+        return $deficit
+    }
+    # the chain's last cell, on the leg's wire, stays a plain buffer
+    foreach inst [lrange [clock_pad_chain $tap] 1 end] {
+        set swapped 1
+        while {$swapped && $deficit > $tolerance} {
+            set swapped 0
+            set master [[$inst getMaster] getName]
+            foreach swap $::clock_pad_swaps {
+                lassign $swap from to gain
+                if {$from ne $master || $gain > $deficit + $tolerance} continue
+                $inst swapMaster [[ord::get_db] findMaster $to]
+                set deficit [expr {$deficit - $gain}]
+                incr ::clock_pad_swapped
+                set swapped 1
+                break
+            }
+        }
+    }
+    return $deficit
 }
 
 # the taps of a built trunk, for the stages after the tree: trunk buffers
@@ -395,7 +486,55 @@ proc clock_share {net prefix count parent_of} {
         if {![llength $members]} break
         set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
-        clock_tap $prefix$group [{*}$parent_of $x] $x $y xy
+        clock_tap $prefix$group [{*}$parent_of $x] $x $y xy $::clock_tap_buffer
         clock_take $prefix$group [lmap member $members { lindex $member 0 }]
     }
+}
+
+# the node whose net drives a node's input
+proc clock_parent_of {name} {
+    lassign [dict get $::clock_nodes $name] inst
+    set net [[clock_pin $inst INPUT] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [[$iterm getInst] getName]
+        if {[string match clk_trunk_* $driver]} {
+            return [string range $driver 10 end]
+        }
+    }
+    error "clock: $name has no trunk node before it"
+}
+
+# the clock gates that a tap took move to a tap of their own, fed from the
+# same node and standing at the gates' centre, so that the tap's own tree
+# carries registers only: the trees behind the gates then run while the
+# register tap waits at its input, on one chain of delay cells, instead of
+# in padding levels on every branch of its tree
+proc clock_split_gates {tap master} {
+    lassign [dict get $::clock_taps $tap] net sinks
+    set gates {}
+    set others {}
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] getName] in $::clock_gate_cells} {
+            lappend gates $iterm
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {![llength $gates] || ![llength $others]} {
+        return
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $gates {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [clock_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [clock_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set parent [clock_parent_of $tap]
+    dict set ::clock_taps $tap [list $net $others]
+    clock_tap ${tap}_gates $parent $x $y xy $master
+    clock_take ${tap}_gates $gates
 }

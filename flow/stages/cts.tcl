@@ -18,18 +18,43 @@ foreach net $clock_trunk_nets {
 # the trees behind the clock gates first, so that the trees of the taps
 # see the time behind each gate and balance it against their registers
 set block [ord::get_db_block]
-set tap_nets [lmap {tap entry} $clock_taps {
+set tap_nets {}
+set gate_tap_nets {}
+dict for {tap entry} $clock_taps {
     if {[string match memory* $tap] || [llength [lindex $entry 1]] <= 1} continue
-    lindex $entry 0
-}]
+    if {[string match *_gates $tap]} {
+        lappend gate_tap_nets [lindex $entry 0]
+    } else {
+        lappend tap_nets [lindex $entry 0]
+    }
+}
 foreach port $clock_other_ports {
     lappend tap_nets [[$block findBTerm $port] getNet]
 }
-set gate_nets [clock_gate_nets $tap_nets]
+# A level's settings may give each kind of tree cells and options of its
+# own: the trees behind the gates (cts_gate_options), those of the taps that
+# carry clock gates alone (cts_gate_tap_buffers, _root_buffer, _options) and
+# those of the other taps (cts_tap_buffers, _root_buffer, _options); else
+# all take cts_buffers and cts_root_buffer.
+foreach {name value} [list cts_gate_options {} \
+    cts_gate_tap_buffers $cts_buffers cts_gate_tap_root_buffer $cts_root_buffer cts_gate_tap_options {} \
+    cts_tap_buffers $cts_buffers cts_tap_root_buffer $cts_root_buffer cts_tap_options {}] {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+set gate_nets [clock_gate_nets [concat $gate_tap_nets $tap_nets]]
 clock_tree_synthesis -clk_nets [lmap net $gate_nets { $net getName }] -buf_list $cts_buffers \
-    -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
-clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $cts_buffers \
-    -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+    -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none \
+    {*}$cts_gate_options
+if {[llength $gate_tap_nets]} {
+    clock_tree_synthesis -clk_nets [lmap net $gate_tap_nets { $net getName }] -buf_list $cts_gate_tap_buffers \
+        -root_buf $cts_gate_tap_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+        -apply_ndr none {*}$cts_gate_tap_options
+}
+clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $cts_tap_buffers \
+    -root_buf $cts_tap_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none \
+    {*}$cts_tap_options
 report_cts -out_file $report_dir/4_cts.tree.rpt
 
 # port budgets now count from the tree's mean arrival

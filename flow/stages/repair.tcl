@@ -49,6 +49,15 @@ repair_timing -setup -setup_margin $setup_margin_routed
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
+# a hold buffer that the legalizer carried away from a full channel can
+# leave its load a long wire (a memory's enable read 1.4 ns of slew behind
+# one in run clock-3), so where a level asks for it slew and load are
+# repaired again where the cells now stand
+if {[info exists repair_after_legalizing] && $repair_after_legalizing} {
+    repair_design -max_wire_length $max_wire_length -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
+    join_regions
+    detailed_placement
+}
 check_placement
 
 # nets of cells that were added, resized or moved lose their wires, and the
