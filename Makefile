@@ -292,6 +292,7 @@ clean:
 
 include scripts/flat_timing/flat_timing.mk
 include scripts/clock_tree/clock_tree.mk
+include scripts/clock_power/clock_power.mk
 include scripts/correlation/correlation.mk
 include scripts/channels/channels.mk
 include scripts/handoff/handoff.mk
