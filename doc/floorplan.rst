@@ -498,8 +498,23 @@ and below each clock gate. The scripts are ``flow/stages/clock.tcl`` and
 ``flow/LEVEL/clock.tcl``, which find every place by query of the placed
 layout (the pin, the partitions' clock pins, the bank memories and the hub
 memories), and the sizes are in ``settings.tcl``. The trees behind the
-clock gates are built first, so that the tap's tree sees the time behind
-each gate and balances its registers against it.
+clock gates are built first, so that the tree above them sees the time
+behind each gate and balances its registers against it.
+
+At the top, the clock gates that a register tap would carry stand on a gate
+tap of their own, fed from the same trunk node and placed at the gates'
+centre, so that the register tap's tree carries registers only. The
+register tap then waits for the gates' trees on one chain of delay cells at
+its input, where a tap's tree that carried both waited on every branch
+that led to an ungated register, at the full clock (run clock-3). The trees
+behind the gates carry a clock only while their gate is open, which under
+the workload's activity is seldom, and are built of ``sg13g2_buf_16`` for
+the least time behind each gate; the gate taps' trees are built of buffers,
+which keep their time on the routed wire; the register taps' trees, at the
+full clock, of inverters (``sg13g2_inv_2`` leaves, ``sg13g2_inv_4``
+branches, a slew aim of 0.15 ns at the registers), and tap cells and the
+trees' roots are ``sg13g2_buf_4``. The partition keeps one tree for its
+registers and gates, of the tool's buffers.
 
 The trunk's nets carry a non-default rule of twice the width and twice the
 spacing on Metal3 to Metal5 at the top and on Metal3 and Metal4 in the
@@ -509,15 +524,25 @@ with a 1,300 um segment, so the trunk has as few stages as its lengths allow,
 and a branch takes the wire of the last repeater before it, which costs no
 stage.
 
-Taps are padded with ``sg13g2_buf_4`` buffers at their input until the
-mean arrival of each tap's sinks lies within 40 ps of the latest register
-tap: at the tree stage from the estimated wires, and again at the repair
-stage from the extraction, because the routed trunk read the eastern taps up
-to 0.37 ns later than the estimate (run clock-1). A buffer adds about
-0.13 ns at the slow corner. The library's delay cells were tried first: a
+Taps are padded with delay cells at their input until the mean arrival of
+each tap's sinks lies within 40 ps of the latest register tap: at the tree
+stage from the estimated wires, and again at the repair stage from the
+extraction, because the routed trunk read the eastern taps up to 0.37 ns
+later than the estimate (run clock-1). The partition pads with
+``sg13g2_buf_4`` buffers (about 0.13 ns at the slow corner) beside the tap.
+The top pads with the library's delay cells, ``sg13g2_dlygate4sd3_1``,
+``sd2`` and ``sd1`` (about 0.65, 0.38 and 0.29 ns on a light load) and
+``sg13g2_buf_4`` for the rest, since a delay cell takes the power of a
+``sg13g2_buf_4`` for up to five times its delay. A delay cell's delay grows
+far beyond its table's light-load figure on a slow input edge: a
 ``sg13g2_dlygate4sd1_1`` that the table put at 0.22 ns read 0.40 ns behind a
-long trunk segment, and two of them made the latest tap of run lead-i 0.8 ns
-late, which the padding then passed on to every other tap. A partition's tap
+long trunk segment (run lead-i). So each chain begins at the trunk node
+before its tap, where the channels' full rows do not carry it away (the
+chains of banks 12 and 13 landed 250 um from their taps when placed beside
+them, run clock-3), and its last cell, which drives the leg's wire to the
+tap, is a plain ``sg13g2_buf_8``. After routing, a chain is lengthened first
+by larger delay cells in place of its own (a swap of like footprints needs
+no new site) and then by new cells. A partition's tap
 counts its registers at the partition's mean clock arrival inside, which
 the partition's views stage writes beside its timing views.
 
@@ -565,16 +590,20 @@ Top
      - the pair taps of the row
    * - Pair taps
      - the middle of each pair channel
-     - the registers and clock gates of both banks (``g_bank[2k]`` and
-       ``g_bank[2k+1]``, bank and channel)
+     - the registers of both banks (``g_bank[2k]`` and ``g_bank[2k+1]``, bank
+       and channel) that no clock gate drives
    * - Memory taps
      - 20 um east of each pair tap, and between the order table and the
        group context
      - the two bank memories of the pair; the two hub memories
    * - Hub taps
-     - 16, at the centre of gravity of an equal share of the remaining
+     - 8, at the centre of gravity of an equal share of the remaining
        sinks taken in order of x, fed from the last main repeater before it
-     - the hub's registers and clock gates
+     - the hub's registers
+   * - Gate taps
+     - at the centre of the clock gates of each hub and pair tap, fed from
+       the same trunk node as that tap
+     - the clock gates of the tap
    * - ``pclk``
      - the tool's tree only
      - the APB slave's registers beside the west edge
@@ -582,8 +611,12 @@ Top
 The farthest sinks are the registers of pair 3 in column D, about 3.9 mm
 of trunk from the pin (root, two main repeaters, the spine's row node and
 the tap), and the east column's partitions, whose registers see the trunk
-to the pocket and the partition's own tree. Those two branches set the
-insertion delay, and every other tap is padded to them.
+to the pocket and the partition's own tree. The gate taps' sinks wait
+behind the gates' trees, about 0.8 ns more than a register tap's own tree
+(run clock-3), so every register tap is padded to the latest gate tap's
+mean, and the spread inside the register taps' small inverter trees after
+routing (up to 0.48 ns in the hub's second tap, run clock-3) sets the
+latest sink.
 
 Partition
 ~~~~~~~~~
