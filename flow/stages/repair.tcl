@@ -53,8 +53,11 @@ detailed_placement
 # leave its load a long wire (a memory's enable read 1.4 ns of slew behind
 # one in run clock-3), so where a level asks for it slew and load are
 # repaired again where the cells now stand
-if {[info exists repair_after_legalizing] && $repair_after_legalizing} {
-    repair_design -max_wire_length $max_wire_length -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
+set after_legalizing [expr {[info exists repair_after_legalizing] && $repair_after_legalizing}]
+if {$after_legalizing} {
+    # without margins, so that only the nets over a limit change and are
+    # routed again
+    repair_design -max_wire_length $max_wire_length
     join_regions
     detailed_placement
 }
@@ -81,6 +84,13 @@ foreach inst [$block getInsts] {
 }
 puts "repair: $changed cells added, resized or moved"
 global_route -end_incremental
+# the nets routed again get the route stage's antenna repair, where a level
+# asks for the repair after legalizing: in run clock-3 the nets that the
+# second repair changed broke antenna rules on 31 nets
+if {$after_legalizing} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    check_placement
+}
 
 filler_placement $fill_cells
 global_connect
