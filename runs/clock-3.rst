@@ -126,7 +126,16 @@ both were taken (m8d, m8f).
      - as m8f
      - as m8f
      - sign-off power 69.10 mW; no slew or load over a limit in the flow's
-       report
+       report, but the nets that the second repair changed left 4 shorts
+       near the spine's head and 31 antenna faults after the incremental
+       route (also at eight threads, commit 3e23c78)
+   * - c2
+     - the second repair without margins, and the route stage's antenna
+       repair on the nets routed again
+     - as m8f
+     - as m8f
+     - no router violation or antenna fault; flow setup +0.113 ns, hold
+       +0.103 ns (commit d04e2bd)
    * - n1
      - m8g's cells without gate taps
      - 1.03 / 0.95 / 6.04
@@ -177,7 +186,8 @@ What was kept
   times its delay) behind a plain ``sg13g2_buf_8`` that drives the leg's
   wire, stand beside the trunk node before the tap, and are lengthened after
   routing by larger delay cells in place before any new cell is added.
-- The routed repair repairs slew and load once more after its legalization.
+- The routed repair repairs slew and load once more after its legalization,
+  without margins, and repairs antennas on the nets that it routes again.
 
 The cost is in the tree's balance: the gate taps and the register taps part
 at the trunk node, so a path between a gated and an ungated register of one
