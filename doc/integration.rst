@@ -11,7 +11,9 @@ is on the top's pins: ingress on the north edge, egress on the south edge,
 and clocks, resets, APB, interrupt and scan on the west edge. Ports,
 registers and their behaviour are given in the interface chapter.
 
-Release 2.0, which this checkout builds, is in work and not signed off. Its
+Release 2.0, which this checkout builds, is signed off at both levels (commit
+ba41986, run signoff-16); the targets that it misses are in the release
+notes. Its
 function is release 1.1's (``GROUP_EVENT_LO`` and ``GROUP_EVENT_HI`` at
 0x018 and 0x01C, ``ID`` revision 2), and its outline, pins and pin order are
 release 1.2's; both levels are laid out afresh, with designed clock trees,
@@ -23,7 +25,7 @@ Tables marked as generated below are written from the top's routed layout
 and the hand-off's timing models by ``scripts/handoff/integration_tables.py``
 (``make integration-tables``), and are rewritten in place whenever the
 layout changes. They are not edited by hand. The tables of this checkout
-were generated from release 2.0's layouts and views of run signoff-14.
+were generated from release 2.0's layouts and views of run signoff-16.
 
 Hand-off views
 --------------
@@ -586,15 +588,17 @@ the jitter of the chip's clocks at the block's pins must stay within them.
 Each clock is buffered inside the block from its pin, through the top and
 into the partitions. ``clk`` has a designed tree: a root at the pin, a
 trunk to taps at the partitions' clock pins, the pair channels, the hub and
-the memories, and the tool's tree below each tap (floorplan chapter, clock
-structure). The memories are clocked 0.1 ns ahead of their registers. The
+the memories, gate taps for the clock gates, and the tool's tree below each
+tap (floorplan chapter, clock structure). The memories are clocked 0.1 ns
+ahead of their registers. The
 timing models carry the insertion delay as the clock tree path from the
 pin, so the chip can balance its tree against the model.
 
 Over both levels, with sign-off's parasitics, the late derate and the
 driving cell of the constraints at the pin, ``make clock-tree`` measured
-``clk`` from 2.340 to 2.772 ns at the slow corner and from 1.036 to 1.328 ns
-at the fast corner (run signoff-14). These figures include the partitions' registers,
+``clk`` from 3.442 to 4.012 ns at the slow corner and from 1.358 to 1.796 ns
+at the fast corner (run signoff-16; 2.340 to 2.772 ns at slow with the
+tree of run signoff-14, before the power goal took its cells down). These figures include the partitions' registers,
 which the top's models count only up to the partitions' pins.
 
 .. generated: clocks
@@ -611,15 +615,15 @@ ns at the pin, as the top's timing models give it:
      - Fast, earliest (ns)
      - Fast, latest (ns)
    * - ``clk``
-     - 2.072
-     - 2.447
-     - 0.945
-     - 1.107
+     - 3.129
+     - 3.676
+     - 1.350
+     - 1.594
    * - ``pclk``
-     - 0.822
-     - 0.874
-     - 0.371
-     - 0.394
+     - 0.491
+     - 0.854
+     - 0.227
+     - 0.386
 
 .. end generated: clocks
 

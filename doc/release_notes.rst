@@ -6,9 +6,13 @@ Release 2.0
 
 Release 2.0 is the next tape-out of the block: both levels rebuilt from the
 RTL in the outline of release 1.2, with release 1.1's registers in the RTL
-itself. It is in work and not signed off. The figures below come from run
-signoff-14, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
-commit 5212186.
+itself. Release 2.0 is commit ba41986: ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of it (run signoff-16) gave
+SIGNOFF PASS with the release bars at ``vcat_member`` and ``quinoa_vcat``,
+and flat timing, the four-state and scan shift checks and the correlation
+record passed. The figures below come from that run. Three of release
+2.0's targets are missed and listed below: the clock tree's insertion and
+skew, five channel cuts and the margin on the tightest partition output.
 
 Function
 ~~~~~~~~
@@ -49,8 +53,8 @@ The repair margins are the release targets plus 0.05 ns after routing, and
 0.2 ns before it against the 0.55 to 0.67 ns by which the route stage's
 extraction reads below the estimate (level settings). ``make correlate``
 compares the flow's timer with sign-off's at each level: in run
-signoff-14 every item lies within 0.6 ps of sign-off in the partition and
-within 14.0 ps at the top.
+signoff-16 every item lies within 0.6 ps of sign-off in the partition and
+within 9.3 ps at the top.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -59,11 +63,17 @@ Both levels have a designed ``clk`` tree: a root at the pin, a trunk of
 repeaters on a non-default rule to taps at the partitions' clock pins, the
 pair channels, the hub and the memories, and the tool's tree for the leaves,
 with the taps padded to one arrival and the memories 0.1 ns ahead
-(floorplan chapter, clock structure; run clock-1). ``make clock-tree``
-measured ``clk`` over both levels from 2.340 to 2.772 ns at slow (run
-signoff-14). The tree's clock network draws about 7 mW more than release
-1.2's, and seven rebuilds with smaller or shallower trees broke the balance
-of the gated registers or the memory taps' padding (run clock-2).
+(floorplan chapter, clock structure; run clock-1). At the top, each hub and
+pair tap's clock gates stand on a gate tap of their own beside it, the
+register taps' trees are built of small inverters, and the taps wait on
+chains of delay cells that start at the trunk node before them (run
+clock-3). That took the power with the workload's activity from 74.79 mW,
+5.6 mW over the goal, to 69.10 mW; the earlier tree's full-rate clock
+network drew 15.5 mW against release 1.2's 9.5 mW. The cost is in the
+tree's time: ``make clock-tree`` measured ``clk`` over both levels from
+3.442 to 4.012 ns at slow (skew 0.570 ns) and from 1.358 to 1.796 ns at
+fast, against the earlier tree's 2.340 to 2.772 ns (skew 0.432 ns, run
+signoff-14).
 
 Spare cells
 ~~~~~~~~~~~
@@ -97,39 +107,39 @@ Targets
    * - Figure
      - Release 1.2
      - Release 2.0 target
-     - Release 2.0 (signoff-14)
+     - Release 2.0 (signoff-16)
    * - Setup slack at sign-off, ``func``, slow: partition, top, flat
      - +0.281, +0.174, +0.173 ns
      - at least +0.200, +0.150, +0.150 ns
-     - +0.279, +0.246, +0.245 ns
+     - +0.279, +0.152, +0.152 ns
    * - Hold slack at sign-off and flat, fast, both modes: partition, top, flat
      - +0.132, +0.051, +0.051 ns
      - at least +0.050 ns
-     - +0.130, +0.106, +0.106 ns
+     - +0.130, +0.103, +0.087 ns
    * - Flow's timer against sign-off's (20 worst setup and hold endpoints, 5 worst output ports, every clock pin)
      - up to 286 ps, ports up to 230 ps
      - within 20 ps
-     - within 0.6 ps (partition) and 14.0 ps (top)
+     - within 0.6 ps (partition) and 9.3 ps (top)
    * - Partition outputs, tightest of the four placements
      - 5.892 of 6.0 ns
      - at least 0.100 ns left
-     - 5.669 ns, 0.331 ns left
+     - 5.938 ns, 0.062 ns left, missed
    * - ``clk`` insertion at slow, pin to the latest sink, partitions included
      - 3.394 ns (``make clock-tree``)
      - at most 2.30 ns
-     - 2.772 ns, missed
+     - 4.012 ns, missed
    * - ``clk`` skew at slow, latest less earliest sink
      - 0.756 ns (``make clock-tree``)
      - at most 0.45 ns
-     - 0.432 ns
+     - 0.570 ns, missed
    * - Read cycles of all 16 banks
      - met, tightest +0.412 ns
      - met
-     - met, tightest +0.472 ns (bank 6, memory to bank output)
+     - met, tightest +0.329 ns (bank 6, memory to bank output)
    * - Routed channel cuts; global-route overflow
      - up to 135% (release 1.0's routed top); 4 gcell edges
      - each at most 70%; none
-     - five cuts over, up to 122.7%, missed; none
+     - five cuts over, up to 121.2%, missed; none
    * - Spare cells
      - none
      - every point of each level's cell area within 200 um of a group
@@ -141,7 +151,7 @@ Targets
    * - Power, workload activity
      - 68.47 mW
      - at most 69.2 mW
-     - 74.79 mW, missed
+     - 69.10 mW
    * - Scan shift, both levels, all chains
      - pass
      - pass
@@ -149,11 +159,11 @@ Targets
    * - Static IR drop, each level
      - within the limits
      - within the limits
-     - partition 0.029%, top 0.142%
+     - partition 0.029%, top 0.105%
    * - ``.ci/run`` on a clean clone
      - 40.6 min
      - aim 30 min, under 45 min
-     - 21.6 min (commit 36aeeea)
+     - 20.5 min (commit ba41986)
 
 Release 1.2's insertion and skew above are measured as release 2.0's are,
 over both levels with sign-off's parasitics and the late derate; release
@@ -168,8 +178,11 @@ timing models, netlists, parasitics and GDS are a new layout. The chip's
 clock tree is balanced again against the models' new insertion delay. The
 port budgets are unchanged in value, and the resets lose their budget. The
 scan chains have new lengths, so the test patterns are made again. The flat
-netlist holds the spare cells of both levels. The power is 74.79 mW with
-the workload activity, against 68.47 mW.
+netlist holds the spare cells of both levels. The top's clock insertion is
+3.4 to 4.0 ns at slow (release 1.2's models gave 2.885 ns without derate),
+and the partitions' clock pins see the clock 3.70 to 3.84 ns after the
+top's pin, so the chip's tree is balanced against the new models. The power
+is 69.10 mW with the workload activity, against 68.47 mW.
 
 Release 1.2
 -----------

@@ -293,6 +293,17 @@ macro area over the core.
      - none
      - 0
      - 1,068,500 cells
+   * - signoff-15
+     - d04e2bd
+     - ``quinoa_vcat``
+     - final, GDS, sign-off FAIL (record, a pending row that no longer
+       fails), clock network of run clock-3
+     - +0.113
+     - 0
+     - +0.103
+     - none
+     - 0
+     - 1,113,810 cells
 
 Records
 -------
@@ -337,8 +348,11 @@ Records
 - ``clock-2.rst``: the clock network's power, seven rebuilds of the top's tree, none kept.
 - ``channels-2.rst``: the hub placed in two steps against the channel cuts, not kept.
 - ``signoff-13.rst``: release 2.0 with the top's spare cells, from a clean checkout of commit 36aeeea.
-- ``signoff-14.rst``: release 2.0 with the release bars, from a clean checkout of commit 5212186; the figures of the README.
+- ``signoff-14.rst``: release 2.0 with the release bars, from a clean checkout of commit 5212186; the top open on its power goal.
+- ``clock-3.rst``: a clock network within the power goal: the full-rate clock network's power split, rebuilds e1 to x2, gate taps and inverter trees kept.
+- ``signoff-15.rst``: release 2.0 with run clock-3's clock network, in the working build of commit d04e2bd; the record written from it.
+- ``signoff-16.rst``: release 2.0, make signoff with the release bars from a clean checkout of the release commit ba41986; the figures of the README.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares, for
-both levels of release 2.0, as run signoff-13 gave them; ``make record``
+both levels of release 2.0, as run signoff-15 gave them; ``make record``
 writes it from the sign-off reports.

@@ -161,7 +161,11 @@ both were taken (m8d, m8f).
 Other tries that changed nothing or failed: a larger sink cluster span
 (m4: more leaves), gate taps of ``sg13g2_buf_8`` (m6: later, more padding),
 a slew aim of 0.2 ns (m11: the route stage's legalizer found 12 sites too
-few), and laypnr's own tree repair on the routed top (m8e: its round for
+few), the register taps' roots of ``sg13g2_buf_16`` in place of ``buf_4``
+(r1, on commit ba41986: the hub's second tap's root had taken 0.88 ns, but
+with the larger root that tap's sinks still read 0.54 ns apart after
+routing, the taps' means 0.67 ns apart and flow hold +0.074 ns, for 0.12 mW
+less; not kept), and laypnr's own tree repair on the routed top (m8e: its round for
 ``clk`` was undone and setup fell to -0.145 ns). The partition's tree of the
 same inverters (p1) saved 0.11 mW a copy and raised its setup slack to
 +0.314 ns, but its new timing views moved the top's placement, where the
