@@ -172,6 +172,20 @@ same inverters (p1) saved 0.11 mW a copy and raised its setup slack to
 route stage's legalizer then found 10 sites too few; the partition keeps
 its tree.
 
+The partition outputs
+---------------------
+
+With the later clock at the partitions' pins the tightest partition output
+of run signoff-16 settles 5.938 of 6.0 ns after the top's clock edge, 0.062
+ns left against release 2.0's aim of 0.100 ns. One try (p2, on commit
+ba41986) padded the four partition taps to 0.08 ns ahead of the latest
+register tap, as the memory taps are held 0.1 ns ahead: the partition pins'
+clock came 0.08 ns earlier, but the repair stage's route then left 20
+shorts and 32 antenna faults at the spine's head and flow setup fell to
+-0.188 ns. An antenna repair on the detailed routes with a second route and
+the router's own marker mending (``finish_route``) left 19 markers and one
+antenna fault; neither change was kept.
+
 What was kept
 -------------
 

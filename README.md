@@ -172,7 +172,13 @@ the first two, although both levels pass sign-off:
   ns after the clock edge at the top against its 6.0 ns budget: 0.062 ns
   left, under the 0.100 ns that release 2.0 aims at (flat timing of run
   signoff-16; 5.669 ns with the earlier tree). The later clock at the
-  partitions' pins (3.70 to 3.84 ns) moved it; flat timing passes.
+  partitions' pins (3.70 to 3.84 ns) moved it; flat timing passes. One try
+  with the partition taps 0.08 ns ahead broke the repair stage's route
+  (run clock-3, p2).
+- The repair stage's incremental route is sensitive to the layout: in
+  builds m8g and p2 of run clock-3 it left shorts and antenna faults near
+  the spine's head that the flow's gate check and sign-off fail; the
+  release's layout has none.
 - The top's setup slack at sign-off, +0.152 ns, and flat, +0.152 ns, lie
   2 ps above release 2.0's +0.150 ns: the gate taps and register taps part
   at the trunk node, so paths between gated and ungated registers of one
