@@ -766,7 +766,7 @@ Release 1.1
 
 Release 1.1 ran the bench from a patched copy of ``tb/`` on the patched RTL
 of the ECO; release 2.0 has both patches folded into ``tb/`` and ``rtl/``,
-and its sign-off runs of both levels (runs signoff-12 to signoff-14) run the
+and its sign-off runs of both levels (runs signoff-12 to signoff-16) run the
 bench, coverage and mutants on the folded sources. The reference model holds both ``GROUP_EVENT`` registers and
 ``ID`` revision 2, and every run reads both registers where it checks
 ``IRQ_STATUS``. The model predicts the registers from the ports alone. A bit
