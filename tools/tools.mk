@@ -32,6 +32,10 @@ SIM_RANDOM_START = --two-state=random:SEED --two-state-module quinoa_vcat
 REPAIR_HOOK = tools/repair.tcl
 export REPAIR_HOOK
 
+# sourced by the clock tree stage for the tree builder's own options
+CTS_HOOK = tools/cts.tcl
+export CTS_HOOK
+
 # the global router's overflow in the route log: the first group of an
 # overflow line counts gcell edges with more wires than free tracks
 ROUTE_OVERFLOW_LINE = ([0-9]+) (gcell edges )?have more wires than free tracks
