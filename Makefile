@@ -95,7 +95,7 @@ place: floorplan
 cts: place
 	@$(RUN) $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/logs/4_cts.log \
 	    "$(BUILD_DIR)/3_place.odb $(SETTINGS) $(PARTITION_CLOCK) $(FLOW_DIR)/clock.tcl flow/stages/clock.tcl \
-	     flow/stages/cts.tcl $(STAGE_SCRIPTS)" \
+	     flow/stages/cts.tcl $(CTS_HOOK) $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/cts.tcl
 
 route: cts

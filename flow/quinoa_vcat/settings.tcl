@@ -139,7 +139,8 @@ set cts_gate_tap_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_gate_tap_root_buffer sg13g2_buf_8
 set cts_tap_buffers {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set cts_tap_root_buffer sg13g2_buf_4
-set cts_tap_options {-max_slew 0.15 -sink_clustering_buffer sg13g2_inv_2 -tree_buf sg13g2_inv_4}
+set cts_tap_options {-sink_clustering_buffer sg13g2_inv_2 -tree_buf sg13g2_inv_4}
+set cts_tap_max_slew 0.15
 set cts_cluster_size 8
 set cts_max_skew 0.15
 # repair margins

@@ -43,18 +43,26 @@ foreach {name value} [list cts_gate_options {} \
         set $name $value
     }
 }
+# the layout tool's own options for each kind of tree come from its hook
+# (tools/), which defines cts_tool_options; without one, none
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+    source $::env(CTS_HOOK)
+}
+if {![llength [info procs cts_tool_options]]} {
+    proc cts_tool_options {kind} { return {} }
+}
 set gate_nets [clock_gate_nets [concat $gate_tap_nets $tap_nets]]
 clock_tree_synthesis -clk_nets [lmap net $gate_nets { $net getName }] -buf_list $cts_buffers \
-    -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none \
-    {*}$cts_gate_options
+    -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size -apply_ndr none \
+    {*}$cts_gate_options {*}[cts_tool_options gate]
 if {[llength $gate_tap_nets]} {
     clock_tree_synthesis -clk_nets [lmap net $gate_tap_nets { $net getName }] -buf_list $cts_gate_tap_buffers \
-        -root_buf $cts_gate_tap_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-        -apply_ndr none {*}$cts_gate_tap_options
+        -root_buf $cts_gate_tap_root_buffer -sink_clustering_size $cts_cluster_size \
+        -apply_ndr none {*}$cts_gate_tap_options {*}[cts_tool_options gate_tap]
 }
 clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $cts_tap_buffers \
-    -root_buf $cts_tap_root_buffer -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none \
-    {*}$cts_tap_options
+    -root_buf $cts_tap_root_buffer -sink_clustering_size $cts_cluster_size -apply_ndr none \
+    {*}$cts_tap_options {*}[cts_tool_options tap]
 report_cts -out_file $report_dir/4_cts.tree.rpt
 
 # port budgets now count from the tree's mean arrival
