@@ -10,7 +10,9 @@ itself. Release 2.0 is commit ba41986: ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean checkout of it (run signoff-16) gave
 SIGNOFF PASS with the release bars at ``vcat_member`` and ``quinoa_vcat``,
 and flat timing, the four-state and scan shift checks and the correlation
-record passed. The figures below come from that run. Three of release
+record passed. The figures below come from that run. The commits after
+ba41986 change documents and move the tree builder's own options into the
+tools' hook, with the same layouts. Three of release
 2.0's targets are missed and listed below: the clock tree's insertion and
 skew, five channel cuts and the margin on the tightest partition output.
 

@@ -14,7 +14,10 @@ deskew word width of 64 bits.
 **Status: release 2.0 is signed off at both levels with the release bars:
 `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` in a clean checkout of
 commit ba41986 (run signoff-16) gave SIGNOFF PASS at `vcat_member` and
-`quinoa_vcat`, and the figures below come from that run. Main builds release
+`quinoa_vcat`, and the figures below come from that run. The commits after
+ba41986 change documents and move the tree builder's own options into the
+tools' hook (`tools/cts.tcl`); both levels built from them equal the
+release's layouts byte for byte. Main builds release
 2.0: both levels rebuilt from the RTL, with release 1.1's registers folded
 into the sources, a flow that times every stage as sign-off does, designed
 clock trees and spare cells at both levels. Flat timing, the four-state and
