@@ -105,7 +105,7 @@ the clock tree's insertion and skew over both levels, the correlation record
 of each level and the channel cuts), and gathers the hand-off views in
 `build/handoff`. Every step runs, and the target fails at the end if any
 failed. Other targets: `make LEVEL=... synth floorplan place cts route
-repair finish views images`, `make flat-timing clock-tree correlate
+repair finish views images`, `make flat-timing clock-tree clock-power correlate
 channels port-loads record integration-tables`, `make test` (every bench
 run in both simulators at both widths) and `make model` (protocol models,
 outside CI).
