@@ -153,8 +153,9 @@ Ingress
 Each tributary delivers at most one byte in any six consecutive ``clk``
 cycles. A byte with ``ingN_valid`` low is ignored whatever the other inputs
 carry. A byte whose member number is at or above the partition's member count
-(84 for VC-11, 63 for VC-12) is dropped. Bytes are also dropped while the
-``clk`` domain is in reset or clearing its memories (``STATUS.READY`` low).
+(84 for VC-11, 63 for VC-12) is dropped. Bytes are also dropped while their
+partition is in reset or clearing its own memories. A partition's clearing
+ends about 260 cycles before ``STATUS.READY`` is set.
 
 The low-order pointer processor has removed V1 to V4. The byte sequence of one
 member is therefore its VC-11 or VC-12 multiframe: V5, payload, J2, payload,
@@ -200,21 +201,40 @@ APB
 
 The slave follows AMBA APB with ``pready`` and ``pslverr`` (APB3). Every
 register access is carried out in the ``clk`` domain through a four-phase
-request and acknowledge handshake, so every transfer has wait states: about 12
-``pclk`` cycles for a top register and up to about 18 ``clk`` cycles more for
-a member register. ``pstrb`` and ``pprot`` are not provided; writes are whole
-words.
+request and acknowledge handshake, so every transfer has wait states. At the
+clock frequencies of the specification a transfer has at most the wait states
+below, and up to two more when a synchronizer resolves a cycle late. The
+figures include the cycle that a transfer started right after the previous
+one waits for its acknowledge to fall. ``pstrb`` and ``pprot`` are not
+provided; writes are whole words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - ``pclk`` wait states, at most
+   * - ``ID``, ``STATUS``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``MEMBER_SEL``,
+       ``GROUP_EVENT_LO``, ``GROUP_EVENT_HI``, ``GROUP_CTRL``
+     - 7
+   * - ``GROUP_CFG``, ``GROUP_COUNT``
+     - 9
+   * - ``MEMBER_CFG``, ``MEMBER_LOC``, ``MEMBER_STATUS``, ``MEMBER_COUNT``,
+       ``PART_CFG``
+     - 13
 
 A transfer ends with ``pslverr`` high, and has no effect, in these cases:
 
 - the ``clk`` domain is in reset or clearing its memories (``STATUS.READY``
-  low), or enters reset before it acknowledged the transfer;
+  low), or enters reset before it acknowledged the transfer (for a member
+  register write see Requests that meet);
 - the address is not in the register map;
 - a write to ``GROUP_CFG`` of a group whose ``GROUP_CTRL.ENABLE`` or
   ``GROUP_CTRL.ACTIVE`` is set;
 - a write to ``PART_CFG`` of a partition in which a member is enabled.
 
-A read that ends with ``pslverr`` returns zero on ``prdata``.
+Every other transfer ends OKAY. A write to a read-only register (``ID``,
+``STATUS``, ``GROUP_COUNT``) has no effect. A read that ends with ``pslverr``
+returns zero on ``prdata``.
 
 Register map
 ------------
@@ -300,7 +320,8 @@ write. Every register below is in the ``clk`` domain except ``IRQ_STATUS`` and
      - RW
      - 0
      - Bit 0 ``VC11``: partition N carries 84 VC-11 members (1) or 63 VC-12
-       members (0).
+       members (0). After a change, a member's status and counters hold no
+       defined value until it has received a V5 byte.
    * - 0x100 + 4G
      - ``GROUP_CFG`` (G = 0..63)
      - RW
@@ -313,8 +334,12 @@ write. Every register below is in the ``clk`` domain except ``IRQ_STATUS`` and
      - ``GROUP_CTRL`` (G = 0..63)
      - RW / RO
      - 0
-     - Bit 0 ``ENABLE`` (RW). Bit 8 ``ACTIVE`` (RO): the scheduler still serves
-       the group. Bit 9 ``ALIGNED`` (RO): the group's read time is set.
+     - Bit 0 ``ENABLE`` (RW): writing the value that it holds has no effect,
+       so a read-modify-write does not realign the group. Bit 8 ``ACTIVE``
+       (RO): the scheduler still serves the group. It is set with ``ENABLE``
+       and falls with ``ALIGNED`` at the first chunk boundary after
+       ``ENABLE`` is cleared. Bit 9 ``ALIGNED`` (RO): the group's read time
+       is set.
    * - 0x300 + 4G
      - ``GROUP_COUNT`` (G = 0..63)
      - RO
@@ -410,7 +435,8 @@ writes, with an OKAY response.
    * -
      - 29:24
      - ``SQ``
-     - The accepted sequence number.
+     - The last accepted sequence number, zero before the first acceptance
+       and kept when ``SQ_ACCEPTED`` falls.
    * - ``MEMBER_COUNT``
      - 15:0
      - ``BIP_ERRORS``
@@ -466,7 +492,9 @@ Requests that meet
    * - An APB transfer and ``rst_n``
      - A transfer that the ``clk`` domain acknowledged before the reset ends
        OKAY with the data that it read. A transfer not yet acknowledged ends
-       with ``pslverr``, and a write in it has no effect.
+       with ``pslverr``. A member register write in it may already have taken
+       effect in its partition, and a stop of a sending member that it caused
+       sets ``IRQ_STATUS.MEMBER_ALARM``. Any other write in it has no effect.
    * - An APB transfer and ``presetn``
      - The transfer in flight is abandoned. The ``clk`` domain completes or
        drops the access but suppresses its acknowledge, and the first transfer

@@ -60,8 +60,9 @@ Sizes
      - 4
 
 ``DESKEW_WIDTH`` is 64 in this implementation, the planned width; the
-floorplan chapter derives the layout for it. At 32 the word counts double
-and M becomes 25,600 and 34,816. T is 16 bits at both widths. Every comparison of time indices is made
+floorplan chapter derives the layout for it. At 32, K and M double (M
+becomes 25,600 and 34,816) and R stays 24 and 32 words, so the delay range
+halves to 375 us. T is 16 bits at both widths. Every comparison of time indices is made
 modulo M, and a difference of more than M/2 counts as negative.
 
 Partition
@@ -106,7 +107,8 @@ Each member keeps a byte position, counted from V5, and ``IN_FRAME``.
   flag disagrees with the count (position 78 for VC-11, 105 for VC-12),
   clears ``IN_FRAME`` and the multiframe lock.
 - Bytes are ignored while ``IN_FRAME`` is clear, except a byte with ``v5``.
-- A byte flagged both ``v5`` and ``k4`` is a framing error.
+- A byte flagged both ``v5`` and ``k4`` clears ``IN_FRAME`` and the
+  multiframe lock and starts no multiframe.
 
 J2 and N2 are found by the count (positions 26 and 52, or 35 and 70) and are
 not payload.
@@ -132,7 +134,8 @@ bits are the multiframe alignment signal 0111 1111 110. The member shifts K4
 bit 1 into an eleven-bit history. While not locked, the first match of the
 history marks the current VC multiframe as frame 10 of the K4 multiframe; a
 second match exactly 32 VC multiframes later sets ``MF_LOCK``, and a match
-elsewhere restarts the search from it. While locked, the frame number counts
+elsewhere restarts the search from it. No match at that place, and a loss of
+lock, restart the search. While locked, the frame number counts
 at each V5, and the history is compared at frame 10. Two consecutive
 mismatches clear ``MF_LOCK``. Losing the lock clears ``MFI_ACCEPTED``,
 ``SQ_ACCEPTED`` and their persistence counts.
@@ -152,10 +155,11 @@ The MFI is checked when its last bit arrives, at K4 of frame 4.
 - After acceptance, ``MFI`` advances by one at V5 of every frame 0, whether or
   not the string agrees. A string that disagrees is counted. Three
   consecutive strings that advance by one among themselves but disagree with
-  ``MFI`` make the member adopt their phase: ``MFI`` takes the received value
-  and the member stops sending (below). A string that agrees with ``MFI``
-  clears that count. A single corrupted string therefore does not stop the
-  member.
+  ``MFI`` make the member adopt their phase: ``MFI`` takes the received value,
+  ``MFI_ACCEPTED`` stays set and the member stops sending (below). A string
+  that agrees with ``MFI`` clears that count, and a disagreeing string that
+  does not advance by one from the string before it starts the count again
+  at one. A single corrupted string therefore does not stop the member.
 
 The SQ is checked at K4 of frame 10, and a string counts only if the member
 was locked through the whole string. A value is accepted after three
@@ -409,7 +413,8 @@ values.
 
 A reset of the ``pclk`` domain alone clears ``IRQ_STATUS``, ``IRQ_ENABLE`` and
 the APB slave. Traffic goes on, and the ``GROUP_EVENT`` registers keep their
-values and go on being set.
+values and go on being set. ``IRQ_STATUS`` records no event that occurs while
+``presetn`` is asserted or in the two ``clk`` cycles after its release.
 
 APB handshake
 ~~~~~~~~~~~~~

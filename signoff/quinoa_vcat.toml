@@ -37,7 +37,7 @@ report = "build/signoff/vcat_member/report.json"
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously at the pins; rst_n enters u_clk_reset, presetn enters u_pclk_reset and u_bridge_reset, and scan_mode, low in this mode, is the only other load"
+reason = "both resets are asserted asynchronously at the pins; rst_n enters u_clk_reset and the four partition reset synchronizers g_member_reset[0..3].u_reset, presetn enters u_pclk_reset and u_bridge_reset, and scan_mode, low in this mode, is the only other load"
 
 [[crossing]]
 scheme = "synchroniser"
