@@ -337,9 +337,9 @@ write. Every register below is in the ``clk`` domain except ``IRQ_STATUS`` and
      - Bit 0 ``ENABLE`` (RW): writing the value that it holds has no effect,
        so a read-modify-write does not realign the group. Bit 8 ``ACTIVE``
        (RO): the scheduler still serves the group. It is set with ``ENABLE``
-       and falls with ``ALIGNED`` at the first chunk boundary after
-       ``ENABLE`` is cleared. Bit 9 ``ALIGNED`` (RO): the group's read time
-       is set.
+       and, after ``ENABLE`` is cleared, falls with ``ALIGNED`` once no
+       chunk of the group is queued or being read. Bit 9 ``ALIGNED`` (RO):
+       the group's read time is set.
    * - 0x300 + 4G
      - ``GROUP_COUNT`` (G = 0..63)
      - RO

@@ -261,10 +261,16 @@ Group events
 ~~~~~~~~~~~~
 
 Overruns and realignments are counted per group by one alarm counter. Each
-event marks its group as pending (an overrun flag and up to three
-realignments), and the counter takes the lowest pending group, reads its
-counts from the group context, adds the pending events and writes the counts
-back. From release 1.1 the write-back also sets the group's bit in
+event marks its group as pending, with an overrun flag and a count of
+realignments that stops at 511, and the counter takes the lowest pending
+group, reads its counts from the group context, adds the pending events and
+writes the counts back. A write-back takes five to eight cycles, and the
+write lane hands on at most one event a cycle, so a group that waits for the
+write-backs of the other 63 groups keeps every realignment. Only a longer
+wait, while groups below it have new events, can fill the count. One flag
+holds the overruns of a wait of 63 write-backs, because a second overrun
+needs a new alignment and R - 1 more words of one member, at least 552
+cycles. From release 1.1 the write-back also sets the group's bit in
 ``GROUP_EVENT_LO`` or ``GROUP_EVENT_HI``, in the same cycle in which the counts
 in the group context rise. Only one group is written back at a time. A bit is
 cleared by an APB write of 1, and when the write and a set meet in one cycle
@@ -294,9 +300,13 @@ an enable has touched it since its last failed check or scan, so enabled
 groups without traffic cost the read port nothing, and the invalidation of a
 group's slots runs in bursts of eight slots per visit.
 
-Clearing ``ENABLE`` takes effect at the next chunk boundary, when ``ACTIVE``
-and ``ALIGNED`` fall. Setting ``ENABLE`` again while ``ACTIVE`` is still set
-starts an alignment that waits for that boundary in the same way.
+Clearing ``ENABLE`` takes effect at the next chunk boundary. A check of the
+group that is running is abandoned and nothing more of the group is queued.
+``ACTIVE`` and ``ALIGNED`` fall together once the scheduler's visit of the
+group has ended and no chunk of it is queued or being read, so a group that
+reads ``ACTIVE`` as zero reads its rings and order table slots no more.
+Setting ``ENABLE`` again while ``ACTIVE`` is still set starts an alignment
+that waits for that boundary in the same way.
 
 The protocol models (see the models chapter) settle the remaining order of
 events: an alignment trigger during a chunk check abandons the check, words

@@ -593,6 +593,7 @@ module quinoa_vcat
   vcat_alarm_count u_alarm_count (
     .clk                (clk),
     .rst_n              (clk_rst_n),
+    .scan_en            (scan_en),
     .alarm_valid        (alarm_valid),
     .alarm_overrun      (alarm_overrun),
     .alarm_group        (lane_state_group),

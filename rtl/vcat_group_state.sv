@@ -83,6 +83,9 @@ module vcat_group_state
     wire set_disable = update_hit && update_disable;
     wire set_config = update_hit && update_config;
     wire enable_next = set_enable || (enable[g] && !set_disable);
+    // ACTIVE holds while the scheduler visits the group or holds a chunk of
+    // it, and ALIGNED falls with it
+    wire active_next = enable_next || (active[g] && in_chunk[g]);
 
     assign commit_hit[g] = commit;
     assign enabled[g] = enable[g];
@@ -130,13 +133,13 @@ module vcat_group_state
         scan[g] <= '0;
       end else begin
         enable[g] <= enable_next;
-        active[g] <= enable_next || (active[g] && in_chunk[g]);
+        active[g] <= active_next;
 
         if (start || set_enable) begin
           aligned[g] <= 1'b0;
         end else if (align) begin
           aligned[g] <= 1'b1;
-        end else if (!enable[g] && !in_chunk[g]) begin
+        end else if (!active_next) begin
           aligned[g] <= 1'b0;
         end
 

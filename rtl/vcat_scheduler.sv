@@ -160,6 +160,7 @@ module vcat_scheduler
   end
 
   // group state of engine_group, one cycle old
+  reg                   state_enabled;
   reg                   state_aligned;
   reg                   state_newest_valid;
   reg                   state_vc11;
@@ -171,6 +172,7 @@ module vcat_scheduler
   assign sample_group = engine_group;
 
   always @(posedge clk) begin
+    state_enabled <= enabled[engine_group];
     state_aligned <= sample_aligned;
     state_newest_valid <= sample_newest_valid;
     state_vc11 <= sample_vc11;
@@ -291,7 +293,7 @@ module vcat_scheduler
   wire queue_holds = ((queue_count != 2'd0) && (queue_group[0] == engine_group))
                   || ((queue_count == 2'd2) && (queue_group[1] == engine_group));
   wire issuer_holds = busy && (issue_group == engine_group) && !chunk_end;
-  wire push = (engine_state == ENGINE_COMMIT) && ((queue_count != 2'd2) || take) && !queue_holds && !issuer_holds;
+  wire push = (engine_state == ENGINE_COMMIT) && !abort && ((queue_count != 2'd2) || take) && !queue_holds && !issuer_holds;
   wire engine_in_chunk = (busy && issue_group == engine_group) || queue_holds;
   wire push_second = (queue_count == 2'd2) || ((queue_count == 2'd1) && !take);
 
@@ -333,8 +335,12 @@ module vcat_scheduler
         engine_next = ENGINE_DECIDE;
       end
 
+      // a group whose ENABLE was cleared before the state was sampled is
+      // left at once
       ENGINE_DECIDE: begin
-        if (state_aligned) begin
+        if (!state_enabled) begin
+          engine_next = ENGINE_PICK;
+        end else if (state_aligned) begin
           engine_next = ENGINE_CHECK;
         end else if (state_phase == PHASE_INVALIDATE) begin
           engine_next = engine_in_chunk ? ENGINE_PICK : ENGINE_INVALIDATE;
@@ -347,8 +353,10 @@ module vcat_scheduler
         end
       end
 
+      // an alignment trigger or a clearing of ENABLE abandons the check, and
+      // nothing is queued
       ENGINE_CHECK: begin
-        if (result_valid && !result_pass) begin
+        if (abort || (result_valid && !result_pass)) begin
           engine_next = ENGINE_PICK;
         end else if (result_valid && last_result) begin
           engine_next = ENGINE_COMMIT;
@@ -356,7 +364,9 @@ module vcat_scheduler
       end
 
       ENGINE_COMMIT: begin
-        if (push) begin
+        if (abort) begin
+          engine_next = ENGINE_PICK;
+        end else if (push) begin
           engine_update_commit = 1'b1;
           engine_next = ENGINE_PICK;
         end
@@ -581,12 +591,14 @@ module vcat_scheduler
     end
   end
 
-  // groups the scheduler still serves
+  // groups the scheduler still serves: the group of a visit, which may read
+  // or write its order table slots and queue a chunk, and every group with
+  // a chunk queued or being read
   reg [GROUPS-1:0] engine_holds;
 
   always_comb begin
     engine_holds = '0;
-    if (engine_state == ENGINE_CHECK || engine_state == ENGINE_COMMIT) begin
+    if (engine_state != ENGINE_PICK) begin
       engine_holds[engine_group] = 1'b1;
     end
   end
