@@ -76,7 +76,9 @@
       "+test=half_range +seed=6",
       "+test=stalled_chunk +seed=7",
       "+test=alignment +seed=8",
-      "+test=group_events +seed=10 +event_meeting"
+      "+test=group_events +seed=10 +event_meeting",
+      "+test=handover +seed=15",
+      "+test=realign_count +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -179,7 +179,7 @@ Each reset is held at its minimum length: ``rst_n`` 16 ``clk`` cycles and
 Runs
 ----
 
-The design description lists the eight runs of the sign-off set, and
+The design description lists the eleven runs of the sign-off set, and
 ``tests/cases/long_runs.txt`` lists ``largest_group``, which runs only from
 ``tb/run.sh``. Each run prints ``FIGURE cycles`` and ends with ``BENCH PASS``,
 or prints ``BENCH FAIL`` and calls ``$error``. A watchdog in each run ends it
@@ -320,6 +320,36 @@ when its cycle budget is spent.
        back as written. ``REALIGNS`` one in groups 40 and 18, none in the
        others, no overrun.
      - 2, 15
+   * - ``handover``
+     - Group 21 (four VC-11 members on tributaries 0 and 1, eight at 32
+       bits), group 9 (two members on tributaries 2 and 3) and group 50,
+       whose two members on tributaries 2 and 3 name group 21's slots and
+       rings and send while 50 is disabled. ``egr_ready`` is drawn in blocks
+       of eight cycles, high in about one block in four. In each of 24
+       rounds group 21's disable is written 0 to 11 cycles after its most
+       delayed member completes a word, egress is held from the cycle after
+       the write, ``GROUP_CTRL`` is read until ``ACTIVE`` is zero (egress is
+       let go after four reads if it is not, and held again once it falls),
+       group 50 is configured and enabled, and egress is released 3,000
+       cycles later. Group 9 pauses for a word period during each hold.
+       Group 50 is then disabled and drained, and group 21 enabled again.
+     - Every later word of group 21 carries its own payload, its stream ends
+       at a chunk boundary, and no word of it leaves after the eight words
+       that the egress FIFO held at the release. ``ALIGNED`` never reads set
+       without ``ACTIVE`` (checked on every ``GROUP_CTRL`` read of every
+       run). Counts, member status and the interrupt registers at the end.
+     - none
+   * - ``realign_count``
+     - Group 59 with one VC-11 member on each tributary, and the one-member
+       groups 4, 17, 28 and 42, one on each tributary. First group 59's
+       members miss a V5 together. Then a second set of group 59 members
+       takes over, each low group's member misses a V5, and the group 59
+       member on the same tributary misses one six cycles later, while the
+       alarm counter writes back the low groups.
+     - ``REALIGNS`` of group 59 rises by exactly four in both cases, and
+       ``GROUP_COUNT`` of all five groups, ``IRQ_STATUS``, the
+       ``GROUP_EVENT`` registers and member status match the model.
+     - none
    * - ``largest_group`` (long)
      - Group 31 of 64 VC-12 members, 16 on each tributary, with delays of 0
        to 26 words, and groups 3 and 52 of two members each, so that every
@@ -473,6 +503,20 @@ widths. Other sign-off jobs shared the machine during every measurement.
      - 3.6
      - 9.6
      - 6.6
+   * - ``handover``
+     - 322,000 (523,000 at 32 bits)
+     - not measured
+     - 7.9 to 8.9
+     - 10.5
+     - 13.1 to 13.6
+     - 15.7
+   * - ``realign_count``
+     - 367,000
+     - not measured
+     - 9.0 to 10.3
+     - 10.7
+     - 9.0 to 10.3
+     - 13.7
    * - ``largest_group``
      - 2,525,982
      - not run
@@ -704,8 +748,26 @@ Misses and weaknesses
 ---------------------
 
 With the RTL of this checkout every run passes in Verilator and in the
-four-state simulator at both widths, ``largest_group`` included. No run is
-listed as a miss.
+four-state simulator at a width of 64, ``largest_group`` included. At a
+width of 32 one run is a miss in both simulators:
+
+- ``group_events`` fails with "group 45 word 192: jump from chunk 38592
+  with no realignment expected", and the same for group 30. It fails in the
+  same way with release 2.0's RTL and bench, so it is older than this
+  release's changes. The cause has not been found; the sign-off set runs at
+  64 bits, where the run passes.
+
+Weaknesses of the design that the bench showed:
+
+- While a checked chunk of one group waits in the scheduler's commit step
+  for a place in the queue, behind a chunk that waits for egress credit,
+  the checks, invalidations and alignments of every other group wait too,
+  for as long as egress is held. ``handover`` pauses group 9 during each
+  hold for that reason.
+- A chunk that fits the empty egress FIFO whole is read before anything can
+  overwrite its rings, so a late chunk of a disabled group shows at the
+  ports only when the FIFO is partly full; ``handover`` draws
+  ``egr_ready`` in blocks of eight cycles to make that so.
 
 Weaknesses of the bench:
 
@@ -746,11 +808,15 @@ Weaknesses of the bench:
   at 64. A stall between chunks is not made.
 - The member in ``stalled_chunk`` is stopped by a ``MEMBER_CFG`` write, not
   by a loss of multiframe, which would take five K4 multiframes to recover.
-- ``ALIGNED`` of a disabled group whose last chunk is stalled is not checked.
-  The specification has it fall with ``ACTIVE`` at the chunk boundary, and
-  nothing outside the unit depends on it.
 - Slots and rings given to another group while the old one is still
   ``ACTIVE`` have no defined outcome, so no run tries it.
+- ``handover`` lands its disables in a window of offsets after a member's
+  word (1 to 6 cycles at 64 bits, 5 to 10 at 32) that follows the unit's
+  present pipeline; a change of that latency by more than a few cycles
+  could let the run pass a scheduler that queues a chunk after ``ACTIVE``
+  falls. Its pause of group 9 assumes VC-11 members.
+- Two overruns of one group that wait together are not made; the
+  specification bounds a wait below the time that a second overrun needs.
 
 Coverage
 --------
@@ -828,6 +894,7 @@ Weaknesses of the release 1.1 bench:
   registers is not tested.
 - The aim of the clears relies on ``irq`` following each write-back after a
   fixed delay and on the overruns coming at a regular spacing.
-- The runs of the sign-off set take about 66 s together in Verilator, over
+- The runs of the sign-off set take about 86 s together in Verilator, over
   the 40 s at which the sign-off command warns that the netlist simulations
-  and mutants become slow; ``group_events`` is the longest at about 28 s.
+  and mutants become slow; ``group_events`` is the longest at about 28 s,
+  and ``handover`` and ``realign_count`` added about 20 s.

@@ -178,8 +178,11 @@ module quinoa_vcat_tb;
   end
 
   // egress sink: ready is decided at the falling edge for the next rising
-  // edge, and a word is taken where valid and ready meet
+  // edge, drawn once per block of ready_block cycles, and a word is taken
+  // where valid and ready meet
   int ready_percent = 100;
+  int ready_block = 1;
+  bit ready_drawn = 1;
   bit ready_forced_low = 0;
   bit reset_acted = 0;
   int reset_edges = 0;
@@ -187,6 +190,9 @@ module quinoa_vcat_tb;
   logic [31:0] held_data = 0;
   logic [5:0] held_group = 0;
   longint egress_words = 0;
+
+  // the count of egress words when each group's latest word left
+  longint last_egress[GROUPS];
 
   // a stall armed for a group starts when its word at the head of egress
   // lies inside a chunk, or starts at byte stall_position of its stream
@@ -216,13 +222,17 @@ module quinoa_vcat_tb;
         ready_forced_low = 1;
         stall_armed = 0;
       end
-      egr_ready = !ready_forced_low && ($urandom_range(99) < ready_percent);
+      if (!ready_forced_low && cycle % ready_block == 0)
+        ready_drawn = $urandom_range(99) < ready_percent;
+      egr_ready = !ready_forced_low && ready_drawn;
       if (egr_valid === 1'b1 && egr_ready) begin
         egress_words++;
         if ($isunknown(egr_group))
           error("egr_group is unknown");
-        else
+        else begin
+          last_egress[egr_group] = egress_words;
           model.boards[egr_group].check(egr_data);
+        end
       end
       holding = egr_valid === 1'b1 && !egr_ready;
       held_data = egr_data;
@@ -616,6 +626,8 @@ module quinoa_vcat_tb;
       "alignment": test_alignment();
       "largest_group": test_largest_group();
       "group_events": test_group_events();
+      "handover": test_handover();
+      "realign_count": test_realign_count();
       default: error($sformatf("no test named %s", name));
     endcase
     finish_run();

@@ -357,6 +357,10 @@ class vcat_ref_model;
     if (!refused && !expected_refusal)
       learn_events(a, data);
 
+    // ALIGNED falls with ACTIVE at the latest
+    if (a >= GROUP_CTRL && a < GROUP_COUNT && !refused && data[9] && !data[8])
+      error($sformatf("group %0d GROUP_CTRL reads %08h, ALIGNED without ACTIVE", a[7:2], data));
+
     // the fall of ACTIVE after a disable is seen here
     if (a >= GROUP_CTRL && a < GROUP_COUNT && !refused && group_active[a[7:2]] == 2 && !data[8])
       group_active[a[7:2]] = 0;

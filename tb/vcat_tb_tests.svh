@@ -1493,3 +1493,307 @@
     check(GROUP_COUNT + 12'(4 * flowing));
     check_interrupts();
   endtask
+
+  // Hand-over of order table slots and rings. Group owner (four VC-11
+  // members on tributaries 0 and 1, eight at 32 bits, so that a chunk fills
+  // the egress FIFO) and group neighbour (two members on tributaries 2 and 3)
+  // flow with egr_ready high about one cycle in four. The two members of
+  // group taker, on tributaries 2 and 3, name the owner's slots and rings
+  // and send while their group is disabled. In each round the owner is
+  // disabled 0 to 11 cycles after its most delayed member completes a word,
+  // egress is held from the cycle after the write, and once the owner reads
+  // ACTIVE as zero the taker gets its slots and rings. Egress is released
+  // 3,000 cycles later. Every later word of the owner must be its own
+  // payload and must leave among the words that the egress FIFO held. Then
+  // the taker is disabled and the owner enabled again.
+  task automatic test_handover();
+    int turns = WORD_BITS == 32 ? 4 : 2;
+    int size = WORD_BITS == 32 ? 8 : 4;
+    int unsigned seeds[3];
+    vcat_member_stream owners[$];
+    vcat_member_stream neighbours[$];
+    vcat_member_stream takers[$];
+    vcat_member_stream slowest;
+    vcat_member_stream all[$];
+    int owner = 21;
+    int taker = 50;
+    int neighbour = 9;
+    int owner_slot = 40;
+    int owner_ring = 480;
+    int members[2][4] = '{'{6, 45, 19, 71}, '{2, 60, 33, 80}};
+    int groups[$];
+    int rounds = 24;
+    int tries;
+    int at_once = 0;
+    int let_go = 0;
+    bit released;
+    longint newest;
+    longint released_at;
+    bit [31:0] value;
+
+    foreach (seeds[i])
+      seeds[i] = $urandom;
+    groups = '{owner, neighbour};
+    cycle_limit = k4_cycles(1, turns) * 7 + longint'(rounds) * 12_000;
+    power_on();
+    set_partitions(1, 1, 1, 1);
+
+    // The slowest member of the owner completes its words half a word after
+    // the owner's other members and the neighbour's, so that its word starts
+    // a visit of its own in which the owner's chunk check passes, and the
+    // offsets of the disable move its arrival across that visit.
+    for (int k = 0; k < size; k++)
+      owners.push_back(add_stream(k % 2, members[k % 2][k / 2], 1, seeds[0], k, 32 + 7,
+                                  k == size - 1 ? delay_bytes(1, 3) :
+                                                  delay_bytes(1, $urandom_range(2)) - WORD_BYTES / 2));
+    slowest = owners[size - 1];
+    for (int p = 2; p < PARTITIONS; p++) begin
+      neighbours.push_back(add_stream(p, 14 + 13 * (p - 2), 1, seeds[1], p - 2, 32 + 7,
+                                      delay_bytes(1, 3) - WORD_BYTES / 2));
+      takers.push_back(add_stream(p, 53 + 13 * (p - 2), 1, seeds[2], p - 2, 32 + 7,
+                                  delay_bytes(1, $urandom_range(2))));
+      while (round[p].size() < turns)
+        add_idle(p);
+    end
+    provision_group(owner, owner_slot, owner_ring, owners);
+    provision_group(neighbour, 60, 2000, neighbours);
+    provision_group(taker, owner_slot, owner_ring, takers);
+    enable_group(owner, 1);
+    enable_group(neighbour, 1);
+    write(IRQ_ENABLE, 32'h3F);
+    ingress_on = 1;
+
+    wait_synced(owner, k4_cycles(1, turns) * 7);
+    wait_synced(neighbour, k4_cycles(1, turns));
+    all = owners;
+    foreach (neighbours[i])
+      all.push_back(neighbours[i]);
+    foreach (takers[i])
+      all.push_back(takers[i]);
+    foreach (all[i])
+      check_member(all[i]);
+    expect_flow(groups, 2000);
+    check_counts(owner, 0);
+    check_counts(neighbour, 0);
+
+    // The taker overruns while egress is held. Ready is drawn for blocks of
+    // eight cycles, so that words often wait in the egress FIFO when a
+    // disable lands.
+    model.overrun_allowed[taker] = 1;
+    model.irq_maybe = 6'h30;
+    ready_percent = 25;
+    ready_block = 8;
+    expect_flow(groups, 2000);
+
+    for (int r = 0; r < rounds; r++) begin
+      newest = slowest.last_word;
+      while (slowest.last_word == newest)
+        @(negedge clk);
+      clocks(r % 12);
+      enable_group(owner, 0);
+      ready_forced_low = 1;
+
+      // The neighbour pauses while the taker aligns. A chunk check of its
+      // own that passed with a chunk still waiting for credit would hold the
+      // scheduler until egress moves. The pause spans whole periods of the
+      // word pattern, which keeps the neighbour's words in their phase.
+      fork
+        pause_group(neighbour, longint'(frame_bytes(1)) * WORD_BYTES / 4 * turns * pace);
+      join_none
+
+      // a chunk of the owner that waits for credit keeps ACTIVE set, so
+      // egress is let go for it and held again
+      tries = 0;
+      released = 0;
+      do begin
+        read(GROUP_CTRL + 12'(4 * owner), value);
+        if (++tries == 4) begin
+          ready_forced_low = 0;
+          released = 1;
+        end
+        if (tries > 100) begin
+          error($sformatf("group %0d stays active after its disable", owner));
+          break;
+        end
+      end while (value[8]);
+      if (released) begin
+        ready_forced_low = 1;
+        check(GROUP_CTRL + 12'(4 * owner));
+        let_go++;
+      end else if (tries == 1)
+        at_once++;
+
+      // the taker aligns on the owner's slots and writes its rings
+      write(GROUP_CFG + 12'(4 * taker), group_value(1, 2, owner_slot, owner_ring));
+      enable_group(taker, 1);
+      clocks(3000);
+      released_at = egress_words;
+      ready_forced_low = 0;
+      clocks(400);
+      if (last_egress[owner] > released_at + EGRESS_FIFO_WORDS)
+        error($sformatf("group %0d sent word %0d of egress after the release, which only holds the FIFO's %0d words",
+                        owner, last_egress[owner] - released_at, EGRESS_FIFO_WORDS));
+      model.boards[owner].finish();
+
+      // the taker may realign once more after its overrun in the hold
+      newest = cycle;
+      while (!model.boards[taker].synced) begin
+        if (cycle - newest > k4_cycles(1, turns) / 8) begin
+          error($sformatf("group %0d delivered nothing on the rings it took", taker));
+          break;
+        end
+        clocks(32);
+      end
+
+      // and hands them back
+      ready_percent = 100;
+      enable_group(taker, 0);
+      drain_group(taker);
+      enable_group(owner, 1);
+      wait_synced(owner, k4_cycles(1, turns) / 8);
+      ready_percent = 25;
+      expect_flow(groups, 500);
+    end
+
+    note($sformatf("%0d of %0d disables read ACTIVE as zero at once, %0d waited for egress", at_once, rounds, let_go));
+    ready_percent = 100;
+    expect_flow(groups, 1000);
+    settle_overruns(taker);
+    check_counts(owner, 0);
+    check_counts(neighbour, 0);
+    foreach (all[i])
+      check_member(all[i]);
+    model.irq_status[IRQ_OVERRUN] = 1;
+    model.irq_status[IRQ_REALIGN] = 1;
+    model.irq_maybe = 0;
+    check_interrupts();
+  endtask
+
+  // The members of a group skip their turns for a span of cycles. Both ends
+  // fall on a rising edge, away from the ingress turns at the falling edge,
+  // so a span of whole rounds skips exactly that many turns of each member.
+  task automatic pause_group(int group, longint span);
+    vcat_member_stream members[$] = model.boards[group].members;
+    @(posedge clk);
+    foreach (members[i])
+      members[i].pause_after = members[i].last_word;
+    repeat (span)
+      @(posedge clk);
+    resume_members(group);
+  endtask
+
+  // REALIGNS of one group with several realignments waiting. Group 59 has
+  // four VC-11 members, one on each tributary, and four groups below it
+  // have one member each, one on each tributary. First the members of group
+  // 59 alone miss a V5. Then a second set of four members, locked but
+  // disabled until now, takes their place in group 59, and on every
+  // tributary the low group's member misses a V5 six cycles before the
+  // member of group 59 after it. The four invalidates of group 59 then wait
+  // while the alarm counter writes back the low groups one at a time. Both
+  // times REALIGNS of group 59 must rise by four.
+  task automatic test_realign_count();
+    int unsigned seeds[5];
+    vcat_member_stream lows[$];
+    vcat_member_stream highs[$];
+    vcat_member_stream firsts[$];
+    vcat_member_stream both[$];
+    vcat_member_stream all[$];
+    int high = 59;
+    int low_groups[4] = '{4, 17, 28, 42};
+    int groups[$];
+    int resyncs;
+
+    foreach (seeds[i])
+      seeds[i] = $urandom;
+    cycle_limit = k4_cycles(1, 3) * 8;
+    power_on();
+    set_partitions(1, 1, 1, 1);
+
+    // every tributary serves the low member, then the two members of group 59
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lows.push_back(add_stream(p, 8 + 21 * p, 1, seeds[p], 0, 32 + 5, 0));
+      highs.push_back(add_stream(p, 77 - 19 * p, 1, seeds[4], p, 32 + 5, 0));
+      firsts.push_back(add_stream(p, 30 + 17 * p, 1, seeds[4], p, 32 + 5, 0));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      provision_group(low_groups[p], 10 + p, 100 + ring_words(1) * p, '{lows[p]});
+      groups.push_back(low_groups[p]);
+    end
+    provision_group(high, 20, 400, firsts);
+    foreach (highs[k])
+      provision_member(highs[k], high, k, 20 + k, 400 + ring_words(1) * k, 0);
+    groups.push_back(high);
+    all = lows;
+    foreach (highs[i])
+      all.push_back(highs[i]);
+    foreach (firsts[i])
+      all.push_back(firsts[i]);
+    foreach (groups[g])
+      enable_group(groups[g], 1);
+    write(IRQ_ENABLE, 32'h3F);
+    ingress_on = 1;
+
+    foreach (groups[g])
+      wait_synced(groups[g], k4_cycles(1, 3) * 7);
+    foreach (all[i])
+      check_member(all[i]);
+    expect_flow(groups, 2000);
+    foreach (groups[g])
+      check_counts(groups[g], 0);
+
+    // the stops of group 59 alone
+    stop_by_framing(firsts, groups, high);
+
+    // the second set, which carries the same payload, sends from the next K4
+    // multiframe on; the first set is disabled before it locks again
+    resyncs = model.boards[high].resyncs;
+    foreach (firsts[k]) begin
+      select(firsts[k].partition, firsts[k].member);
+      write(MEMBER_CFG, model.members[firsts[k].partition][firsts[k].member].config_value() & ~32'd1);
+      select(highs[k].partition, highs[k].member);
+      write(MEMBER_CFG, model.members[highs[k].partition][highs[k].member].config_value() | 32'd1);
+    end
+    model.group_members[high] = highs;
+    model.boards[high].members = highs;
+    wait_resync(high, resyncs, k4_cycles(1, 3) * 2);
+    expect_flow(groups, 2000);
+
+    // the low groups' stops, and those of group 59 six cycles later
+    both = lows;
+    foreach (highs[i])
+      both.push_back(highs[i]);
+    stop_by_framing(both, groups, high);
+    foreach (all[i])
+      check_member(all[i]);
+  endtask
+
+  // every stream misses its next V5; REALIGNS of group high must rise by
+  // the number of its members among the streams
+  task automatic stop_by_framing(vcat_member_stream streams[$], int groups[$], int high);
+    bit [31:0] earlier;
+    bit [31:0] later;
+    int stops = 0;
+    vcat_member_stream first = streams[0];
+
+    // the streams are in phase, so all of them are away from a V5 here
+    while (first.index % frame_bytes(first.vc11) < 8 || first.index % frame_bytes(first.vc11) > 90)
+      @(negedge clk);
+    read(GROUP_COUNT + 12'(4 * high), earlier, 0);
+    foreach (streams[i]) begin
+      streams[i].drop_v5 = 1;
+      if (model.members[streams[i].partition][streams[i].member].group == high)
+        stops++;
+    end
+    while (streams[streams.size() - 1].drop_v5)
+      @(negedge clk);
+    clocks(EVENT_SETTLE + ACCESS_SPAN);
+    read(GROUP_COUNT + 12'(4 * high), later, 0);
+    if (later[31:16] - earlier[31:16] != 16'(stops))
+      error($sformatf("group %0d REALIGNS rose by %0d for %0d stops of its members", high,
+                      16'(later[31:16] - earlier[31:16]), stops));
+    foreach (groups[g])
+      check_counts(groups[g], 0);
+    check_interrupts();
+    clear_interrupts();
+    check_interrupts();
+  endtask
