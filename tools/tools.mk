@@ -36,6 +36,10 @@ export REPAIR_HOOK
 CTS_HOOK = tools/cts.tcl
 export CTS_HOOK
 
+# sourced by the rounds stage for the layout tool's own routed repair
+ROUNDS_HOOK = tools/rounds.tcl
+export ROUNDS_HOOK
+
 # the global router's overflow in the route log: the first group of an
 # overflow line counts gcell edges with more wires than free tracks
 ROUTE_OVERFLOW_LINE = ([0-9]+) (gcell edges )?have more wires than free tracks
