@@ -52,6 +52,12 @@ TYP_LIBS := $(CELL_TYP) $(call sram_view,lib,_typ_1p20V_25C.lib) $(call partitio
 PARTITION_CLOCK := $(call partition_view,views/$(PARTITIONS)_slow.clock.tcl)
 FAST_LIBS := $(CELL_FAST) $(call sram_view,lib,_fast_1p32V_m55C.lib) $(call partition_view,views/$(PARTITIONS)_fast.lib)
 
+# the top's routed layout is closed by rounds of the layout tool's own repair
+# on its extraction, then by sizing on sign-off's extraction
+CLOSING_quinoa_vcat := rounds settle
+CLOSING := $(CLOSING_$(LEVEL))
+LAST_ROUTED := $(if $(CLOSING),5_settle,5_repair)
+
 # RTL of each level; the top reads the partition as a black box
 WRAPPERS := rtl/vcat_clock_gate.sv rtl/vcat_sync.sv rtl/vcat_reset_sync.sv
 RTL_vcat_member := rtl/vcat_pkg.sv $(wildcard rtl/vcat_member_pkg.sv) \
@@ -67,10 +73,10 @@ STAGE_SCRIPTS := $(REPAIR_HOOK) flow/stages/session.tcl flow/stages/parasitics.t
 # every stage times the design, so the timing views are among its inputs
 SETTINGS := $(FLOW_DIR)/settings.tcl $(SDC) $(SLOW_LIBS) $(FAST_LIBS)
 
-.PHONY: all synth floorplan place cts route repair finish views images eco gate equivalence early test model \
+.PHONY: all synth floorplan place cts route repair rounds settle finish views images eco gate equivalence early test model \
     signoff handoff check_floorplan ci xcheck scan-shift doc-images clean versions record port-loads
 
-all: repair
+all: $(if $(CLOSING),settle,repair)
 
 synth:
 	@mkdir -p $(BUILD_DIR)/synth
@@ -112,10 +118,26 @@ repair: route
 	@$(call EXTRACT,5_repair)
 	@$(call REPORT,5_repair)
 
-finish: repair
+rounds: repair
+	@$(RUN) $(BUILD_DIR)/5_rounds.odb $(BUILD_DIR)/logs/5_rounds.log \
+	    "$(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/5_repair.spef $(SETTINGS) $(PARTITION_CLOCK) flow/stages/rounds.tcl \
+	     flow/stages/clock.tcl flow/scale_spef.py $(ROUNDS_HOOK) $(STAGE_SCRIPTS)" \
+	    $(LAYOUT) flow/stages/rounds.tcl
+	@$(call EXTRACT,5_rounds)
+	@$(call REPORT,5_rounds)
+
+settle: rounds
+	@$(RUN) $(BUILD_DIR)/5_settle.odb $(BUILD_DIR)/logs/5_settle.log \
+	    "$(BUILD_DIR)/5_rounds.odb $(BUILD_DIR)/5_rounds.spef $(SETTINGS) flow/stages/settle.tcl \
+	     flow/stages/clock.tcl flow/scale_spef.py $(STAGE_SCRIPTS)" \
+	    $(LAYOUT) flow/stages/settle.tcl
+	@$(call EXTRACT,5_settle)
+	@$(call REPORT,5_settle)
+
+finish: $(if $(CLOSING),settle,repair)
 	@$(RUN) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/logs/6_final.log \
-	    "$(BUILD_DIR)/5_repair.odb $(SETTINGS) flow/stages/finish.tcl $(STAGE_SCRIPTS)" \
-	    $(LAYOUT) flow/stages/finish.tcl
+	    "$(BUILD_DIR)/$(LAST_ROUTED).odb $(SETTINGS) flow/stages/finish.tcl $(STAGE_SCRIPTS)" \
+	    env FINISH_FROM=$(LAST_ROUTED) $(LAYOUT) flow/stages/finish.tcl
 	@$(call EXTRACT,6_final)
 	@$(call REPORT,6_final)
 	@$(GDS_MERGE)
@@ -166,15 +188,15 @@ eco: finish
 
 # a routed level fails on slack, open endpoints, unrouted nets, router
 # violations, antennas or a broken grid unless signoff/pending lists it
-gate: repair
-	flow/gate.sh $(LEVEL) $(BUILD_DIR)/reports/5_repair.gates.rpt
+gate: $(if $(CLOSING),settle,repair)
+	flow/gate.sh $(LEVEL) $(BUILD_DIR)/reports/$(LAST_ROUTED).gates.rpt
 
 check_floorplan: place
 	$(LAYOUT) flow/check_floorplan.tcl
 
 images:
 	@mkdir -p $(BUILD_DIR)/images
-	@for stage in 2_floorplan 3_place 4_cts 5_route 5_repair 6_final; do \
+	@for stage in 2_floorplan 3_place 4_cts 5_route 5_repair 5_rounds 5_settle 6_final; do \
 	    if [ -f $(BUILD_DIR)/$$stage.def ]; then \
 	        STAGE=$$stage QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init \
 	            -threads $(NUM_THREADS) flow/image.tcl > $(BUILD_DIR)/logs/image_$$stage.log 2>&1 \
@@ -187,7 +209,7 @@ images:
 CONVERT ?= convert
 doc-images: images
 	@mkdir -p doc/images
-	$(CONVERT) $(BUILD_DIR)/images/$(lastword $(foreach stage,3_place 4_cts 5_route 5_repair 6_final,$(if $(wildcard $(BUILD_DIR)/$(stage).def),$(stage)))).png \
+	$(CONVERT) $(BUILD_DIR)/images/$(lastword $(foreach stage,3_place 4_cts 5_route 5_repair 5_rounds 5_settle 6_final,$(if $(wildcard $(BUILD_DIR)/$(stage).def),$(stage)))).png \
 	    -resize 600x -colors 64 PNG8:doc/images/$(LEVEL).png
 
 # the last netlist that the layout wrote
@@ -195,7 +217,7 @@ CLOCKS_vcat_member := clk
 CLOCKS_quinoa_vcat := clk pclk
 RESETS_vcat_member := rst_n
 RESETS_quinoa_vcat := rst_n presetn
-EQ_NETLIST ?= $(firstword $(foreach stage,6_final 5_repair 5_route 4_cts 3_place,$(wildcard $(BUILD_DIR)/$(stage).v)))
+EQ_NETLIST ?= $(firstword $(foreach stage,6_final 5_settle 5_rounds 5_repair 5_route 4_cts 3_place,$(wildcard $(BUILD_DIR)/$(stage).v)))
 equivalence:
 	@test -n "$(EQ_NETLIST)" || { echo "no netlist from the layout of $(LEVEL)"; exit 1; }
 	$(EQUIV) $(LEVEL) $(BUILD_DIR) "$(RTL)" "$(PARTITIONS)" "$(CLOCKS_$(LEVEL))" "$(RESETS_$(LEVEL))" $(EQ_NETLIST)

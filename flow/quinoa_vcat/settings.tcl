@@ -106,7 +106,7 @@ set clock_partition_offset 20.0
 set clock_memory_tap_offset 20.0
 # eight hub taps: each tap costs a tap cell, a root and a chain of delay
 # cells at the full clock (run clock-3)
-set clock_hub_taps 8
+set clock_hub_taps 10
 set clock_other_ports {pclk}
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_clock_pin CLK
@@ -169,6 +169,18 @@ set hold_margin_last 0.05
 # channel of banks 12 and 13 is nearly full, and a hold buffer carried out
 # of it left bank 13's memory enable 1.4 ns of slew (run clock-3)
 set repair_after_legalizing 1
+# routed closing: the rounds aim past the target by what their extraction
+# reads better than sign-off's (0.1 to 0.2 ns at the ports and the
+# register file's paths in run alarm-1); settle sizes to the target and
+# 0.1 ns for the correlation and the nets that it routes again
+set rounds_setup_margin 0.4
+set rounds_hold_margin 0.1
+set settle_setup_margin 0.25
+# slow corner clock slew at the registers beyond which settle hands a
+# leaf's farthest registers to a neighbouring leaf within reach: sign-off's
+# 150 ps at the typical corner read 0.25 ns there (run alarm-1)
+set settle_clock_slew 0.245
+set settle_leaf_reach 250.0
 
 # routing
 set signal_layers Metal2-Metal5

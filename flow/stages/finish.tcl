@@ -1,7 +1,7 @@
 source [file dirname [info script]]/session.tcl
 
 set clock_tree_built 1
-open_stage 5_repair
+open_stage $env(FINISH_FROM)
 set_propagated_clock [all_clocks]
 
 check_placement

@@ -27,11 +27,7 @@ if {[info exists partition_output_settle]} {
     }
 }
 
-set block [ord::get_db_block]
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set placed [placement_record]
 
 remove_fillers
 global_route -start_incremental
@@ -63,25 +59,7 @@ if {$after_legalizing} {
 }
 check_placement
 
-# nets of cells that were added, resized or moved lose their wires, and the
-# end of the incremental session routes them again
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] &&
-        [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
+set changed [unroute_changed $placed]
 puts "repair: $changed cells added, resized or moved"
 global_route -end_incremental
 # the nets routed again get the route stage's antenna repair, where a level

@@ -249,6 +249,38 @@ proc report_gates {name drc_report} {
 # cells that the repairs add where a placement region lies join its group,
 # since the legalizer keeps every cell outside a region's group out of it
 # and would carry a buffer placed there far from its net
+# each cell's master, place and orientation, to find what a repair changed
+proc placement_record {} {
+    set placed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $placed
+}
+
+# nets of cells that were added, resized or moved lose their wires, so that
+# the end of an incremental session routes them again; returns the count
+proc unroute_changed {placed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] &&
+            [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    return $changed
+}
+
 proc join_regions {} {
     set block [ord::get_db_block]
     set boxes {}

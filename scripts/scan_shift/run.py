@@ -25,7 +25,7 @@ if not WORK.is_absolute():
     WORK = ROOT / WORK
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LEVELS = ["vcat_member", "quinoa_vcat"]
-STAGES = ["6_final", "5_repair", "5_route", "4_cts", "3_place"]
+STAGES = ["6_final", "5_settle", "5_rounds", "5_repair", "5_route", "4_cts", "3_place"]
 CHAIN_COUNT = {"vcat_member": 4, "quinoa_vcat": 24}
 CUT_CHAIN = {"vcat_member": 1, "quinoa_vcat": 17}
 MARGIN = 16

@@ -1,0 +1,211 @@
+source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/clock.tcl
+
+# The rounds' extraction reads the setup of some paths 0.1 to 0.2 ns better
+# than sign-off's (run alarm-1), so the last paths are sized on the
+# extraction that sign-off makes. Cells change size in place, registers
+# change clock leaves within their tree, and only the nets that change are
+# routed again.
+open_routed 5_rounds $build_dir/5_rounds.spef
+set_dont_use $dont_use_cells
+repair_settings
+
+set placed [placement_record]
+
+remove_fillers
+global_route -start_incremental
+
+# registers across a memory from their clock leaf
+# A leaf of a clock gate's tree can take a register that legalization put
+# on the far side of a memory row, and its wire then runs round the row:
+# group 41's time register read 228 ps of clock slew at sign-off's typical
+# corner in run alarm-1, over the 150 ps limit. Such a register moves to the
+# nearest leaf of the same tree on its own side, with the same number of
+# inverters from the tree's root, so that its clock is the same signal.
+set blocks [lmap inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getBBox
+}]
+
+proc crosses_block {x0 y0 x1 y1} {
+    foreach box $::blocks {
+        for {set step 1} {$step < 32} {incr step} {
+            set x [expr {$x0 + ($x1 - $x0) * $step / 32.0}]
+            set y [expr {$y0 + ($y1 - $y0) * $step / 32.0}]
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc pin_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the root of a clock net's tree (the first driver that is not a buffer or
+# an inverter of the tree) and the number of inverters on the way
+proc tree_root {net} {
+    set inverters 0
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+            return [list $net $inverters]
+        }
+        set inst [$driver getInst]
+        if {[string match *inv* [[$inst getMaster] getName]]} {
+            incr inverters
+        }
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq ""} {
+            return [list NULL $inverters]
+        }
+    }
+}
+
+# the nearest other leaf of a tree with room that reaches a pin without a
+# block between them, within reach in microns (0 for any distance), or
+# nothing
+proc nearest_leaf {iterm net nets reach} {
+    set reach [expr {$reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    lassign [pin_point $iterm] sx sy
+    set best ""
+    foreach other $nets {
+        if {$other eq $net || [llength [$other getITerms]] > $::cts_cluster_size} continue
+        lassign [pin_point [net_driver $other]] ox oy
+        if {[crosses_block $ox $oy $sx $sy]} continue
+        set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
+        if {$reach > 0 && $distance > $reach} continue
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $other $distance]
+        }
+    }
+    lindex $best 0
+}
+
+proc move_to_leaf {iterm net target} {
+    $iterm disconnect
+    $iterm connect $target
+    foreach changed [list $net $target] {
+        set wire [$changed getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+set leaves {}
+foreach net [[ord::get_db_block] getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} continue
+    dict lappend leaves [tree_root $net] $net
+}
+set moved 0
+dict for {root nets} $leaves {
+    foreach net $nets {
+        lassign [pin_point [net_driver $net]] dx dy
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [pin_point $iterm] sx sy
+            if {![crosses_block $dx $dy $sx $sy]} continue
+            set target [nearest_leaf $iterm $net $nets 0]
+            if {$target eq ""} continue
+            puts "settle: [[$iterm getInst] getName] from [$net getName] to [$target getName]"
+            move_to_leaf $iterm $net $target
+            incr moved
+        }
+    }
+}
+puts "settle: $moved clock pins moved to a leaf on their side"
+
+# clock leaves over the slew limit
+# Sign-off allows 150 ps of clock slew at the typical corner, which the slow
+# corner reads about 1.67 times as high. A leaf whose registers read more
+# than the level's bound at the slow corner hands its farthest registers to
+# the nearest leaf of the same tree that has room, until it has handed on a
+# quarter of them (eight scheduler registers on an inverter leaf read
+# 154 ps in run alarm-1). A larger driver would have pushed its neighbours
+# in the full pair channel over the memory row.
+proc worst_clock_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+set handed 0
+dict for {root nets} $leaves {
+    # leaves within the bound before any change take the registers
+    set takers [lmap net $nets {
+        expr {[worst_clock_slew $net] <= $settle_clock_slew ? $net : [continue]}
+    }]
+    foreach net $nets {
+        if {$net in $takers} continue
+        set worst [worst_clock_slew $net]
+        lassign [pin_point [net_driver $net]] dx dy
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [pin_point $iterm] sx sy
+            lappend sinks [list $iterm [expr {abs($sx - $dx) + abs($sy - $dy)}]]
+        }
+        set quota [expr {max(1, [llength $sinks] / 4)}]
+        foreach entry [lsort -real -decreasing -index 1 $sinks] {
+            if {$quota == 0} break
+            set iterm [lindex $entry 0]
+            set target [nearest_leaf $iterm $net $takers $settle_leaf_reach]
+            if {$target eq ""} continue
+            puts [format "settle: %s from %s (%.3f ns) to %s" [[$iterm getInst] getName] [$net getName] $worst [$target getName]]
+            move_to_leaf $iterm $net $target
+            incr handed
+            incr quota -1
+        }
+    }
+}
+puts "settle: $handed clock pins handed from leaves over the slew bound"
+
+repair_timing -setup -setup_margin $settle_setup_margin -skip_buffering -skip_gate_cloning
+join_regions
+detailed_placement
+# slew and load once more where the cells now stand, without margins or a
+# wire length, so that only the nets over a limit change (a tie's wire to a
+# memory's test input read 0.49 ns at the typical corner in run alarm-1,
+# and buffers for wire length alone put a bank request 0.46 ns late)
+repair_design
+join_regions
+detailed_placement
+check_placement
+
+set changed [unroute_changed $placed]
+puts "settle: $changed cells resized or moved"
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+set bottom [lindex [split $signal_layers -] 0]
+set top [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $report_dir/5_settle.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+check_antennas -report_file $report_dir/5_settle.antenna.rpt
+
+save_stage 5_settle
