@@ -104,8 +104,9 @@ set clock_max_fanout 7
 set clock_root_offset 15.0
 set clock_partition_offset 20.0
 set clock_memory_tap_offset 20.0
-# eight hub taps: each tap costs a tap cell, a root and a chain of delay
-# cells at the full clock (run clock-3)
+# ten hub taps: each tap costs a tap cell, a root and a chain of delay
+# cells at the full clock (run clock-3), and with eight one tap took the
+# hub strip's west two thirds once the alarm counter grew (run alarm-1)
 set clock_hub_taps 10
 set clock_other_ports {pclk}
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
@@ -176,11 +177,10 @@ set repair_after_legalizing 1
 set rounds_setup_margin 0.4
 set rounds_hold_margin 0.1
 set settle_setup_margin 0.25
-# slow corner clock slew at the registers beyond which settle hands a
-# leaf's farthest registers to a neighbouring leaf within reach: sign-off's
-# 150 ps at the typical corner read 0.25 ns there (run alarm-1)
+# slow corner clock slew at the registers beyond which settle sizes a leaf's
+# driver up: sign-off's 150 ps at the typical corner read 0.25 ns there
+# (run alarm-1)
 set settle_clock_slew 0.245
-set settle_leaf_reach 250.0
 
 # routing
 set signal_layers Metal2-Metal5

@@ -80,10 +80,8 @@ proc tree_root {net} {
 }
 
 # the nearest other leaf of a tree with room that reaches a pin without a
-# block between them, within reach in microns (0 for any distance), or
-# nothing
-proc nearest_leaf {iterm net nets reach} {
-    set reach [expr {$reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+# block between them, or nothing
+proc nearest_leaf {iterm net nets} {
     lassign [pin_point $iterm] sx sy
     set best ""
     foreach other $nets {
@@ -91,7 +89,6 @@ proc nearest_leaf {iterm net nets reach} {
         lassign [pin_point [net_driver $other]] ox oy
         if {[crosses_block $ox $oy $sx $sy]} continue
         set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
-        if {$reach > 0 && $distance > $reach} continue
         if {$best eq "" || $distance < [lindex $best 1]} {
             set best [list $other $distance]
         }
@@ -124,7 +121,7 @@ dict for {root nets} $leaves {
             if {[$iterm isOutputSignal]} continue
             lassign [pin_point $iterm] sx sy
             if {![crosses_block $dx $dy $sx $sy]} continue
-            set target [nearest_leaf $iterm $net $nets 0]
+            set target [nearest_leaf $iterm $net $nets]
             if {$target eq ""} continue
             puts "settle: [[$iterm getInst] getName] from [$net getName] to [$target getName]"
             move_to_leaf $iterm $net $target
@@ -136,54 +133,35 @@ puts "settle: $moved clock pins moved to a leaf on their side"
 
 # clock leaves over the slew limit
 # Sign-off allows 150 ps of clock slew at the typical corner, which the slow
-# corner reads about 1.67 times as high. A leaf whose registers read more
-# than the level's bound at the slow corner hands its farthest registers to
-# the nearest leaf of the same tree that has room, until it has handed on a
-# quarter of them (eight scheduler registers on an inverter leaf read
-# 154 ps in run alarm-1). A larger driver would have pushed its neighbours
-# in the full pair channel over the memory row.
-proc worst_clock_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-        if {$slew ne "" && $slew > $worst} {
-            set worst $slew
-        }
-    }
-    return $worst
-}
-
-set handed 0
+# corner reads about 1.67 times as high; a leaf whose registers read more
+# than the level's bound at the slow corner gets the next size of its
+# driver (eight scheduler registers on an inverter leaf read 154 ps in run
+# alarm-1). Handing registers to neighbouring leaves instead put those over
+# the limit.
+set sizes {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized 0
 dict for {root nets} $leaves {
-    # leaves within the bound before any change take the registers
-    set takers [lmap net $nets {
-        expr {[worst_clock_slew $net] <= $settle_clock_slew ? $net : [continue]}
-    }]
     foreach net $nets {
-        if {$net in $takers} continue
-        set worst [worst_clock_slew $net]
-        lassign [pin_point [net_driver $net]] dx dy
-        set sinks {}
+        set worst 0.0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            lassign [pin_point $iterm] sx sy
-            lappend sinks [list $iterm [expr {abs($sx - $dx) + abs($sy - $dy)}]]
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
         }
-        set quota [expr {max(1, [llength $sinks] / 4)}]
-        foreach entry [lsort -real -decreasing -index 1 $sinks] {
-            if {$quota == 0} break
-            set iterm [lindex $entry 0]
-            set target [nearest_leaf $iterm $net $takers $settle_leaf_reach]
-            if {$target eq ""} continue
-            puts [format "settle: %s from %s (%.3f ns) to %s" [[$iterm getInst] getName] [$net getName] $worst [$target getName]]
-            move_to_leaf $iterm $net $target
-            incr handed
-            incr quota -1
-        }
+        if {$worst <= $settle_clock_slew} continue
+        set driver [[net_driver $net] getInst]
+        set master [[$driver getMaster] getName]
+        set at [lsearch $sizes $master]
+        if {$at < 0 || $at == 3 || $at == 7} continue
+        set bigger [lindex $sizes [expr {$at + 1}]]
+        puts [format "settle: %s %s to %s, %.3f ns at its registers" [$driver getName] $master $bigger $worst]
+        replace_cell [$driver getName] $bigger
+        incr resized
     }
 }
-puts "settle: $handed clock pins handed from leaves over the slew bound"
+puts "settle: $resized clock leaves sized up"
 
 repair_timing -setup -setup_margin $settle_setup_margin -skip_buffering -skip_gate_cloning
 join_regions
