@@ -304,6 +304,36 @@ macro area over the core.
      - none
      - 0
      - 1,113,810 cells
+   * - alarm-1 (r2)
+     - 1327e3a (RTL d611f79), eight hub taps
+     - ``quinoa_vcat``
+     - repair; one tap's routed branches 2.7 times their estimate
+     - -2.430
+     - -33.690
+     - +0.036
+     - 41 gcell edges after the repair's route
+     - 0
+     - 5,664,011 (71%)
+   * - alarm-1 (b1)
+     - ten hub taps, no rounds
+     - ``quinoa_vcat``
+     - final, GDS
+     - -1.119
+     - -2.209
+     - +0.079
+     - 82 gcell edges after the repair's route
+     - 0
+     - 5,584,470 (70%)
+   * - alarm-1 (release)
+     - 4624628
+     - ``quinoa_vcat``
+     - settle, final, GDS; release 2.1's layout
+     - +0.208
+     - 0
+     - +0.092
+     - as b1
+     - 0
+     - 5,586,867 (71%)
 
 Records
 -------
@@ -351,8 +381,12 @@ Records
 - ``signoff-14.rst``: release 2.0 with the release bars, from a clean checkout of commit 5212186; the top open on its power goal.
 - ``clock-3.rst``: a clock network within the power goal: the full-rate clock network's power split, rebuilds e1 to x2, gate taps and inverter trees kept.
 - ``signoff-15.rst``: release 2.0 with run clock-3's clock network, in the working build of commit d04e2bd; the record written from it.
-- ``signoff-16.rst``: release 2.0, make signoff with the release bars from a clean checkout of the release commit ba41986; the figures of the README.
+- ``signoff-16.rst``: release 2.0, make signoff with the release bars from a clean checkout of the release commit ba41986.
+- ``signoff-17.rst``: release 2.0 again, from a clean clone on the present machine; the partition that release 2.1 keeps.
+- ``alarm-1.rst``: the top rebuilt with the mended scheduler and alarm counter: builds r1 to c1, ten hub taps, the rounds and settle stages.
+- ``signoff-18.rst``: release 2.1's top, partial sign-off runs in the working build; the record written from them.
+- ``signoff-19.rst``: release 2.1, the top's sign-off with the release bars and the own checks at commit ed1d075; the figures of the README.
 
-``signoff.csv`` holds the figures that sign-off's record check compares, for
-both levels of release 2.0, as run signoff-15 gave them; ``make record``
-writes it from the sign-off reports.
+``signoff.csv`` holds the figures that sign-off's record check compares: the
+partition's as run signoff-15 gave them, and the top's of release 2.1 as
+run signoff-18 gave them, written from its two partial reports.
