@@ -1,6 +1,116 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 mends two faults of release 2.0's top and states ten rules of
+the interface and the specification as the design behaves. The partition is
+release 2.0's, unchanged to the byte; the top is rebuilt from its RTL in
+release 2.0's floorplan. Release 2.1 is not signed off yet: the top's
+sign-off with the release bars at commit ed1d075 (run signoff-19, in the
+working build, with run signoff-17's partition) passed 30 of 31 checks and
+failed ``levels``, because the partition's report predates the top's RTL
+change, which the partition's bench reads. The partition's sign-off, then
+the top's, must run again on release 2.1's sources. The figures below come
+from run signoff-19.
+
+Function
+~~~~~~~~
+
+- A group's last chunk is never read after its ``GROUP_CTRL.ACTIVE`` reads
+  zero. ``ACTIVE`` now holds for the whole of the scheduler's visit of the
+  group and for every chunk of it that is queued or being read, a visit
+  whose group was disabled or realigned ends without queuing a chunk, and
+  ``ALIGNED`` falls in the same cycle as ``ACTIVE``. In release 2.0 a
+  disable that met the scheduler's visit could let one more chunk of the
+  group be read after ``ACTIVE`` fell, from rings that software may already
+  have given to another group, and ``GROUP_CTRL`` could read ``ALIGNED``
+  without ``ACTIVE``.
+- ``REALIGNS`` counts every realignment. Each group's waiting events now hold
+  a count of realignments up to 511 behind a clock gate of their own; in
+  release 2.0 a group kept at most three while it waited for the alarm
+  counter, so four invalidates of one group waiting together counted three.
+- The interface gives the maximum APB wait states for each kind of
+  register, a member register write refused by ``rst_n`` that may already
+  have taken effect, ingress dropped only while the byte's own partition
+  clears, and ten further rules (specification: Sizes, Framing, K4
+  multiframe, MFI and SQ, Resets; interface: APB, ``PART_CFG``,
+  ``GROUP_CTRL``, ``MEMBER_STATUS.SQ``).
+
+The bench adds the runs ``handover`` and ``realign_count``, which fail on
+release 2.0's RTL and pass on release 2.1's (verification chapter).
+
+Layout
+~~~~~~
+
+The mended alarm counter adds 2,729 cells to the top's synthesis (30,616
+against 27,887). Release 2.0's flow did not close the larger top: the
+counter's logic pushed the group state west along the hub strip, hub tap 1
+of eight spanned 1.7 mm of the strip, and the repair stage's hold buffers
+and incremental route led repaired nets round memory rows that its
+estimates had crossed, 1.1 to 2.4 ns late (run alarm-1). Release 2.1's top
+has ten hub taps and two more routed stages: rounds of the layout tool's
+own routed repair, each routed and extracted again, and a settle stage that
+sizes the last paths on sign-off's extraction and moves registers that sit
+across a memory row from their clock leaf to a leaf of the same tree on
+their side.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (signoff-16)
+     - Target
+     - Release 2.1 (signoff-19)
+   * - Setup slack at sign-off, ``func``, slow: partition, top, flat
+     - +0.279, +0.152, +0.152 ns
+     - at least +0.200, +0.150, +0.150 ns
+     - +0.279, +0.213, +0.208 ns
+   * - Hold slack at sign-off and flat, fast: partition, top, flat
+     - +0.130, +0.103, +0.087 ns
+     - at least +0.050 ns
+     - +0.130, +0.092, +0.092 ns
+   * - Flow's timer against sign-off's
+     - within 0.6 ps (partition) and 9.3 ps (top)
+     - within 20 ps
+     - within 0.6 ps (partition) and 4.9 ps (top)
+   * - Partition outputs, latest of the four placements
+     - 5.938 of 6.0 ns
+     - at least 0.100 ns left
+     - 6.443 ns (``u_member3`` ``wr_data[47]``), missed
+   * - ``clk`` insertion and skew at slow, partitions included
+     - 4.012 ns, 0.570 ns
+     - at most 2.30 ns, 0.45 ns
+     - 4.032 ns, 0.633 ns, missed
+   * - Read cycles of all 16 banks
+     - met, tightest +0.329 ns
+     - met
+     - met, tightest +0.208 ns (bank 13, memory to bank output)
+   * - Routed channel cuts
+     - five over, up to 121.2%
+     - each at most 70%
+     - six over, up to 174.2%, missed
+   * - Power, workload activity
+     - 69.10 mW
+     - at most 69.2 mW
+     - 69.17 mW
+   * - Scan shift, all chains
+     - 24 chains, longest 1,272
+     - pass
+     - pass, 24 chains, longest 1,337 (13,171 scan flip-flops)
+   * - Static IR drop, top
+     - 0.105%
+     - within the limits
+     - partition 0.029%, top 0.13%
+   * - Top synthesis
+     - 27,887 cells
+     - none
+     - 30,616 cells
+
 Release 2.0
 -----------
 

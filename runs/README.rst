@@ -385,7 +385,7 @@ Records
 - ``signoff-17.rst``: release 2.0 again, from a clean clone on the present machine; the partition that release 2.1 keeps.
 - ``alarm-1.rst``: the top rebuilt with the mended scheduler and alarm counter: builds r1 to c1, ten hub taps, the rounds and settle stages.
 - ``signoff-18.rst``: release 2.1's top, partial sign-off runs in the working build; the record written from them.
-- ``signoff-19.rst``: release 2.1, the top's sign-off with the release bars and the own checks at commit ed1d075; the figures of the README.
+- ``signoff-19.rst``: release 2.1, the top's sign-off with the release bars and the own checks at commit ed1d075, failed on levels (the partition's report predates the RTL change); the figures of the README.
 
 ``signoff.csv`` holds the figures that sign-off's record check compares: the
 partition's as run signoff-15 gave them, and the top's of release 2.1 as

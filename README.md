@@ -9,57 +9,54 @@ the GFP decapsulator as 32-bit words. It is built as four copies of the
 hardened member partition `vcat_member` and the top `quinoa_vcat`, with a
 deskew word width of 64 bits.
 
-![Release 2.0's top, routed: four partitions above the hub strip, sixteen banks in four columns along the south edge (run signoff-16)](doc/images/quinoa_vcat.png)
+![Release 2.1's top, routed: four partitions above the hub strip, sixteen banks in four columns along the south edge (run signoff-19)](doc/images/quinoa_vcat.png)
 
-**Status: release 2.0 is signed off at both levels with the release bars:
-`make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` in a clean checkout of
-commit ba41986 (run signoff-16) gave SIGNOFF PASS at `vcat_member` and
-`quinoa_vcat`, and the figures below come from that run. The commits after
-ba41986 change documents and move the tree builder's own options into the
-tools' hook (`tools/cts.tcl`); both levels built from them equal the
-release's layouts byte for byte. Main builds release
-2.0: both levels rebuilt from the RTL, with release 1.1's registers folded
-into the sources, a flow that times every stage as sign-off does, designed
-clock trees and spare cells at both levels. Flat timing, the four-state and
-scan shift checks and the correlation record pass. Three release targets
-are missed and listed under "Open": the clock tree's insertion and skew,
-five channel cuts, and the 0.100 ns left on the tightest partition output.
-Releases 1.0, 1.1 and 1.2 are signed off and are built from their release
-commits (see "Earlier releases").**
+**Status: release 2.1 mends two faults of release 2.0's top (a chunk of a
+disabled group read after its `ACTIVE` fell, and `REALIGNS` losing
+realignments beyond three) and states ten rules of the interface as the
+design behaves. The top is rebuilt from the mended RTL with ten hub taps and
+two more routed stages (rounds and settle); the partition is release 2.0's,
+unchanged to the byte. Release 2.1 is not signed off yet: the top's sign-off with the release
+bars at commit ed1d075 (run signoff-19, in the working build, with run
+signoff-17's partition) passed 30 of its 31 checks, goals and record
+included, and failed `levels`, because the partition's sign-off report
+predates the top's RTL change, which the partition's bench reads; the
+partition's sign-off has to run again on these sources, and then the top's.
+The figures below come from run signoff-19. Flat timing passes setup and
+hold but misses two partition output budgets. Three release targets stay missed and are
+listed under "Open": the clock tree's insertion and skew, the channel cuts,
+and the 0.100 ns left on the tightest partition output. Releases 1.0 to 2.0
+are built from their release commits (see "Earlier releases").**
 
-## Targets of release 2.0
+## Targets of release 2.1
 
-| Target | Specification or release target | Release 1.2 | Release 2.0 | Run |
+| Target | Specification or release target | Release 2.0 | Release 2.1 | Run |
 |---|---|---|---|---|
-| Setup slack, `func`, slow (sign-off): partition, top, flat | at least +0.200, +0.150, +0.150 ns | +0.281, +0.174, +0.173 ns | +0.279, +0.152, +0.152 ns | signoff-16 |
-| Hold slack, fast, both modes: partition, top, flat | at least +0.050 ns | +0.132, +0.051, +0.051 ns | +0.130, +0.103, +0.087 ns | signoff-16 |
-| `pclk` | 20 ns, asynchronous | met | met (within the top's slack above) | signoff-16 |
-| Flow's timer against sign-off's (`make correlate`) | within 20 ps | up to 286 ps (releases 1.0 and 1.1), ports up to 230 ps | partition within 0.6 ps, top within 9.3 ps | signoff-16 |
-| Partition port budgets, all four placements | at least 0.100 ns left | met, tightest output 5.892 of 6.0 ns | met, tightest output 5.938 of 6.0 ns (`u_member1` `wr_data[63]`): 0.062 ns left, missed | signoff-16 |
-| Read latency | 7 cycles from every bank | met, tightest +0.412 ns | every cycle met from all 16 banks, tightest +0.329 ns (bank 6, memory access) | signoff-16 |
-| `clk` insertion at slow, partitions included (`make clock-tree`) | at most 2.30 ns | 3.394 ns | 4.012 ns, missed | signoff-16 |
-| `clk` skew at slow, all sinks | at most 0.45 ns | 0.756 ns | 0.570 ns, missed | signoff-16 |
-| Routed channel cuts (`make channels`); global-route overflow | each at most 70%; none | up to 135%; 4 gcell edges | five cuts over, up to 121.2%, missed; none | signoff-16 |
-| Spare cells | every point of each level within 200 um of a group | none | partition: 8 groups, 154.8 um at most; top: 50 groups, 196.8 um at most | signoff-16 |
-| Partition utilization | 63%, spare cells included | 62.2% placed | 63% placed | signoff-16 |
-| Power, workload activity | at most 69.2 mW | 68.47 mW | 69.10 mW | signoff-16 |
-| Scan shift | 25 MHz on both clocks, every chain | all 24 chains shifted | setup +7.721 ns (partition), +2.940 ns (top); all 24 chains shifted | signoff-16 |
-| Sustained ingress | at least 666 bytes per 1000 cycles | met | 666.7 in, 649.0 out (bench run `workload`) | signoff-16 |
-| Outline and pins | release 1.2's | the reference | the same outline, pins, pin order and obstructions as release 1.2's abstract | signoff-12 |
-| Static IR drop | 3% per rail, 1.5% per level | within the limits | partition 0.029%, top 0.105% | signoff-16 |
-| `.ci/run` on a clean clone | aim 30 min | 40.6 min | 20.5 min (commit ba41986, beside a sign-off run) | signoff-16 |
-
-Release 1.2's insertion and skew are measured as release 2.0's are, over
-both levels with sign-off's parasitics and the late derate (release notes,
-release 2.0).
+| Setup slack, `func`, slow (sign-off): partition, top, flat | at least +0.200, +0.150, +0.150 ns | +0.279, +0.152, +0.152 ns | +0.279, +0.213, +0.208 ns | signoff-19 |
+| Hold slack, fast, both modes: partition, top, flat | at least +0.050 ns | +0.130, +0.103, +0.087 ns | +0.130, +0.092, +0.092 ns | signoff-19 |
+| Flow's timer against sign-off's (`make correlate`) | within 20 ps | partition 0.6 ps, top 9.3 ps | partition within 0.6 ps, top within 4.9 ps | signoff-19 |
+| Partition port budgets, all four placements | at least 0.100 ns left | tightest output 5.938 of 6.0 ns, missed | missed: `u_member3` `wr_data[47]` settles 6.443 of 6.0 ns and `u_member1` `wr_group[5]` 6.024 ns; flat timing of the paths through them passes (+0.208 ns) | signoff-19 |
+| Read latency | 7 cycles from every bank | met, tightest +0.329 ns | every cycle met from all 16 banks, tightest +0.208 ns (bank 13, memory to bank output) | signoff-19 |
+| `clk` insertion at slow, partitions included (`make clock-tree`) | at most 2.30 ns | 4.012 ns, missed | 4.032 ns, missed | signoff-19 |
+| `clk` skew at slow, all sinks | at most 0.45 ns | 0.570 ns, missed | 0.633 ns, missed | signoff-19 |
+| Routed channel cuts (`make channels`); global-route overflow | each at most 70%; none | five cuts over, up to 121.2%, missed; none | six cuts over, up to 174.2%, missed; 82 gcell edges after the repair stage's incremental route | signoff-19 |
+| Spare cells | every point of each level within 200 um of a group | partition 8 groups, 154.8 um; top 50 groups, 196.8 um | the same groups | signoff-19 |
+| Power, workload activity | at most 69.2 mW | 69.10 mW | 69.17 mW | signoff-19 |
+| Scan shift | 25 MHz on both clocks, every chain | all 24 chains shifted | all 24 chains shifted, longest 1,337 | signoff-19 |
+| Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 in, 649.0 out | 666.7 in, 649.0 out (bench run `workload`) | signoff-19 |
+| Outline and pins | release 1.2's | the same as release 1.2's abstract | unchanged floorplan | signoff-19 |
+| Static IR drop | 3% per rail, 1.5% per level | partition 0.029%, top 0.105% | partition 0.029%, top 0.13% | signoff-19 |
+| `.ci/run` on a clean clone | aim 30 min | 20.5 min | not measured for release 2.1 | |
 
 ## RTL
 
 The RTL is that of the freeze at commit 955171f (`DESKEW_WIDTH` = 64) with
 release 1.1's change of the register file folded in (commit ee622bd,
 release 1.1's ECO, proved equivalent to release 1.1's routed netlist in run
-fold-1). An RTL change needs a reason from a report, a review or a failing
-test.
+fold-1) and release 2.1's mends of the scheduler, the group state and the
+alarm counter (commit d611f79), which the bench runs `handover` and
+`realign_count` find on release 2.0's RTL. An RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Earlier releases
 
@@ -68,12 +65,15 @@ test.
 | 1.0 | f6d8fdc | signoff-7 | both levels from the RTL |
 | 1.1 | 87f8f82 | signoff-9 | group event registers, a functional ECO on release 1.0's routed top |
 | 1.2 | 7bf3931 | signoff-10 | a timing ECO on release 1.1's routed top, three gates sized |
+| 2.0 | ba41986 | signoff-16 | both levels rebuilt from the RTL, designed clock trees and spare cells |
 
 Each is rebuilt by `make signoff SIGNOFF_FLAGS=--release` in a checkout of
-its commit (release 1.2's run builds all three). Such a run now fails only
-its lock check: the locked testbench is release 2.0's, which holds release
-1.1's bench changes folded into `tb/`, so the bench of releases 1.0 to 1.2
-no longer matches it. The run records and figures of those releases are in
+its commit (release 1.2's run builds all three). The ECO stages of releases
+1.1 and 1.2 run only at their release commits. Release 2.0's sign-off was
+repeated on this project's present machine from a clean clone of ba41986
+(run signoff-17, the same figures as signoff-16). A run of releases 1.0 to
+1.2 fails its lock check, since the locked testbench holds later bench
+changes. The run records and figures of those releases are in
 `runs/` and `doc/release_notes.rst`.
 
 ## Use
@@ -105,7 +105,7 @@ the clock tree's insertion and skew over both levels, the correlation record
 of each level and the channel cuts), and gathers the hand-off views in
 `build/handoff`. Every step runs, and the target fails at the end if any
 failed. Other targets: `make LEVEL=... synth floorplan place cts route
-repair finish views images`, `make flat-timing clock-tree clock-power correlate
+repair rounds settle finish views images`, `make flat-timing clock-tree clock-power correlate
 channels port-loads record integration-tables`, `make test` (every bench
 run in both simulators at both widths) and `make model` (protocol models,
 outside CI).
@@ -116,7 +116,7 @@ outside CI).
 - `doc/interface.rst`: ports, registers and the outcome where requests meet.
 - `doc/floorplan.rst`: outline, width, macro placement, track budgets, partition budgets, clock structure, spare cells, grid.
 - `doc/integration.rst`: what chip integration receives and must provide.
-- `doc/release_notes.rst`: releases 2.0, 1.2, 1.1 and 1.0.
+- `doc/release_notes.rst`: releases 2.1, 2.0, 1.2, 1.1 and 1.0.
 - `doc/eco.rst`: the ECOs of releases 1.1 and 1.2 and the correlation that led to release 2.0's timing.
 - `doc/verification.rst`: the bench runs and what they cover; `doc/models.rst`: the protocol models.
 - `doc/design_review.rst`: the review table.
@@ -124,7 +124,19 @@ outside CI).
 
 ## Closed and open
 
-Closed in release 2.0 so far: release 1.1's RTL and bench folded into the
+Closed in release 2.1: a disabled group's chunk is no longer read after its
+`ACTIVE` falls, and `ALIGNED` falls with `ACTIVE` (bench run `handover`);
+`REALIGNS` counts every realignment of a group that waits behind the other
+groups' write-backs (bench run `realign_count`); both runs fail on release
+2.0's RTL in both simulators at both widths; the specification and the
+interface state the mended behaviour, the APB wait-state maxima, the reset
+race of a member write and ten further rules, and the reset crossing's
+reason names the partitions' reset synchronizers; the top rebuilt from the
+mended RTL with ten hub taps and the rounds and settle stages (run alarm-1),
+within the release 2.0 goals for setup, hold and power (run signoff-19,
+where only the `levels` check failed).
+
+Closed in release 2.0: release 1.1's RTL and bench folded into the
 sources, with the lock check passing and the folded RTL proved equivalent
 to release 1.1's routed netlist (run fold-1); `make ci`, `.ci/run` and
 `make signoff` on release 2.0; the flow timing every stage with the LEF's
@@ -154,52 +166,58 @@ signoff-16).
 
 Open (each with its figure in `signoff/pending` where sign-off or an own
 check measures it); `make signoff` ends with its own checks' failures on
-the first two, although both levels pass sign-off:
-- `clk` insertion is 4.012 ns and skew 0.570 ns at slow over both levels,
-  against 2.30 and 0.45 ns (fast: 1.358 to 1.796 ns). The power goal took
-  the register taps' trees down to the smallest inverters, which spread up
-  to 0.48 ns inside a tap after routing, and the register taps wait on
-  delay-cell chains for the gate taps, whose sinks sit behind the clock
-  gates' trees (run clock-3). The tree of the earlier builds met the skew
-  (0.432 ns) at 2.772 ns insertion but drew 74.79 mW (runs clock-1,
-  clock-2). No rebuild of runs clock-2 and clock-3 met the power goal and
-  the tree's targets together.
-- Five channel cuts stay over the 70% track budget (the two gaps between
-  bank columns, 121.2% and 115.2%; the west channel beside `u_member2`,
-  99.7%; the pocket, 92.0%; the hub strip, 87.3%). Soft blockages over the
-  bus channels failed the global route (run channels-1); a two-step
-  placement of the hub brought the west channel and the pocket within
-  budget but broke the memories' slew limit and moved the excess to the
+the first two:
+- `clk` insertion is 4.032 ns and skew 0.633 ns at slow over both levels,
+  against 2.30 and 0.45 ns. The power goal keeps the register taps' trees
+  of the smallest inverters and the taps waiting on delay-cell chains for
+  the gate taps (run clock-3); ten hub taps in place of eight were needed
+  once the alarm counter grew (run alarm-1).
+- Six channel cuts are over the 70% track budget: the two gaps between
+  bank columns (130.3% and 174.2%), the pocket beside `u_member3` (104.0%),
+  the west channel beside `u_member2` (100.2%), the hub strip (92.7%) and
+  the spine at the top of the banks (82.5%); the repair stage's
+  incremental route left 82 gcell edges over (run signoff-19). Soft
+  blockages over the bus channels failed the global route (run
+  channels-1), and a two-step placement of the hub moved the excess to the
   spine and the gaps (run channels-2).
-- The tightest partition output, `u_member1`'s `wr_data[63]`, settles 5.938
-  ns after the clock edge at the top against its 6.0 ns budget: 0.062 ns
-  left, under the 0.100 ns that release 2.0 aims at (flat timing of run
-  signoff-16; 5.669 ns with the earlier tree). The later clock at the
-  partitions' pins (3.70 to 3.84 ns) moved it; flat timing passes. One try
-  with the partition taps 0.08 ns ahead broke the repair stage's route
-  (run clock-3, p2).
-- The repair stage's incremental route is sensitive to the layout: in
-  builds m8g and p2 of run clock-3 it left shorts and antenna faults near
-  the spine's head that the flow's gate check and sign-off fail; the
-  release's layout has none.
-- The top's setup slack at sign-off, +0.152 ns, and flat, +0.152 ns, lie
-  2 ps above release 2.0's +0.150 ns: the gate taps and register taps part
-  at the trunk node, so paths between gated and ungated registers of one
-  unit keep little clock reconvergence credit (run clock-3).
-- The power of 69.10 mW leaves 0.10 mW to the goal; a metal-only change
-  that adds clock-network cells can pass it.
+- Two partition outputs miss their 6.0 ns budget in flat timing:
+  `u_member3`'s `wr_data[47]` settles at 6.443 ns and `u_member1`'s
+  `wr_group[5]` at 6.024 ns (release 2.0: tightest 5.938 ns), so `make
+  flat-timing` fails on the port budgets, though every path through them
+  meets setup (+0.208 ns flat). The rounds and settle stages time the
+  partition outputs by the partition's views, not at the budget as the
+  repair stage does (run signoff-19).
+- The top closes only through the rounds and settle stages: the repair
+  stage's estimates lead repaired nets round the memory rows, and the pair
+  channel of banks 12 and 13 is full, so that a larger cell there pushes
+  its neighbours over the bank row (run alarm-1). The settle stage's clock
+  fixes are aimed at what this layout showed (three registers moved to a
+  leaf on their side, one leaf's driver sized).
+- The power of 69.17 mW leaves 0.03 mW to the 69.2 mW goal.
+- Release 2.1 is not signed off: run signoff-19 (the top's sign-off with
+  the release bars and the own checks in the working build at commit
+  ed1d075) failed `levels`, since the partition's report of run signoff-17
+  predates the top's RTL change that the partition's bench reads. The
+  partition's layout is release 2.0's byte for byte; its sign-off and then
+  the top's must run again, and `make signoff` from a clean checkout was
+  not run for release 2.1. CI builds both levels from scratch through
+  their gates.
+- The integration notes' tables and the hand-off manifest still give
+  release 2.0's figures (run signoff-16); `make handoff integration-tables`
+  was not run on release 2.1's layout.
+- The alarm counter serves the lowest pending group first, so a group whose
+  lower groups keep having events can wait for more than 63 write-backs;
+  its count of realignments then stops at 511 (specification, group
+  events).
+- The bench's run `group_events` fails at a width of 32 in both simulators
+  ("jump from chunk with no realignment expected"), with release 2.0's RTL
+  too; the sign-off set runs at 64 bits, where it passes. While a chunk
+  waits for egress credit, the scheduler's commit step can hold up every
+  other group's checks and alignments (verification chapter, misses and
+  weaknesses).
 - The top's spare cells take 1.72% of its standard-cell area, under the
-  "about 3%" that the requirement gives beside its 200 um rule: the rule is
-  met with 50 groups, and more groups near the spine's head pushed the
-  memories' hold buffers out of their channel (floorplan chapter, spare
-  cells).
-- The middle rows of the pair channel of banks 12 and 13 are the top's
-  fullest: 95.8% placed with the spare cells and 92.0% without, in the
-  spare cells' trial builds of signoff-12's flow. Delay cells placed there
-  were carried 250 um away, and a hold buffer carried out of it left bank
-  13's memory enable 1.42 ns of slew, so the chains stand at the trunk nodes
-  and the routed repair repairs slew once more after legalizing (run
-  clock-3); sign-off's slew limits at those memories pass.
+  "about 3%" that the requirement gives beside its 200 um rule (floorplan
+  chapter, spare cells).
 - The top's repair still adds 0.15 ns to the partition outputs (design
   review, row 55).
 - Older items that stand: metal density is not checked and no fill is
