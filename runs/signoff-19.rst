@@ -62,5 +62,8 @@ on two partition output budgets:
    u_member1   3.577    0.321    0.834    6.115  scan_in[3]    6.024  wr_group[5]    MISSED
    u_member3   3.660    0.533    0.718    5.633  scan_in[0]    6.443  wr_data[47]    MISSED
 
-The four-state checks and the correlation record passed; the correlation
+The CI run's clean clone of commit 4624628 built the top's settle stage
+to a DEF byte-identical to the working build's (setup +0.208 ns, hold
++0.092 ns in the flow's gate), and proved both levels equivalent to their
+RTL. The four-state checks and the correlation record passed; the correlation
 of the top is within 4.9 ps on every item.
