@@ -112,7 +112,7 @@ route: cts
 
 repair: route
 	@$(RUN) $(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/logs/5_repair.log \
-	    "$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SETTINGS) $(PARTITION_CLOCK) flow/stages/repair.tcl flow/stages/clock.tcl \
+	    "$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SETTINGS) $(PARTITION_CLOCK) flow/stages/repair.tcl flow/stages/clock.tcl flow/stages/budgets.tcl \
 	     flow/scale_spef.py $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/repair.tcl
 	@$(call EXTRACT,5_repair)
@@ -121,15 +121,15 @@ repair: route
 rounds: repair
 	@$(RUN) $(BUILD_DIR)/5_rounds.odb $(BUILD_DIR)/logs/5_rounds.log \
 	    "$(BUILD_DIR)/5_repair.odb $(BUILD_DIR)/5_repair.spef $(SETTINGS) $(PARTITION_CLOCK) flow/stages/rounds.tcl \
-	     flow/stages/clock.tcl flow/scale_spef.py $(ROUNDS_HOOK) $(STAGE_SCRIPTS)" \
+	     flow/stages/clock.tcl flow/stages/budgets.tcl flow/scale_spef.py $(ROUNDS_HOOK) $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/rounds.tcl
 	@$(call EXTRACT,5_rounds)
 	@$(call REPORT,5_rounds)
 
 settle: rounds
 	@$(RUN) $(BUILD_DIR)/5_settle.odb $(BUILD_DIR)/logs/5_settle.log \
-	    "$(BUILD_DIR)/5_rounds.odb $(BUILD_DIR)/5_rounds.spef $(SETTINGS) flow/stages/settle.tcl \
-	     flow/stages/clock.tcl flow/scale_spef.py $(STAGE_SCRIPTS)" \
+	    "$(BUILD_DIR)/5_rounds.odb $(BUILD_DIR)/5_rounds.spef $(SETTINGS) $(PARTITION_CLOCK) flow/stages/settle.tcl \
+	     flow/stages/clock.tcl flow/stages/budgets.tcl flow/stages/reroute.tcl flow/scale_spef.py $(STAGE_SCRIPTS)" \
 	    $(LAYOUT) flow/stages/settle.tcl
 	@$(call EXTRACT,5_settle)
 	@$(call REPORT,5_settle)

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/budgets.tcl
 
 # the routed layout is repaired once more against its own extraction, made
 # as sign-off makes it; only the nets that change are routed again
@@ -9,23 +10,7 @@ repair_settings
 report_stage 5_route
 report_gates 5_route $report_dir/5_route.drc.rpt
 
-# partition outputs at their budget
-# A partition's timing view gives its outputs as early as its layout makes
-# them, so the top is repaired as if each settled as late as the partition's
-# constraints allow: the partition's mean clock arrival, which the views
-# stage writes beside the views, plus the budget's settling time.
-if {[info exists partition_output_settle]} {
-    read_partition_clock
-    set insertion [dict get $partition_clock_arrival slow]
-    foreach inst [get_cells -filter "ref_name == $partition_master"] {
-        set clock [get_pins -of_objects $inst -filter "direction == input && is_clock == 1"]
-        set settle [expr {$insertion + ($partition_output_settle + $partition_output_margin) / $late_derate}]
-        puts [format "repair: %s outputs at %.3f ns after its clock pin" [get_full_name $inst] $settle]
-        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-            set_assigned_delay -cell -corner slow -max -from $clock -to $pin $settle
-        }
-    }
-}
+partition_output_budgets repair
 
 set placed [placement_record]
 

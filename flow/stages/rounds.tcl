@@ -1,5 +1,6 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/budgets.tcl
 
 # Rounds of repair on the routed layout, each routed and extracted again.
 # The repair stage times its changed nets on estimates, and its incremental
@@ -10,7 +11,8 @@ source [file dirname [info script]]/clock.tcl
 open_routed 5_repair $build_dir/5_repair.spef
 set_dont_use $dont_use_cells
 repair_settings
-read_partition_clock
+partition_output_budgets rounds
+report_partition_outputs rounds
 if {![info exists ::env(ROUNDS_HOOK)] || $::env(ROUNDS_HOOK) eq ""} {
     error "rounds: no routed repair named for the layout tool"
 }
@@ -18,6 +20,7 @@ source $::env(ROUNDS_HOOK)
 
 remove_fillers
 routed_repair_rounds $rounds_setup_margin $rounds_hold_margin
+report_partition_outputs rounds
 
 filler_placement $fill_cells
 global_connect

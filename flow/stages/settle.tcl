@@ -1,5 +1,7 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/budgets.tcl
+source [file dirname [info script]]/reroute.tcl
 
 # The rounds' extraction reads the setup of some paths 0.1 to 0.2 ns better
 # than sign-off's (run alarm-1), so the last paths are sized on the
@@ -9,6 +11,8 @@ source [file dirname [info script]]/clock.tcl
 open_routed 5_rounds $build_dir/5_rounds.spef
 set_dont_use $dont_use_cells
 repair_settings
+partition_output_budgets settle
+report_partition_outputs settle
 
 set placed [placement_record]
 
@@ -173,7 +177,14 @@ detailed_placement
 repair_design
 join_regions
 detailed_placement
+# the buffers of that repair drive long wires with the smallest size (two
+# in a row put 2.4 ns on u_member3's wr_data[47] in run signoff-19), so the
+# paths through them are sized once more
+repair_timing -setup -setup_margin $settle_setup_margin -skip_buffering -skip_gate_cloning
+join_regions
+detailed_placement
 check_placement
+report_partition_outputs settle
 
 set changed [unroute_changed $placed]
 puts "settle: $changed cells resized or moved"
@@ -184,6 +195,7 @@ global_connect
 set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $report_dir/5_settle.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+reroute_violations settle $report_dir/5_settle.drc.rpt $bottom $top 2
 check_antennas -report_file $report_dir/5_settle.antenna.rpt
 
 save_stage 5_settle
