@@ -472,7 +472,10 @@ synchronizer's first stage. The partition has four chains; the top has seven
 its own ports.
 
 Register groups with a common enable are clocked through the clock gate
-wrapper, whose test enable is ``scan_en``.
+wrapper, whose test enable is ``scan_en``. The alarm counter's gates of the
+pending events are also open while ``rst_n`` is asserted, so that those
+registers clear from any starting state in simulation too, where a reset
+that is low from the start acts only on a clock edge.
 
 Floorplan
 ---------

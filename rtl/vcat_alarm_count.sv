@@ -62,12 +62,14 @@ module vcat_alarm_count
     wire hit = alarm_valid && (alarm_group == g[GROUP_BITS-1:0]);
     wire taken = take && (next_group == g[GROUP_BITS-1:0]);
 
-    // the waiting events change only on an event or a take of the group
+    // the waiting events change only on an event or a take of the group;
+    // the gate is also open while the reset is asserted, since a simulation
+    // that starts with the reset already low applies it only on a clock edge
     wire pending_clk;
 
     vcat_clock_gate u_pending_gate (
       .clk         (clk),
-      .enable      (hit || taken),
+      .enable      (hit || taken || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (pending_clk)
     );
