@@ -281,20 +281,39 @@ proc unroute_changed {placed} {
     return $changed
 }
 
+# cells that the placer put inside a placement region join the region's
+# group, so that legalizing does not carry them out of it; a cell joins only
+# while the group's cells fill at most region_join_fill of the region's
+# area. In the place stage of release 2.1's top the bank register regions
+# came to 0.67 to 0.71 by joining, and the 454 um2 region of the presetn
+# synchronizers from 0.70 to 0.90, with a write lane register among its
+# joined cells, which the legalizer then could not place.
+set region_join_fill 0.75
 proc join_regions {} {
     set block [ord::get_db_block]
     set boxes {}
+    set room {}
     foreach region [$block getRegions] {
         set groups [$region getGroups]
         if {![llength $groups]} continue
+        set group [lindex $groups 0]
+        set area 0.0
         foreach box [$region getBoundaries] {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+            set area [expr {$area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
         }
+        set used 0.0
+        foreach inst [$group getInsts] {
+            set master [$inst getMaster]
+            set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        }
+        dict set room $group [expr {$area * $::region_join_fill - $used}]
     }
     if {![llength $boxes]} {
         return
     }
     set joined 0
+    set refused 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
         if {[$inst getPlacementStatus] in {NONE FIRM LOCKED COVER}} continue
@@ -304,11 +323,18 @@ proc join_regions {} {
         foreach box $boxes {
             lassign $box x0 y0 x1 y1 group
             if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                $group addInst $inst
-                incr joined
+                set master [$inst getMaster]
+                set size [expr {double([$master getWidth]) * [$master getHeight]}]
+                if {$size > [dict get $room $group]} {
+                    incr refused
+                } else {
+                    $group addInst $inst
+                    dict set room $group [expr {[dict get $room $group] - $size}]
+                    incr joined
+                }
                 break
             }
         }
     }
-    puts "join_regions: $joined cells"
+    puts "join_regions: $joined cells, $refused refused for want of room"
 }
