@@ -123,6 +123,10 @@ dict for {root nets} $leaves {
         lassign [pin_point [net_driver $net]] dx dy
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
+            # only registers and clock gates move: a buffer of the tree can
+            # drive the nearest leaf itself, and moving it there closed a
+            # loop in a build of release 2.1's top
+            if {[string match clkbuf* [[$iterm getInst] getName]]} continue
             lassign [pin_point $iterm] sx sy
             if {![crosses_block $dx $dy $sx $sy]} continue
             set target [nearest_leaf $iterm $net $nets]
