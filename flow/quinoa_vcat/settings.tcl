@@ -178,9 +178,12 @@ set rounds_setup_margin 0.4
 set rounds_hold_margin 0.1
 set settle_setup_margin 0.25
 # slow corner clock slew at the registers beyond which settle sizes a leaf's
-# driver up: sign-off's 150 ps at the typical corner read 0.25 ns there
-# (run alarm-1)
-set settle_clock_slew 0.245
+# driver up: sign-off's 150 ps at the typical corner read 0.240 to 0.263 ns
+# there (1.60 to 1.75 times, run alarm-2)
+set settle_clock_slew 0.235
+# how much later a full-rate clock buffer's loads may be clocked when settle
+# takes the buffer down a size (run alarm-2)
+set settle_clock_delay 0.02
 
 # routing
 set signal_layers Metal2-Metal5

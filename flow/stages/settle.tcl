@@ -139,37 +139,102 @@ dict for {root nets} $leaves {
 }
 puts "settle: $moved clock pins moved to a leaf on their side"
 
+# the worst slew at a net's loads
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# full-rate clock buffers larger than their loads need
+# The tree builder gave the gate taps' trees leaves and branches of buf_8
+# and buf_16 that drive one or two pins, often a single clock gate a few
+# microns away: in run alarm-2, 97 such buffers on the full-rate trees drew
+# 1.55 mW at sign-off's workload, and the top's power went 0.29 mW over its
+# goal. Each is taken down a size while its loads' slew stays within the
+# leaves' bound below and their clock arrives at most settle_clock_delay later
+# than before any buffer changed, so that the tree's balance holds.
+set candidates {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![string match *clknet_trunk* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    if {[llength [$net getITerms]] > 3} continue
+    if {[[[$driver getInst] getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    lappend candidates [list $net [$driver getInst] $arrivals]
+}
+set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
+set downsized 0
+foreach candidate $candidates {
+    lassign $candidate net inst arrivals
+    while {1} {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $smaller $master]} break
+        set next [dict get $smaller $master]
+        replace_cell [$inst getName] $next
+        set later 0.0
+        set index 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set later [expr {max($later, [get_property $pin arrival_max_rise] - [lindex $arrivals $index])}]
+            incr index
+        }
+        if {$later > $settle_clock_delay || [load_slew $net] > $settle_clock_slew} {
+            replace_cell [$inst getName] $master
+            break
+        }
+        puts [format "settle: %s %s to %s, its loads %.3f ns later" [$inst getName] $master $next $later]
+        incr downsized
+    }
+}
+puts "settle: $downsized full-rate clock buffers taken down a size"
+
 # clock leaves over the slew limit
 # Sign-off allows 150 ps of clock slew at the typical corner, which the slow
-# corner reads about 1.67 times as high; a leaf whose registers read more
+# corner reads 1.60 to 1.75 times as high; a leaf whose registers read more
 # than the level's bound at the slow corner gets the next size of its
 # driver (eight scheduler registers on an inverter leaf read 154 ps in run
 # alarm-1). Handing registers to neighbouring leaves instead put those over
-# the limit.
+# the limit. A larger leaf loads its parent, and a sibling leaf then read
+# 157 ps at sign-off (run alarm-2), so the leaves are read again after each
+# pass.
 set sizes {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 set resized 0
-dict for {root nets} $leaves {
-    foreach net $nets {
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-            }
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set sized 0
+    dict for {root nets} $leaves {
+        foreach net $nets {
+            set worst [load_slew $net]
+            if {$worst <= $settle_clock_slew} continue
+            set driver [[net_driver $net] getInst]
+            set master [[$driver getMaster] getName]
+            set at [lsearch $sizes $master]
+            if {$at < 0 || $at == 3 || $at == 7} continue
+            set bigger [lindex $sizes [expr {$at + 1}]]
+            puts [format "settle: %s %s to %s, %.3f ns at its registers" [$driver getName] $master $bigger $worst]
+            replace_cell [$driver getName] $bigger
+            incr sized
         }
-        if {$worst <= $settle_clock_slew} continue
-        set driver [[net_driver $net] getInst]
-        set master [[$driver getMaster] getName]
-        set at [lsearch $sizes $master]
-        if {$at < 0 || $at == 3 || $at == 7} continue
-        set bigger [lindex $sizes [expr {$at + 1}]]
-        puts [format "settle: %s %s to %s, %.3f ns at its registers" [$driver getName] $master $bigger $worst]
-        replace_cell [$driver getName] $bigger
-        incr resized
     }
+    incr resized $sized
+    if {!$sized} break
 }
 puts "settle: $resized clock leaves sized up"
+
 
 repair_timing -setup -setup_margin $settle_setup_margin -skip_buffering -skip_gate_cloning
 join_regions
