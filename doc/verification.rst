@@ -798,6 +798,15 @@ Weaknesses of the bench:
 - The largest group, 64 members, runs only in ``largest_group``, outside the
   sign-off set. The largest group of the sign-off set has eight members.
 - The scheduler's round robin between groups is not checked.
+- The sign-off set runs the RTL from zeros, apart from ``lom_reset``. The
+  alarm counter's waiting counts of release 2.1's first RTL sat behind a
+  clock gate that stayed shut during reset, so a simulation whose
+  synchronized reset started low never cleared them; only sign-off's
+  gate-level runs, which simulate the top's RTL around the partition's
+  netlist from three random starts, showed it (``GROUP_EVENT_HI`` read
+  0x1ffffffc after reset). The gate is now open while the reset is
+  asserted. Sign-off's bench check, which runs the set on the RTL in
+  Verilator, passed on the earlier RTL (run signoff-20).
 - Scan, the partition's ``cfg_`` and ``wr_`` ports, and the first-send timing
   of each member are not checked.
 - ``half_range`` sees a chunk check that passes only through egress words. A
