@@ -18,16 +18,16 @@ vcat_member,wire_length_um,343631
 quinoa_vcat,bench_cycles,312747
 quinoa_vcat,bench_egress_bytes_per_kcycle,649
 quinoa_vcat,bench_ingress_bytes_per_kcycle,666.7
-quinoa_vcat,cell_area_um2,1.20823e+06
+quinoa_vcat,cell_area_um2,1.20847e+06
 quinoa_vcat,core_area_um2,7.92399e+06
 quinoa_vcat,die_area_um2,8.0204e+06
 quinoa_vcat,excepted_endpoints,436
 quinoa_vcat,exceptions,15
-quinoa_vcat,hold_slack_ns,0.091781
+quinoa_vcat,hold_slack_ns,0.102256
 quinoa_vcat,max_delays_ns,8
 quinoa_vcat,period_ns,8
-quinoa_vcat,power_mw,69.1706
-quinoa_vcat,setup_slack_ns,0.213253
-quinoa_vcat,synth_cells,30594
+quinoa_vcat,power_mw,68.9692
+quinoa_vcat,setup_slack_ns,0.191473
+quinoa_vcat,synth_cells,29977
 quinoa_vcat,timed_endpoints,43795
-quinoa_vcat,wire_length_um,6.88172e+06
+quinoa_vcat,wire_length_um,6.57528e+06
