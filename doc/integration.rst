@@ -11,21 +11,22 @@ is on the top's pins: ingress on the north edge, egress on the south edge,
 and clocks, resets, APB, interrupt and scan on the west edge. Ports,
 registers and their behaviour are given in the interface chapter.
 
-Release 2.0, which this checkout builds, is signed off at both levels (commit
-ba41986, run signoff-16); the targets that it misses are in the release
-notes. Its
-function is release 1.1's (``GROUP_EVENT_LO`` and ``GROUP_EVENT_HI`` at
-0x018 and 0x01C, ``ID`` revision 2), and its outline, pins and pin order are
-release 1.2's; both levels are laid out afresh, with designed clock trees,
-spare cells at both levels, and budgets and models written from the
-extraction that sign-off uses. Releases 1.0 to 1.2 are built from their
-release commits, and their hand-off is described in those commits.
+Release 2.1, which this checkout builds, is signed off at both levels (commit
+d1d3a67, run signoff-21); the targets that it misses are in the release
+notes. Its function is release 2.0's with two faults of the top mended (the
+read scheduler's handling of a disabled group, and the count of
+realignments that wait together), and its outline, pins and pin order are
+release 1.2's. The partition is release 2.0's layout; the top is laid out
+afresh from the mended RTL, with designed clock trees, spare cells, and
+budgets and models written from the extraction that sign-off uses.
+Releases 1.0 to 2.0 are built from their release commits, and their
+hand-off is described in those commits.
 
 Tables marked as generated below are written from the top's routed layout
 and the hand-off's timing models by ``scripts/handoff/integration_tables.py``
 (``make integration-tables``), and are rewritten in place whenever the
 layout changes. They are not edited by hand. The tables of this checkout
-were generated from release 2.0's layouts and views of run signoff-16.
+were generated from release 2.1's layouts and views of run signoff-21.
 
 Hand-off views
 --------------
@@ -596,9 +597,9 @@ pin, so the chip can balance its tree against the model.
 
 Over both levels, with sign-off's parasitics, the late derate and the
 driving cell of the constraints at the pin, ``make clock-tree`` measured
-``clk`` from 3.442 to 4.012 ns at the slow corner and from 1.358 to 1.796 ns
-at the fast corner (run signoff-16; 2.340 to 2.772 ns at slow with the
-tree of run signoff-14, before the power goal took its cells down). These figures include the partitions' registers,
+``clk`` from 3.424 to 3.952 ns at the slow corner and from 1.478 to 1.873 ns
+at the fast corner (run signoff-21; release 2.0: 3.442 to 4.012 ns and
+1.358 to 1.796 ns, run signoff-16). These figures include the partitions' registers,
 which the top's models count only up to the partitions' pins.
 
 .. generated: clocks
@@ -615,15 +616,15 @@ ns at the pin, as the top's timing models give it:
      - Fast, earliest (ns)
      - Fast, latest (ns)
    * - ``clk``
-     - 3.129
-     - 3.676
-     - 1.350
-     - 1.594
+     - 2.951
+     - 3.627
+     - 1.332
+     - 1.593
    * - ``pclk``
-     - 0.491
-     - 0.854
-     - 0.227
-     - 0.386
+     - 0.658
+     - 0.836
+     - 0.304
+     - 0.380
 
 .. end generated: clocks
 
@@ -674,8 +675,8 @@ low. ``scan_out`` is not held low while ``scan_en`` is low.
 
 .. generated: scan
 
-The block has 24 chains with 12715 scan flops. The longest holds 1272 flops,
-so one load takes 1272 shift cycles, 50.9 us at 25 MHz.
+The block has 24 chains with 13171 scan flops. The longest holds 1337 flops,
+so one load takes 1337 shift cycles, 53.5 us at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -751,31 +752,31 @@ so one load takes 1272 shift cycles, 50.9 us at 25 MHz.
      - ``u_member3``, its chain 3
    * - 16
      - clk
-     - 1272
+     - 1337
      - the top's own flops
    * - 17
      - clk
-     - 1272
+     - 1337
      - the top's own flops
    * - 18
      - clk
-     - 1272
+     - 1337
      - the top's own flops
    * - 19
      - clk
-     - 1272
+     - 1337
      - the top's own flops
    * - 20
      - clk
-     - 1272
+     - 1337
      - the top's own flops
    * - 21
      - clk
-     - 1272
+     - 1337
      - the top's own flops
    * - 22
      - clk
-     - 1269
+     - 1335
      - the top's own flops
    * - 23
      - pclk

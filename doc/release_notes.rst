@@ -7,13 +7,13 @@ Release 2.1
 Release 2.1 mends two faults of release 2.0's top and states ten rules of
 the interface and the specification as the design behaves. The partition is
 release 2.0's, unchanged to the byte; the top is rebuilt from its RTL in
-release 2.0's floorplan. Release 2.1 is not signed off yet: the top's
-sign-off with the release bars at commit ed1d075 (run signoff-19, in the
-working build, with run signoff-17's partition) passed 30 of 31 checks and
-failed ``levels``, because the partition's report predates the top's RTL
-change, which the partition's bench reads. The partition's sign-off, then
-the top's, must run again on release 2.1's sources. The figures below come
-from run signoff-19.
+release 2.0's floorplan. Release 2.1's sources are commit d1d3a67: ``make
+signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of it
+(run signoff-21) gave SIGNOFF PASS with the release bars at
+``vcat_member`` and ``quinoa_vcat``, goals and record included, and flat
+timing, the four-state and scan shift checks and the correlation record
+passed. The figures below come from that run. Two targets are missed and
+listed below: the clock tree's insertion and skew, and six channel cuts.
 
 Function
 ~~~~~~~~
@@ -28,9 +28,11 @@ Function
   have given to another group, and ``GROUP_CTRL`` could read ``ALIGNED``
   without ``ACTIVE``.
 - ``REALIGNS`` counts every realignment. Each group's waiting events now hold
-  a count of realignments up to 511 behind a clock gate of their own; in
-  release 2.0 a group kept at most three while it waited for the alarm
-  counter, so four invalidates of one group waiting together counted three.
+  a count of realignments up to 511 behind a clock gate of their own, which
+  is also open while ``rst_n`` is asserted, so that the reset clears them
+  from any starting state; in release 2.0 a group kept at most three while
+  it waited for the alarm counter, so four invalidates of one group waiting
+  together counted three.
 - The interface gives the maximum APB wait states for each kind of
   register, a member register write refused by ``rst_n`` that may already
   have taken effect, ingress dropped only while the byte's own partition
@@ -44,17 +46,24 @@ release 2.0's RTL and pass on release 2.1's (verification chapter).
 Layout
 ~~~~~~
 
-The mended alarm counter adds 2,729 cells to the top's synthesis (30,616
+The mended alarm counter adds 2,112 cells to the top's synthesis (29,999
 against 27,887). Release 2.0's flow did not close the larger top: the
 counter's logic pushed the group state west along the hub strip, hub tap 1
 of eight spanned 1.7 mm of the strip, and the repair stage's hold buffers
 and incremental route led repaired nets round memory rows that its
 estimates had crossed, 1.1 to 2.4 ns late (run alarm-1). Release 2.1's top
 has ten hub taps and two more routed stages: rounds of the layout tool's
-own routed repair, each routed and extracted again, and a settle stage that
-sizes the last paths on sign-off's extraction and moves registers that sit
-across a memory row from their clock leaf to a leaf of the same tree on
-their side.
+own routed repair, each routed and extracted again, and a settle stage
+that sizes the last paths on sign-off's extraction. The settle stage also
+moves registers that sit across a memory row from their clock leaf to a
+leaf of the same tree on their side, takes full-rate clock buffers that
+drive one or two pins down a size (67 in this layout), sizes clock leaves
+whose registers read too much slew (five), and routes again the nets of
+any violation left by its detailed route. Every routed stage times the
+partitions' outputs at their budget, so the tightest output keeps 0.374 ns
+of its 6.0 ns (run alarm-2). A cell joins a placement region only while
+the region has room, since a write lane register joined to the 454 um2
+region of the presetn synchronizers stopped the placement.
 
 Targets
 ~~~~~~~
@@ -65,39 +74,39 @@ Targets
    * - Figure
      - Release 2.0 (signoff-16)
      - Target
-     - Release 2.1 (signoff-19)
+     - Release 2.1 (signoff-21)
    * - Setup slack at sign-off, ``func``, slow: partition, top, flat
      - +0.279, +0.152, +0.152 ns
      - at least +0.200, +0.150, +0.150 ns
-     - +0.279, +0.213, +0.208 ns
+     - +0.279, +0.191, +0.191 ns
    * - Hold slack at sign-off and flat, fast: partition, top, flat
      - +0.130, +0.103, +0.087 ns
      - at least +0.050 ns
-     - +0.130, +0.092, +0.092 ns
+     - +0.130, +0.102, +0.103 ns
    * - Flow's timer against sign-off's
      - within 0.6 ps (partition) and 9.3 ps (top)
      - within 20 ps
-     - within 0.6 ps (partition) and 4.9 ps (top)
+     - within 0.6 ps (partition) and 5.8 ps (top)
    * - Partition outputs, latest of the four placements
      - 5.938 of 6.0 ns
      - at least 0.100 ns left
-     - 6.443 ns (``u_member3`` ``wr_data[47]``), missed
+     - 5.626 ns (``u_member2`` ``cfg_rdata[3]``)
    * - ``clk`` insertion and skew at slow, partitions included
      - 4.012 ns, 0.570 ns
      - at most 2.30 ns, 0.45 ns
-     - 4.032 ns, 0.633 ns, missed
+     - 3.952 ns, 0.528 ns, missed
    * - Read cycles of all 16 banks
      - met, tightest +0.329 ns
      - met
-     - met, tightest +0.208 ns (bank 13, memory to bank output)
+     - met, tightest +0.335 ns (bank 2, memory to bank output)
    * - Routed channel cuts
      - five over, up to 121.2%
      - each at most 70%
-     - six over, up to 174.2%, missed
+     - six over, up to 134.8%, missed
    * - Power, workload activity
      - 69.10 mW
      - at most 69.2 mW
-     - 69.17 mW
+     - 68.97 mW
    * - Scan shift, all chains
      - 24 chains, longest 1,272
      - pass
@@ -105,11 +114,11 @@ Targets
    * - Static IR drop, top
      - 0.105%
      - within the limits
-     - partition 0.029%, top 0.13%
+     - partition 0.029%, top 0.102%
    * - Top synthesis
      - 27,887 cells
      - none
-     - 30,616 cells
+     - 29,999 cells
 
 Release 2.0
 -----------

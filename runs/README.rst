@@ -327,13 +327,23 @@ macro area over the core.
    * - alarm-1 (release)
      - 4624628
      - ``quinoa_vcat``
-     - settle, final, GDS; release 2.1's layout
+     - settle, final, GDS; run signoff-19's layout
      - +0.208
      - 0
      - +0.092
      - as b1
      - 0
      - 5,586,867 (71%)
+   * - alarm-2 (b6)
+     - c1e99dc
+     - ``quinoa_vcat``
+     - settle, final, GDS; release 2.1's layout
+     - +0.191
+     - 0
+     - +0.103
+     - 4 gcell edges after the route stage's incremental route
+     - 0
+     - 5,587,108 (71%)
 
 Records
 -------
@@ -385,8 +395,11 @@ Records
 - ``signoff-17.rst``: release 2.0 again, from a clean clone on the present machine; the partition that release 2.1 keeps.
 - ``alarm-1.rst``: the top rebuilt with the mended scheduler and alarm counter: builds r1 to c1, ten hub taps, the rounds and settle stages.
 - ``signoff-18.rst``: release 2.1's top, partial sign-off runs in the working build; the record written from them.
-- ``signoff-19.rst``: release 2.1, the top's sign-off with the release bars and the own checks at commit ed1d075, failed on levels (the partition's report predates the RTL change); the figures of the README.
+- ``signoff-19.rst``: release 2.1, the top's sign-off with the release bars and the own checks at commit ed1d075, failed on levels (the partition's report predates the RTL change).
+- ``alarm-2.rst``: the top rebuilt with the partition output budgets in every routed stage, the alarm counter's gate open during reset, the region bound and the settle stage's clock steps: builds b1 to b6.
+- ``signoff-20.rst``: release 2.1's sign-off runs in the working build: the partition failed and then passed, the top failed and then failed only on the record, which was written from it.
+- ``signoff-21.rst``: release 2.1, make signoff with the release bars from a clean clone of the release commit d1d3a67; the figures of the README.
 
-``signoff.csv`` holds the figures that sign-off's record check compares: the
-partition's as run signoff-15 gave them, and the top's of release 2.1 as
-run signoff-18 gave them, written from its two partial reports.
+``signoff.csv`` holds the figures that sign-off's record check compares,
+written by ``make record`` from run signoff-20's reports: the partition's
+(the same as run signoff-15 gave) and the top's of release 2.1.
