@@ -121,6 +121,7 @@ outside CI).
 - `doc/eco.rst`: the ECOs of releases 1.1 and 1.2 and the correlation that led to release 2.0's timing.
 - `doc/verification.rst`: the bench runs and what they cover; `doc/models.rst`: the protocol models.
 - `doc/design_review.rst`: the review table.
+- `eco/README.rst`: the ECO files of releases 1.1 and 1.2, kept outside the build and CI.
 - `scripts/*/README.rst`: the project's own checks (flat timing, clock tree, correlation, channel cuts, four-state, scan shift) and the hand-off.
 
 ## Closed and open
