@@ -44,7 +44,7 @@ cuts. Releases 1.0 to 2.0 are built from their release commits (see
 | Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 in, 649.0 out | 666.7 in, 649.0 out (bench run `workload`) | signoff-21 |
 | Outline and pins | release 1.2's | the same as release 1.2's abstract | unchanged floorplan | signoff-21 |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.029%, top 0.105% | partition 0.029%, top 0.102% | signoff-21 |
-| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 71.4 min on commit d38c449 (CI record); not measured on d1d3a67 | |
+| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 88.1 min on a clean clone of commit 9dfb20a (the release sources and the restored ECO files), passed; the machine was shared with the release run for its first 40 min | signoff-21 |
 
 ## RTL
 
@@ -202,9 +202,12 @@ the first two:
 - The latest partition input settles at 6.137 of its 6.2 ns budget
   (`u_member0` `cfg_addr[0]`), 0.063 ns from it (flat timing, run
   signoff-21).
-- `.ci/run` took 71.4 min on commit d38c449 against the 30 min aim; where
-  the time went was not measured, and it was not run on release 2.1's
-  release commit.
+- `.ci/run` took 88.1 min on a clean clone of commit 9dfb20a against the
+  30 min aim (71.4 min in CI on commit d38c449). The layout chain ended
+  after about 45 min; the simulation chain runs its steps one after the
+  other: the partition's sign-off subset (33 min), the top's (35 min) and
+  the four-state check with the bench run `largest_group` (23 min), each
+  led by its simulator's compiles. Running them side by side was not tried.
 - The alarm counter serves the lowest pending group first, so a group whose
   lower groups keep having events can wait for more than 63 write-backs;
   its count of realignments then stops at 511 (specification, group
