@@ -44,7 +44,7 @@ cuts. Releases 1.0 to 2.0 are built from their release commits (see
 | Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 in, 649.0 out | 666.7 in, 649.0 out (bench run `workload`) | signoff-21 |
 | Outline and pins | release 1.2's | the same as release 1.2's abstract | unchanged floorplan | signoff-21 |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.029%, top 0.105% | partition 0.029%, top 0.102% | signoff-21 |
-| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 88.1 min on a clean clone of commit 9dfb20a (the release sources and the restored ECO files), passed; the machine was shared with the release run for its first 40 min | signoff-21 |
+| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 88.1 min on a clean clone of commit 9dfb20a (the release sources and the restored ECO files), passed; the machine was shared with the release run for its first 40 min | |
 
 ## RTL
 
