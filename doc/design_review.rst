@@ -314,8 +314,7 @@ qualified crossing requires, and no chain can end on a synchronizer stage.
        is set 200 cycles or more after its event, later than a handler's
        read. "A few cycles" and "rises in consecutive cycles" were wrong.
      - Medium
-     - The bound (64 write-backs of five cycles plus the waits for the
-       scheduler) is stated, with a second read after it for a handler that
+     - The bound is stated, with a second read after it for a handler that
        must find every group.
      - Interface chapter; bench run ``group_events`` (its model allows 500
        cycles).

@@ -350,9 +350,9 @@ write. Every register below is in the ``clk`` domain except ``IRQ_STATUS`` and
 The counts rise, and the ``GROUP_EVENT`` bits are set, when the alarm
 counter writes a group's counts back to the group context. That follows the
 event that sets ``IRQ_STATUS.OVERRUN`` or ``IRQ_STATUS.REALIGN`` by at least
-five cycles, and by up to 64 write-backs of five cycles each plus the waits
-for the scheduler's priority on the group context when every group has events
-pending, because the counter serves the lowest pending group first. Events of
+five cycles, and by up to 64 write-backs of five to eight cycles each after
+the later of the event and the last event of any group below it, because the
+counter serves the lowest pending group first. Events of
 one group that wait together are counted in one write-back and set its bit
 once, and a rise of a bit that is already set is merged with it, so
 ``GROUP_COUNT`` gives the number of events.

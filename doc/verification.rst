@@ -754,8 +754,13 @@ width of 32 one run is a miss in both simulators:
 - ``group_events`` fails with "group 45 word 192: jump from chunk 38592
   with no realignment expected", and the same for group 30. It fails in the
   same way with release 2.0's RTL and bench, so it is older than this
-  release's changes. The cause has not been found; the sign-off set runs at
-  64 bits, where the run passes.
+  release's changes. The cause is the scheduler's weakness at 32 bits with
+  one member on each tributary (weaknesses of the bench, below): groups 45
+  and 30 each have one member with its tributary's whole byte rate, and
+  group 13 one on each of the other two tributaries. With that provisioning
+  alone, every tributary at one byte in six and egress always ready, all
+  three groups overrun at 32 bits and none does at 64 bits. The sign-off set
+  runs at 64 bits, where the run passes.
 
 Weaknesses of the design that the bench showed:
 
@@ -824,8 +829,8 @@ Weaknesses of the bench:
   present pipeline; a change of that latency by more than a few cycles
   could let the run pass a scheduler that queues a chunk after ``ACTIVE``
   falls. Its pause of group 9 assumes VC-11 members.
-- Two overruns of one group that wait together are not made; the
-  specification bounds a wait below the time that a second overrun needs.
+- A wait longer than 63 write-backs, in which one group could overrun
+  twice, is not made.
 
 Coverage
 --------

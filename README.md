@@ -214,7 +214,9 @@ the first two:
   events).
 - The bench's run `group_events` fails at a width of 32 in both simulators
   ("jump from chunk with no realignment expected"), with release 2.0's RTL
-  too; the sign-off set runs at 64 bits, where it passes. While a chunk
+  too: at 32 bits the scheduler cannot keep up with its groups' members of
+  whole tributary rate, which overrun; the sign-off set runs at 64 bits,
+  where it passes. While a chunk
   waits for egress credit, the scheduler's commit step can hold up every
   other group's checks and alignments (verification chapter, misses and
   weaknesses).
