@@ -44,7 +44,7 @@ cuts. Releases 1.0 to 2.0 are built from their release commits (see
 | Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 in, 649.0 out | 666.7 in, 649.0 out (bench run `workload`) | signoff-21 |
 | Outline and pins | release 1.2's | the same as release 1.2's abstract | unchanged floorplan | signoff-21 |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.029%, top 0.105% | partition 0.029%, top 0.102% | signoff-21 |
-| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 88.1 min on a clean clone of commit 9dfb20a (the release sources and the restored ECO files), passed; the machine was shared with the release run for its first 40 min | |
+| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 20.2 min on a clean clone of commit 6c22a09 on 15 cores, passed (release 2.1's sources took 88.1 min on commit 9dfb20a) | |
 
 ## RTL
 
@@ -144,6 +144,15 @@ release 2.0's goals; the sign-off of both levels with the release bars
 from a clean clone (run signoff-21); the ECO files of releases 1.1 and 1.2
 back in the tree, outside the build and CI.
 
+Closed since release 2.1, without a change of RTL or layout: the bench
+compiles in under 2 min in place of 15 (each test in an initial block of its
+own, with every run's output unchanged), so that `.ci/run` takes 20.2 min on
+a clean clone of commit 6c22a09 (layout chain 16.4 min, simulation chain
+20.1 min), against 88.1 min for commit 9dfb20a; the interface's bound on a
+group event's write-back, which now counts from the last event of a lower
+group as the specification does, and the cause of the bench's miss in
+`group_events` at 32 bits (verification chapter).
+
 Closed in release 2.0: release 1.1's RTL and bench folded into the
 sources, with the lock check passing and the folded RTL proved equivalent
 to release 1.1's routed netlist (run fold-1); `make ci`, `.ci/run` and
@@ -202,12 +211,6 @@ the first two:
 - The latest partition input settles at 6.137 of its 6.2 ns budget
   (`u_member0` `cfg_addr[0]`), 0.063 ns from it (flat timing, run
   signoff-21).
-- `.ci/run` took 88.1 min on a clean clone of commit 9dfb20a against the
-  30 min aim (71.4 min in CI on commit d38c449). The layout chain ended
-  after about 45 min; the simulation chain runs its steps one after the
-  other: the partition's sign-off subset (33 min), the top's (35 min) and
-  the four-state check with the bench run `largest_group` (23 min), each
-  led by its simulator's compiles. Running them side by side was not tried.
 - The alarm counter serves the lowest pending group first, so a group whose
   lower groups keep having events can wait for more than 63 write-backs;
   its count of realignments then stops at 511 (specification, group
@@ -216,8 +219,7 @@ the first two:
   ("jump from chunk with no realignment expected"), with release 2.0's RTL
   too: at 32 bits the scheduler cannot keep up with its groups' members of
   whole tributary rate, which overrun; the sign-off set runs at 64 bits,
-  where it passes. While a chunk
-  waits for egress credit, the scheduler's commit step can hold up every
+  where it passes. While a chunk waits for egress credit, the scheduler's commit step can hold up every
   other group's checks and alignments (verification chapter, misses and
   weaknesses).
 - The top's spare cells take 1.72% of its standard-cell area, under the
