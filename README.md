@@ -188,7 +188,9 @@ the first two:
   against 2.30 and 0.45 ns. The power goal keeps the register taps' trees
   of the smallest inverters and the taps waiting on delay-cell chains for
   the gate taps (run clock-3); ten hub taps in place of eight were needed
-  once the alarm counter grew (run alarm-1).
+  once the alarm counter grew (run alarm-1). Copies of the clock gates
+  beside their far-apart registers shortened the trees behind the gates
+  but added 1.7 mW at the full clock (run clock-4).
 - Six channel cuts are over the 70% track budget: the two gaps between
   bank columns (131.8% and 134.8%), the pocket beside `u_member3` (109.6%),
   the west channel beside `u_member2` (100.3%), the hub strip (88.8%) and
