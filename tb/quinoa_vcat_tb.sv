@@ -606,118 +606,31 @@ module quinoa_vcat_tb;
 
 `include "vcat_tb_tests.svh"
 
-  // the test that the plusarg names, in a process of its own seeded from the
-  // plusarg; each test has an initial block of its own, so that each is
-  // compiled as a procedure of its own
-  function automatic bit selected(string test);
-    string name;
-    if (!$value$plusargs("test=%s", name))
-      name = "workload";
-    return name == test;
-  endfunction
-
-  function automatic void start_test(string test);
-    int seed;
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    test_name = test;
-  endfunction
+  int seed = 1;
+  string name = "workload";
 
   initial begin
-    string name;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
     if (!$value$plusargs("test=%s", name))
       name = "workload";
-    if (!(name inside {"workload", "mfi_wrap", "bringup", "lom_reset", "resets", "half_range",
-                       "stalled_chunk", "alignment", "largest_group", "group_events", "handover",
-                       "realign_count"})) begin
-      test_name = name;
-      error($sformatf("no test named %s", name));
-      finish_run();
-    end
+    test_name = name;
+    case (name)
+      "workload": test_workload();
+      "mfi_wrap": test_mfi_wrap();
+      "bringup": test_bringup();
+      "lom_reset": test_lom_reset();
+      "resets": test_resets();
+      "half_range": test_half_range();
+      "stalled_chunk": test_stalled_chunk();
+      "alignment": test_alignment();
+      "largest_group": test_largest_group();
+      "group_events": test_group_events();
+      "handover": test_handover();
+      "realign_count": test_realign_count();
+      default: error($sformatf("no test named %s", name));
+    endcase
+    finish_run();
   end
-
-  initial
-    if (selected("workload")) begin
-      start_test("workload");
-      test_workload();
-      finish_run();
-    end
-
-  initial
-    if (selected("mfi_wrap")) begin
-      start_test("mfi_wrap");
-      test_mfi_wrap();
-      finish_run();
-    end
-
-  initial
-    if (selected("bringup")) begin
-      start_test("bringup");
-      test_bringup();
-      finish_run();
-    end
-
-  initial
-    if (selected("lom_reset")) begin
-      start_test("lom_reset");
-      test_lom_reset();
-      finish_run();
-    end
-
-  initial
-    if (selected("resets")) begin
-      start_test("resets");
-      test_resets();
-      finish_run();
-    end
-
-  initial
-    if (selected("half_range")) begin
-      start_test("half_range");
-      test_half_range();
-      finish_run();
-    end
-
-  initial
-    if (selected("stalled_chunk")) begin
-      start_test("stalled_chunk");
-      test_stalled_chunk();
-      finish_run();
-    end
-
-  initial
-    if (selected("alignment")) begin
-      start_test("alignment");
-      test_alignment();
-      finish_run();
-    end
-
-  initial
-    if (selected("largest_group")) begin
-      start_test("largest_group");
-      test_largest_group();
-      finish_run();
-    end
-
-  initial
-    if (selected("group_events")) begin
-      start_test("group_events");
-      test_group_events();
-      finish_run();
-    end
-
-  initial
-    if (selected("handover")) begin
-      start_test("handover");
-      test_handover();
-      finish_run();
-    end
-
-  initial
-    if (selected("realign_count")) begin
-      start_test("realign_count");
-      test_realign_count();
-      finish_run();
-    end
 
 endmodule
