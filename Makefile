@@ -264,9 +264,13 @@ correlate-levels:
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 # the syntheses come first; then the layouts with their checks, at
 # NUM_THREADS, and the simulations, at CI_SIM_THREADS, run side by side, each
-# with its output kept together and its own steps one at a time
+# with its output kept together. The simulations' three parts run side by
+# side too, since each is led by compiles of the bench that one core does
+# (about 15 min each): the sign-off subset of each level, which shares the
+# cores between them, and the four-state check with the largest group's run.
 CI_SIM_THREADS ?= $(NUM_THREADS)
-.PHONY: ci-layout ci-sim
+CI_SIM_SHARE = $(shell echo $$(( $(CI_SIM_THREADS) / 2 > 1 ? $(CI_SIM_THREADS) / 2 : 1 )))
+.PHONY: ci-layout ci-sim ci-sim-vcat_member ci-sim-quinoa_vcat ci-sim-other
 ci:
 	$(MAKE) LEVEL=vcat_member synth
 	$(MAKE) LEVEL=quinoa_vcat synth
@@ -278,8 +282,12 @@ ci-layout:
 	$(MAKE) -j 1 scan-shift
 
 ci-sim:
-	$(SIGNOFF) run signoff/vcat_member.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_ROOT)/signoff_ci_vcat_member
-	$(SIGNOFF) run signoff/quinoa_vcat.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_ROOT)/signoff_ci_quinoa_vcat
+	$(MAKE) -j 3 --output-sync=recurse ci-sim-vcat_member ci-sim-quinoa_vcat ci-sim-other
+
+ci-sim-vcat_member ci-sim-quinoa_vcat: ci-sim-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_SIM_SHARE) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_ROOT)/signoff_ci_$*
+
+ci-sim-other:
 	$(MAKE) -j 1 xcheck
 	tb/run.sh verilator 64 largest_group
 
