@@ -266,10 +266,12 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 # NUM_THREADS, and the simulations, at CI_SIM_THREADS, run side by side, each
 # with its output kept together. The simulations' three parts run side by
 # side too, since each is led by compiles of the bench that one core does
-# (about 15 min each): the sign-off subset of each level, which shares the
-# cores between them, and the four-state check with the largest group's run.
+# (about 15 min each): the sign-off subset of each level and the four-state
+# check with the largest group's run. Each subset keeps all the simulation
+# cores, since sign-off starts its bench's compiles side by side only with
+# enough jobs (at three jobs a level, one after the other: 70.6 min on
+# commit 81c6d64).
 CI_SIM_THREADS ?= $(NUM_THREADS)
-CI_SIM_SHARE = $(shell echo $$(( $(CI_SIM_THREADS) / 2 > 1 ? $(CI_SIM_THREADS) / 2 : 1 )))
 .PHONY: ci-layout ci-sim ci-sim-vcat_member ci-sim-quinoa_vcat ci-sim-other
 ci:
 	$(MAKE) LEVEL=vcat_member synth
@@ -285,7 +287,7 @@ ci-sim:
 	$(MAKE) -j 3 --output-sync=recurse ci-sim-vcat_member ci-sim-quinoa_vcat ci-sim-other
 
 ci-sim-vcat_member ci-sim-quinoa_vcat: ci-sim-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(CI_SIM_SHARE) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_ROOT)/signoff_ci_$*
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_ROOT)/signoff_ci_$*
 
 ci-sim-other:
 	$(MAKE) -j 1 xcheck
