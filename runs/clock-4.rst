@@ -57,3 +57,17 @@ run at the full clock, now reach copies along the whole strip: 1.7 mW more
 against the 0.23 mW left to the power goal, while the tree's spread grew
 because the taps' padding, set at the tree stage, no longer matched the
 routed arrivals. Not kept.
+
+Second build: gates moved, no copies
+------------------------------------
+
+The same build with every gate moved to its registers' centre and no
+copies (146 gates) gave a full-rate clock network of 24.81 mW (trees 6.95,
+gates 0.72; 0.61 mW below commit 82abbb6), setup +0.214 ns and hold
++0.088 ns at the settle stage, but a spread of 0.630 ns over all tap
+sinks (3.326 to 3.956 ns). The hub's taps share the strip's sinks by x in
+groups of equal count, gates included, so the moved gates shifted the
+groups' bounds, and one register tap (``hub2``) took registers from the
+spine's foot to its head (y 245 to 759 um). Not kept; the power it saves
+would pay for copies of the widest gates only if the hub's taps were
+shared by place rather than by count.
