@@ -44,7 +44,7 @@ cuts. Releases 1.0 to 2.0 are built from their release commits (see
 | Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 in, 649.0 out | 666.7 in, 649.0 out (bench run `workload`) | signoff-21 |
 | Outline and pins | release 1.2's | the same as release 1.2's abstract | unchanged floorplan | signoff-21 |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.029%, top 0.105% | partition 0.029%, top 0.102% | signoff-21 |
-| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 20.2 min on a clean clone of commit 6c22a09 on 15 cores, passed (release 2.1's sources took 88.1 min on commit 9dfb20a) | |
+| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 45.0 min on a clean clone of commit 64eedee on 15 cores, passed, missed (release 2.1's sources took 88.1 min on commit 9dfb20a) | |
 
 ## RTL
 
@@ -144,14 +144,10 @@ release 2.0's goals; the sign-off of both levels with the release bars
 from a clean clone (run signoff-21); the ECO files of releases 1.1 and 1.2
 back in the tree, outside the build and CI.
 
-Closed since release 2.1, without a change of RTL or layout: the bench
-compiles in under 2 min in place of 15 (each test in an initial block of its
-own, with every run's output unchanged), so that `.ci/run` takes 20.2 min on
-a clean clone of commit 6c22a09 (layout chain 16.4 min, simulation chain
-20.1 min), against 88.1 min for commit 9dfb20a; the interface's bound on a
-group event's write-back, which now counts from the last event of a lower
-group as the specification does, and the cause of the bench's miss in
-`group_events` at 32 bits (verification chapter).
+Closed since release 2.1, without a change of RTL or layout: the
+interface's bound on a group event's write-back, which now counts from the
+last event of a lower group as the specification does, and the cause of the
+bench's miss in `group_events` at 32 bits (verification chapter).
 
 Closed in release 2.0: release 1.1's RTL and bench folded into the
 sources, with the lock check passing and the folded RTL proved equivalent
@@ -213,6 +209,15 @@ the first two:
 - The latest partition input settles at 6.137 of its 6.2 ns budget
   (`u_member0` `cfg_addr[0]`), 0.063 ns from it (flat timing, run
   signoff-21).
+- `.ci/run` took 45.0 min on a clean clone of commit 64eedee against the
+  30 min aim (88.1 min on commit 9dfb20a, when the simulation chain ran its
+  parts one after the other). The simulation chain now runs both levels'
+  sign-off subsets and the four-state check beside each other; it ends with
+  the top's mutant check (44.9 min), whose own compile of the bench starts
+  only after the top's bench compile (19 min, shared with five other
+  compiles of the same bench). Compiling the bench takes about 15 min on
+  one core because its single initial block makes Verilator inline every
+  test into one procedure; the bench is locked, so this stays.
 - The alarm counter serves the lowest pending group first, so a group whose
   lower groups keep having events can wait for more than 63 write-backs;
   its count of realignments then stops at 511 (specification, group
