@@ -91,8 +91,8 @@ The test command, which CI runs:
 
 It synthesizes both levels, then runs two chains side by side. The
 simulation chain runs `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the four-state reset
-check and the bench run `largest_group` (64 members). The layout chain
+lock,design,bench,coverage,mutants` on each level, beside the four-state
+reset check followed by the bench run `largest_group` (64 members). The layout chain
 builds both levels through detailed routing (and the partition's views)
 with the routed gate, the floorplan and scan check, the early sign-off run
 and the equivalence proof, and then the scan shift simulation. `.ci/run`
