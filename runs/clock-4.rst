@@ -71,3 +71,10 @@ groups' bounds, and one register tap (``hub2``) took registers from the
 spine's foot to its head (y 245 to 759 um). Not kept; the power it saves
 would pay for copies of the widest gates only if the hub's taps were
 shared by place rather than by count.
+
+A third build moved the gates and split the hub's sinks among the ten taps
+by place (each group cut in two across the longer side of its box, in
+shares of the count): setup -1.138 ns at the settle stage, one register
+tap (``hub2``) spread over 1.2 ns, taps' sinks from 3.607 to 5.298 ns.
+Not kept. A build with the split by place alone was stopped in the repair
+stage's routing (186 violations at its seventh pass).
