@@ -78,3 +78,14 @@ shares of the count): setup -1.138 ns at the settle stage, one register
 tap (``hub2``) spread over 1.2 ns, taps' sinks from 3.607 to 5.298 ns.
 Not kept. A build with the split by place alone was stopped in the repair
 stage's routing (186 violations at its seventh pass).
+
+Routed padding on the taps' latest sinks
+----------------------------------------
+
+A fourth build left the gates as they were and had the repair stage pad
+each tap so that its latest sink, rather than its mean, met the latest
+register tap's (route stage's extraction). Setup +0.179 ns and hold
++0.106 ns at the settle stage, but a spread of 0.500 ns (3.256 to
+3.756 ns): the taps moved by up to 0.15 ns between the route stage's
+extraction and the settle stage's, so the padding aimed at arrivals that
+no longer held. Not kept.
