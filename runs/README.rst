@@ -399,7 +399,7 @@ Records
 - ``alarm-2.rst``: the top rebuilt with the partition output budgets in every routed stage, the alarm counter's gate open during reset, the region bound and the settle stage's clock steps: builds b1 to b6.
 - ``signoff-20.rst``: release 2.1's sign-off runs in the working build: the partition failed and then passed, the top failed and then failed only on the record, which was written from it.
 - ``signoff-21.rst``: release 2.1, make signoff with the release bars from a clean clone of the release commit d1d3a67; the figures of the README.
-- ``clock-4.rst``: clock gates moved to their registers' centre and copied for registers far apart: shorter gated trees, 1.7 mW more in the full-rate clock network; not kept.
+- ``clock-4.rst``: four top builds against the clock's skew, none kept: clock gates copied beside far-apart registers (1.7 mW more at the full clock), gates moved without copies (0.61 mW less, spread 0.630 ns), the hub's taps split by place (setup -1.138 ns), routed padding on the taps' latest sinks (spread 0.500 ns).
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``make record`` from run signoff-20's reports: the partition's
