@@ -262,17 +262,21 @@ correlate-levels:
 # at full size through detailed routing with its gate, floorplan, constraint
 # and equivalence checks, and the own checks
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+comma := ,
 # the syntheses come first; then the layouts with their checks, at
 # NUM_THREADS, and the simulations, at CI_SIM_THREADS, run side by side, each
-# with its output kept together. The simulations' three parts run side by
-# side too, since each is led by compiles of the bench that one core does
-# (about 15 min each): the sign-off subset of each level and the four-state
-# check with the largest group's run. Each subset keeps all the simulation
-# cores, since sign-off starts its bench's compiles side by side only with
-# enough jobs (at three jobs a level, one after the other: 70.6 min on
-# commit 81c6d64).
+# with its output kept together. The simulations' parts run side by side
+# too, since each is led by compiles of the bench that one core does (about
+# 15 min each): for each level the sign-off subset without the mutants and
+# the mutants alone, and the four-state check with the largest group's run.
+# Each sign-off run keeps all the simulation cores, since sign-off starts its
+# compiles side by side only with enough jobs (at three jobs a level, one
+# after the other: 70.6 min on commit 81c6d64), and the top's mutants run
+# apart, since within one run their compile waited for the bench's (45.0 min
+# on commit 64eedee).
 CI_SIM_THREADS ?= $(NUM_THREADS)
-.PHONY: ci-layout ci-sim ci-sim-vcat_member ci-sim-quinoa_vcat ci-sim-other
+CI_SIM_PARTS := $(foreach level,vcat_member quinoa_vcat,ci-sim-$(level)-bench ci-sim-$(level)-mutants) ci-sim-other
+.PHONY: ci-layout ci-sim ci-sim-other $(CI_SIM_PARTS)
 ci:
 	$(MAKE) LEVEL=vcat_member synth
 	$(MAKE) LEVEL=quinoa_vcat synth
@@ -284,10 +288,15 @@ ci-layout:
 	$(MAKE) -j 1 scan-shift
 
 ci-sim:
-	$(MAKE) -j 3 --output-sync=recurse ci-sim-vcat_member ci-sim-quinoa_vcat ci-sim-other
+	$(MAKE) -j $(words $(CI_SIM_PARTS)) --output-sync=recurse $(CI_SIM_PARTS)
 
-ci-sim-vcat_member ci-sim-quinoa_vcat: ci-sim-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(CI_SIM_THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD_ROOT)/signoff_ci_$*
+# the subset split in two runs: the mutants, and all the other checks
+$(filter %-bench,$(CI_SIM_PARTS)): ci-sim-%-bench:
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_SIM_THREADS) --only $(subst $(comma)mutants,,$(SIGNOFF_CI_CHECKS)) \
+	    --out $(BUILD_ROOT)/signoff_ci_$*
+
+$(filter %-mutants,$(CI_SIM_PARTS)): ci-sim-%-mutants:
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_SIM_THREADS) --only mutants --out $(BUILD_ROOT)/signoff_ci_$*_mutants
 
 ci-sim-other:
 	$(MAKE) -j 1 xcheck
