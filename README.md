@@ -44,7 +44,7 @@ cuts. Releases 1.0 to 2.0 are built from their release commits (see
 | Sustained ingress | at least 666 bytes per 1000 cycles | 666.7 in, 649.0 out | 666.7 in, 649.0 out (bench run `workload`) | signoff-21 |
 | Outline and pins | release 1.2's | the same as release 1.2's abstract | unchanged floorplan | signoff-21 |
 | Static IR drop | 3% per rail, 1.5% per level | partition 0.029%, top 0.105% | partition 0.029%, top 0.102% | signoff-21 |
-| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 45.0 min on a clean clone of commit 64eedee on 15 cores, passed, missed (release 2.1's sources took 88.1 min on commit 9dfb20a) | |
+| `.ci/run` on a clean clone | aim 30 min | 20.5 min | 24.9 min on a clean clone of commit 3d5c030 on 15 cores, passed (release 2.1's sources took 88.1 min on commit 9dfb20a) | |
 
 ## RTL
 
@@ -90,9 +90,10 @@ The test command, which CI runs:
     make ci
 
 It synthesizes both levels, then runs two chains side by side. The
-simulation chain runs `signoff run --only
-lock,design,bench,coverage,mutants` on each level, beside the four-state
-reset check followed by the bench run `largest_group` (64 members). The layout chain
+simulation chain runs `signoff run --only lock,design,bench,coverage` and
+`signoff run --only mutants` on each level, beside the four-state reset
+check followed by the bench run `largest_group` (64 members), all five at
+once. The layout chain
 builds both levels through detailed routing (and the partition's views)
 with the routed gate, the floorplan and scan check, the early sign-off run
 and the equivalence proof, and then the scan shift simulation. `.ci/run`
@@ -144,8 +145,12 @@ release 2.0's goals; the sign-off of both levels with the release bars
 from a clean clone (run signoff-21); the ECO files of releases 1.1 and 1.2
 back in the tree, outside the build and CI.
 
-Closed since release 2.1, without a change of RTL or layout: the
-interface's bound on a group event's write-back, which now counts from the
+Closed since release 2.1, without a change of RTL or layout: `.ci/run`
+within its 30 min aim (24.9 min on a clean clone of commit 3d5c030, layout
+chain 20.1 min; 88.1 min on commit 9dfb20a), the simulation chain running
+five parts side by side (per level the sign-off subset without the mutants,
+and the mutants alone, and the four-state check with the largest group's
+run); the interface's bound on a group event's write-back, which now counts from the
 last event of a lower group as the specification does, and the cause of the
 bench's miss in `group_events` at 32 bits (verification chapter).
 
@@ -209,15 +214,10 @@ the first two:
 - The latest partition input settles at 6.137 of its 6.2 ns budget
   (`u_member0` `cfg_addr[0]`), 0.063 ns from it (flat timing, run
   signoff-21).
-- `.ci/run` took 45.0 min on a clean clone of commit 64eedee against the
-  30 min aim (88.1 min on commit 9dfb20a, when the simulation chain ran its
-  parts one after the other). The simulation chain now runs both levels'
-  sign-off subsets and the four-state check beside each other; it ends with
-  the top's mutant check (44.9 min), whose own compile of the bench starts
-  only after the top's bench compile (19 min, shared with five other
-  compiles of the same bench). Compiling the bench takes about 15 min on
-  one core because its single initial block makes Verilator inline every
-  test into one procedure; the bench is locked, so this stays.
+- Compiling the bench takes about 15 min on one core, since its single
+  initial block makes Verilator inline every test into one procedure; the
+  bench is locked, so CI's simulation chain (24.9 min on commit 3d5c030)
+  is bound by six such compiles side by side.
 - The alarm counter serves the lowest pending group first, so a group whose
   lower groups keep having events can wait for more than 63 write-backs;
   its count of realignments then stops at 511 (specification, group
